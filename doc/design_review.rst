@@ -1,0 +1,145 @@
+Kudu-EDF design review
+======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again after its fixes. Every row is a fault
+shown with a failing case. R1 to R13 come from the first review and S1 to S5
+from the second. Each fix is in the specification, and none relaxes a target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1 intake FIFO halves reset apart
+     - A core reset with two entries waiting let the pipe side keep writing,
+       so seven descriptors were taken in reset and seven old ones sent again.
+       A pipe reset moved the Gray pointer by three bits and 25 entries were
+       read from 16.
+     - serious
+     - Either reset resets both halves and empties the FIFO through a
+       handshake, and ``ing_ready`` stays low until each half has seen the
+       other leave reset.
+     - ``+test=resets``
+   * - R2 bucket updates collide
+     - At ``bucket_shift`` 0 a bucket expires every cycle. A filing into the
+       farthest bucket in its expiry cycle was lost or counted late twice, and
+       a dequeue of the expiring bucket wrapped its count to 15.
+     - serious
+     - Expiry, filing and dequeue merge into one update per cycle with stated
+       outcomes, and one adder sums every late source.
+     - ``+test=calendar``
+   * - R3 full staging FIFO stalls intake
+     - In a 7:1 incast a bystander flow of the same partition fell from 417 to
+       about 62 per 1,000 cycles and admission to about 150 per 1,000. A
+       disabled output hung every partition.
+     - serious
+     - A descriptor that finds its staging FIFO full is dropped and counted. A
+       disabled output keeps taking and crediting, and drops with a count.
+     - ``+test=incast``, ``+test=config``
+   * - R4 one credit per flow
+     - A four-cycle credit loop with one credit capped a flow at 234 M/s, so
+       one-to-one traffic filed 250 per 1,000 cycles against 500.
+     - serious
+     - Two-entry crosspoints and two credits per partition and output.
+     - ``+test=workload``
+   * - R5 calendar gate closes on work in flight
+     - After the last read the egress valid flop was set on the region's last
+       edge and never cleared, so the port saw a release every cycle.
+     - serious
+     - The enable covers merges and SRAM accesses in flight and a full
+       release buffer. The egress register is on the ungated branch.
+     - ``+test=idle_gates``
+   * - R6 band too low for its wires
+     - About 1,030 horizontal wires cross the band's east end. A 45 um band
+       has 703 M6 tracks there and, beside an upright SRAM, 62 M4 tracks.
+     - serious
+     - The band height comes from its routing cross-section (100 um planned),
+       and egress may run on M6 over the partition rows.
+     - trial global route of the top (runs/)
+   * - R7 turned SRAMs miss the grid
+     - Turned SRAMs ran their M4 supply stripes parallel to the M5 straps and
+       put their M4 pins on a horizontal edge.
+     - serious
+     - SRAMs stand upright (R0 or MY) with pins toward their slice. A turned
+       SRAM needs an M6 feed and a clean trial route of its pins.
+     - top placement macro and grid checks (runs/)
+   * - R8 releases only in dequeue cycles
+     - Every gap was even, so 6.3 cycles per descriptor became 6 (5% over
+       line rate) or 8 (21% under).
+     - minor
+     - A release buffer filled ahead and ``release_gap`` in sixteenths of a
+       cycle through a fractional accumulator.
+     - ``+test=pacing``
+   * - R9 ``bucket_shift`` changed with entries filed
+     - A change from 3 to 0 dropped 8 entries as late 6 to 13 ticks before
+       their deadlines, and the reverse broke release order.
+     - serious
+     - The shift is taken only while the output is disabled and empty, and is
+       held pending until then.
+     - ``+test=config``
+   * - R10 write strobe lasts two core cycles
+     - A counter clear was applied twice and wiped an increment, and gated and
+       running units took one write at different edges.
+     - minor
+     - Each write is taken once at a known cfg phase, an increment in the
+       clear cycle is kept, and gate enables rise one cfg cycle ahead.
+     - ``+test=config``
+   * - R11 large budget beyond the horizon
+     - At ``bucket_shift`` 10 a budget of 32,767 ticks put 99% of its class
+       beyond the horizon as overflow while on time.
+     - minor
+     - Software keeps each budget plus the 10-cycle transit within 31
+       buckets, as the interface states.
+     - ``+test=calendar``
+   * - R12 enqueue figure counted SRAM writes
+     - Once the calendar filled at a release gap of 6 the figure fell to
+       about 167 per 1,000 cycles.
+     - minor
+     - The figure counts descriptors taken, the workload's settings are
+       stated, and a dequeue figure is added.
+     - ``+test=workload``
+   * - R13 inversion behind a staging FIFO
+     - Under incast a short-budget descriptor waited behind a long-budget one
+       and was dropped late while later deadlines went out.
+     - minor
+     - Arrival order is kept within a staging FIFO and the interface bounds
+       the inversion by the largest budget difference between classes.
+     - ``+test=incast``
+   * - S1 idle partition hangs after a pipe reset
+     - With the partition gate closed, the read half never saw the pipe reset
+       end, so ``ing_ready`` stayed low.
+     - serious
+     - ``wake`` is held from the start of either reset until the handshake
+       has completed both ways, and while the FIFO is not empty.
+     - ``+test=resets``, ``+test=idle_gates``
+   * - S2 prefetch sends a later deadline first
+     - An entry fetched into the release buffer left ahead of an earlier
+       deadline filed after the fetch.
+     - serious
+     - The buffered entry keeps its slot until released, and a filing into an
+       earlier bucket makes the buffer refill from it.
+     - ``+test=calendar``
+   * - S3 merge locks up on far-apart deadlines
+     - Budgets up to 2^15 let waiting deadlines differ by more than half the
+       range, so no head compared earliest and the merge stopped.
+     - serious
+     - Budgets stay below 12,288 ticks, and every arbiter falls back to its
+       rotating pick when no winner is found.
+     - ``+test=config``
+   * - S4 reset assertion corrupts a setting
+     - An asynchronous assertion into synchronous-reset flops reached a
+       setting's flops in different cycles.
+     - serious
+     - Assertion and release of every reset are synchronized.
+     - ``+test=resets``
+   * - S5 pacing stops with the calendar clock
+     - The gate closed while the release gap was still running, so the
+       accumulator froze and the next release was mistimed.
+     - minor
+     - ``cal_busy`` includes the running release gap.
+     - ``+test=pacing``, ``+test=idle_gates``
