@@ -1,0 +1,181 @@
+module kudu_axi_regfile (
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                core_reset,
+
+  input  logic                axi_awvalid,
+  output logic                axi_awready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]         axi_awaddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                axi_wvalid,
+  output logic                axi_wready,
+  input  logic [31:0]         axi_wdata,
+  input  logic [3:0]          axi_wstrb,
+  output logic                axi_bvalid,
+  input  logic                axi_bready,
+  output logic [1:0]          axi_bresp,
+  input  logic                axi_arvalid,
+  output logic                axi_arready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]         axi_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                axi_rvalid,
+  input  logic                axi_rready,
+  output logic [31:0]         axi_rdata,
+  output logic [1:0]          axi_rresp,
+
+  output logic                cfg_toggle,
+  output logic                req_valid,
+  output logic [15:0]         req_target,
+  output logic                req_write,
+  output logic [5:0]          req_addr,
+  output logic [31:0]         req_wdata,
+  input  logic [3:0][31:0]    column_rdata
+);
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [2:0] READ_LATENCY = 3'd4;
+
+  logic        core_reset_seen;
+  logic        write_ready;
+  logic        read_ready;
+  logic        busy;
+  logic        idle;
+  logic        write_handshake;
+  logic        read_handshake;
+  logic [2:0]  read_wait;
+  logic        read_error;
+  logic [1:0]  read_column;
+
+  logic [15:2] address;
+  logic        port_mapped;
+  logic        slice_space;
+  logic        slice_mapped;
+  logic        slice_status;
+  logic        write_ok;
+  logic        read_ok;
+  logic [15:0] target;
+  logic [5:0]  local_address;
+  logic [1:0]  column;
+
+  // cfg phase for the core side
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cfg_toggle <= 1'b0;
+    end else begin
+      cfg_toggle <= ~cfg_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    core_reset_seen <= core_reset;
+  end
+
+  // address decode
+  assign address = write_ready ? axi_awaddr[15:2] : axi_araddr[15:2];
+  assign port_mapped = (address[15:11] == 5'd0) & (~address[7] | (address[6:2] == 5'd0));
+  assign slice_space = address[15:8] == 8'h08;
+  assign slice_mapped = slice_space & (address[4:2] != 3'd7);
+  assign slice_status = address[4:2] == 3'd6;
+  assign write_ok = (port_mapped | (slice_mapped & ~slice_status)) & (axi_wstrb == 4'hf);
+  assign read_ok = port_mapped | slice_mapped;
+
+  always_comb begin
+    target = 16'h0;
+    if (slice_space) begin
+      target[{1'b1, address[7:5]}] = 1'b1;
+      local_address = {3'd0, address[4:2]};
+      column = address[7:6];
+    end else begin
+      target[{1'b0, address[10:8]}] = 1'b1;
+      local_address = address[7:2];
+      column = address[9:8];
+    end
+  end
+
+  // handshakes
+  assign idle = ~busy & ~write_ready & ~read_ready & ~core_reset_seen;
+  assign write_handshake = write_ready & axi_awvalid & axi_wvalid;
+  assign read_handshake = read_ready & axi_arvalid;
+
+  // masked in the first reset cycle, before the ready flops clear, to avoid a handshake that is then dropped
+  assign axi_awready = write_ready & ~reset;
+  assign axi_wready = write_ready & ~reset;
+  assign axi_arready = read_ready & ~reset;
+
+  // ready rises only after AW and W are both seen, which keeps the two channels together
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
+    end else begin
+      write_ready <= idle & axi_awvalid & axi_wvalid;
+      read_ready <= idle & axi_arvalid & ~(axi_awvalid & axi_wvalid);
+    end
+  end
+
+  // transaction state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+      req_valid <= 1'b0;
+      read_wait <= 3'd0;
+      axi_bvalid <= 1'b0;
+      axi_bresp <= RESP_OKAY;
+      axi_rvalid <= 1'b0;
+      axi_rresp <= RESP_OKAY;
+    end else begin
+      req_valid <= (write_handshake & write_ok) | (read_handshake & read_ok);
+
+      if (write_handshake | read_handshake) begin
+        busy <= 1'b1;
+      end else if ((axi_bvalid & axi_bready) | (axi_rvalid & axi_rready)) begin
+        busy <= 1'b0;
+      end
+
+      if (read_handshake) begin
+        read_wait <= READ_LATENCY;
+      end else if (read_wait != 3'd0) begin
+        read_wait <= read_wait - 3'd1;
+      end
+
+      if (write_handshake) begin
+        axi_bvalid <= 1'b1;
+        axi_bresp <= write_ok ? RESP_OKAY : RESP_SLVERR;
+      end else if (axi_bready) begin
+        axi_bvalid <= 1'b0;
+      end
+
+      if (read_wait == 3'd1) begin
+        axi_rvalid <= 1'b1;
+        axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+      end else if (axi_rready) begin
+        axi_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  // request to the core side, loaded whenever a ready is up because the valids must then hold
+  always_ff @(posedge clk) begin
+    if (write_ready | read_ready) begin
+      req_target <= target;
+      req_write <= write_ready;
+      req_addr <= local_address;
+      read_column <= column;
+      read_error <= ~read_ok;
+    end
+    if (write_ready) begin
+      req_wdata <= axi_wdata;
+    end
+  end
+
+  // response
+  always_ff @(posedge clk) begin
+    if (read_wait == 3'd1) begin
+      axi_rdata <= read_error ? 32'd0 : column_rdata[read_column];
+    end
+  end
+
+endmodule
