@@ -5,7 +5,7 @@ package kudu_pkg;
   localparam int DESC_WIDTH = 64;
   localparam int TIME_WIDTH = 16;
   localparam int NUM_CLASSES = 32;
-  localparam int STAGE_DEPTH = 6;
+  localparam int STAGE_DEPTH = 8;
   localparam int INTAKE_DEPTH = 16;
   localparam int NUM_BUCKETS = 32;
   localparam int BUCKET_SLOTS = 8;

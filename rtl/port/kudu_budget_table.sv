@@ -6,7 +6,7 @@ module kudu_budget_table
   input  logic                           write,
   input  logic [$clog2(NUM_CLASSES)-1:0] write_class,
   input  logic [TIME_WIDTH-1:0]          write_value,
-  input  logic [$clog2(NUM_CLASSES)-1:0] lookup_class,
+  input  logic [NUM_CLASSES-1:0]         lookup_select,
   output logic [TIME_WIDTH-1:0]          lookup_value,
   input  logic [$clog2(NUM_CLASSES)-1:0] read_class,
   output logic [TIME_WIDTH-1:0]          read_value
@@ -26,7 +26,14 @@ module kudu_budget_table
     end
   end
 
-  assign lookup_value = budget[lookup_class];
+  // the lookup select is one-hot
+  always_comb begin
+    lookup_value = '0;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      lookup_value = lookup_value | ({TIME_WIDTH{lookup_select[c]}} & budget[c]);
+    end
+  end
+
   assign read_value = budget[read_class];
 
 endmodule

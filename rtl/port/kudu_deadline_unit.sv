@@ -15,9 +15,9 @@ module kudu_deadline_unit
   output logic [DESC_WIDTH-1:0]          out_desc
 );
 
-  logic                    lookup_valid;
-  logic [DEADLINE_LSB-1:0] lookup_desc;
-  logic [TIME_WIDTH-1:0]   lookup_budget;
+  logic                    class_valid;
+  logic [DEADLINE_LSB-1:0] class_desc;
+  logic [NUM_CLASSES-1:0]  class_select;
   logic [TIME_WIDTH-1:0]   budget;
 
   kudu_budget_table u_budget (
@@ -26,43 +26,45 @@ module kudu_deadline_unit
     .write(budget_write),
     .write_class(budget_class),
     .write_value(budget_value),
-    .lookup_class(in_desc[CLASS_MSB:CLASS_LSB]),
+    .lookup_select(class_select),
     .lookup_value(budget),
     .read_class(budget_class),
     .read_value(budget_read)
   );
 
-  // budget lookup
+  // class decode
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      lookup_valid <= 1'b0;
+      class_valid <= 1'b0;
     end else begin
-      lookup_valid <= in_valid;
+      class_valid <= in_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (in_valid) begin
-      lookup_desc <= in_desc;
-      lookup_budget <= budget;
+      class_desc <= in_desc;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        class_select[c] <= in_desc[CLASS_MSB:CLASS_LSB] == $clog2(NUM_CLASSES)'(c);
+      end
     end
   end
 
-  // deadline
+  // budget lookup and deadline
   always_ff @(posedge core_clk) begin
     if (reset) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= lookup_valid;
+      out_valid <= class_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (lookup_valid) begin
-      out_desc <= {time_now + lookup_budget, lookup_desc};
+    if (class_valid) begin
+      out_desc <= {time_now + budget, class_desc};
     end
   end
 
-  assign pending = lookup_valid | out_valid;
+  assign pending = class_valid | out_valid;
 
 endmodule

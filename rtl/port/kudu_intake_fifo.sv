@@ -27,9 +27,11 @@ module kudu_intake_fifo
   logic empty;
 
   logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] write_pointer_next;
+  logic [POINTER_WIDTH-1:0] write_pointer_hold;
+  logic [POINTER_WIDTH-1:0] write_pointer_step;
   logic [POINTER_WIDTH-1:0] write_gray;
-  logic [POINTER_WIDTH-1:0] write_gray_next;
+  logic [POINTER_WIDTH-1:0] write_gray_hold;
+  logic [POINTER_WIDTH-1:0] write_gray_step;
   logic [POINTER_WIDTH-1:0] write_gray_synced;
   logic [POINTER_WIDTH-1:0] full_gray;
 
@@ -63,26 +65,32 @@ module kudu_intake_fifo
 
   assign push = ing_valid & ing_ready;
 
-  always_comb begin
-    if (write_clear) begin
-      write_pointer_next = '0;
-    end else begin
-      write_pointer_next = write_pointer + POINTER_WIDTH'(push);
-    end
-  end
-
-  assign write_gray_next = write_pointer_next ^ (write_pointer_next >> 1);
+  // both outcomes of the cycle are prepared from flops and push only picks one, because ing_valid
+  // arrives late in the cycle. a clear never meets a push, since ing_ready is low then
+  assign write_pointer_hold = write_clear ? '0 : write_pointer;
+  assign write_pointer_step = write_pointer + 1'b1;
+  assign write_gray_hold = write_clear ? '0 : write_gray;
+  assign write_gray_step = write_pointer_step ^ (write_pointer_step >> 1);
   assign full_gray = {~read_gray_synced[POINTER_WIDTH-1:POINTER_WIDTH-2], read_gray_synced[POINTER_WIDTH-3:0]};
 
   always_ff @(posedge pipe_clk) begin
-    write_pointer <= write_pointer_next;
-    write_gray <= write_gray_next;
-    ing_ready <= write_open & (write_gray_next != full_gray);
-    wake <= !write_open | (write_gray_next != read_gray_synced);
+    if (push) begin
+      write_pointer <= write_pointer_step;
+      write_gray <= write_gray_step;
+      ing_ready <= write_open & (write_gray_step != full_gray);
+      wake <= !write_open | (write_gray_step != read_gray_synced);
+    end else begin
+      write_pointer <= write_pointer_hold;
+      write_gray <= write_gray_hold;
+      ing_ready <= write_open & (write_gray_hold != full_gray);
+      wake <= !write_open | (write_gray_hold != read_gray_synced);
+    end
   end
 
+  // the entry at the write pointer is free while ing_ready is high, so it is loaded without waiting for
+  // ing_valid, which arrives late and would otherwise reach every load enable. only push moves the pointer
   always_ff @(posedge pipe_clk) begin
-    if (push) begin
+    if (ing_ready) begin
       entries[write_pointer[ADDRESS_WIDTH-1:0]] <= ing_desc;
     end
   end

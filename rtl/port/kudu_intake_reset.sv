@@ -11,6 +11,7 @@ module kudu_intake_reset (
 );
 
   logic pipe_reset;
+  logic core_reset_held;
   logic core_reset_seen;
   logic read_acked;
   logic read_acked_seen;
@@ -33,7 +34,7 @@ module kudu_intake_reset (
     .STAGES(2)
   ) u_core_reset_sync (
     .clk(pipe_clk),
-    .d(core_reset_q),
+    .d(core_reset_held),
     .q(core_reset_seen)
   );
 
@@ -50,9 +51,9 @@ module kudu_intake_reset (
   assign write_clear = request & read_acked_seen;
   assign write_open = !write_reset & !request & (linked | (!read_acked_seen & read_pointer_zero));
 
-  // A reset that arrives while the last acknowledge is still high raises no new request until it falls.
-  // The write half is already empty and closed then, and a request on a stale acknowledge could let
-  // it open while the read half is entering reset again.
+  // a reset that arrives while the last acknowledge is still high raises no new request until it falls
+  // the write half is already empty and closed then, and a request on a stale acknowledge could let
+  // it open while the read half is entering reset again
   always_ff @(posedge pipe_clk) begin
     if (write_reset) begin
       request <= request | !read_acked_seen;
@@ -75,7 +76,9 @@ module kudu_intake_reset (
   // the read half stays in reset until it has seen the request come and go and the write pointer reach zero
   assign read_hold_next = core_reset_q | request_seen | (read_hold & !(read_acked & write_pointer_zero));
 
+  // a core reset pulse is held until the write half has answered it, so a short one is never missed
   always_ff @(posedge core_clk) begin
+    core_reset_held <= core_reset_q | (core_reset_held & !request_seen);
     read_hold <= read_hold_next;
     read_acked <= !core_reset_q & read_hold_next & (read_acked | request_seen);
   end

@@ -62,7 +62,7 @@ module kudu_port
   end
 
   // intake
-  // The ingress deadline field is ignored and never stored, because the deadline unit overwrites it.
+  // the ingress deadline field is ignored and never stored, because the deadline unit overwrites it
   kudu_intake_fifo u_intake (
     .pipe_clk(pipe_clk),
     .pipe_rst_n(pipe_rst_n),

@@ -25,6 +25,11 @@ module kudu_port_config
   logic        drop_count_address;
   logic        drop_clear;
   logic [31:0] drop_count;
+  logic [3:1]  drop_carry;
+  logic [3:1]  drop_byte_full;
+  logic        drop_low_byte_last;
+  logic        drop_saturated;
+  logic        drop_step;
   logic [31:0] read_data;
 
   // request register
@@ -36,12 +41,11 @@ module kudu_port_config
     end
   end
 
+  // loaded in every cycle, because request_valid qualifies them and cfg_valid arrives late
   always_ff @(posedge core_clk) begin
-    if (cfg_valid) begin
-      request_write <= cfg_write;
-      request_address <= cfg_addr;
-      request_data <= cfg_wdata;
-    end
+    request_write <= cfg_write;
+    request_address <= cfg_addr;
+    request_data <= cfg_wdata;
   end
 
   assign budget_address = request_address < 6'(NUM_CLASSES);
@@ -55,14 +59,38 @@ module kudu_port_config
   // staging drop counter
   assign drop_clear = request_valid & request_write & drop_count_address & (request_data == '0);
 
+  // the counter steps a byte at a time. the carry into each byte and the saturation are kept in flags
+  // that are set one step ahead, so that no wide compare or carry chain sits in front of the load enables
+  assign drop_step = drop & !drop_saturated;
+
+  always_comb begin
+    for (int b = 1; b < 4; b++) begin
+      drop_byte_full[b] = drop_count[8*b +: 8] == 8'hff;
+    end
+    drop_low_byte_last = drop_count[7:0] == 8'hfe;
+  end
+
   // a drop in the cycle of a clear is kept
   always_ff @(posedge core_clk) begin
     if (reset) begin
       drop_count <= '0;
+      drop_carry <= '0;
+      drop_saturated <= 1'b0;
     end else if (drop_clear) begin
       drop_count <= {31'b0, drop};
-    end else if (drop && drop_count != '1) begin
-      drop_count <= drop_count + 1'b1;
+      drop_carry <= '0;
+      drop_saturated <= 1'b0;
+    end else if (drop_step) begin
+      drop_count[7:0] <= drop_count[7:0] + 1'b1;
+      for (int b = 1; b < 4; b++) begin
+        if (drop_carry[b]) begin
+          drop_count[8*b +: 8] <= drop_count[8*b +: 8] + 1'b1;
+        end
+      end
+      drop_carry[1] <= drop_low_byte_last;
+      drop_carry[2] <= drop_low_byte_last & drop_byte_full[1];
+      drop_carry[3] <= drop_low_byte_last & drop_byte_full[1] & drop_byte_full[2];
+      drop_saturated <= drop_low_byte_last & drop_byte_full[1] & drop_byte_full[2] & drop_byte_full[3];
     end
   end
 

@@ -23,8 +23,8 @@ module kudu_send_arbiter
   assign eligible = head_valid & credit_available;
 
   // pairwise order
-  // Only the upper triangle is compared and the lower one is its complement. Two deadlines exactly 2^15
-  // apart are each before the other, and the complement keeps the grant one-hot.
+  // only the upper triangle is compared and the lower one is its complement. two deadlines exactly 2^15
+  // apart are each before the other, and the complement keeps the grant one-hot
   always_comb begin
     ahead = '0;
     beats = '0;

@@ -29,9 +29,9 @@ module kudu_stage_fifo
   assign ring_empty = count == '0;
   assign full = head_valid & (count == COUNT_WIDTH'(RING_DEPTH));
 
-  // Write the ring whenever the head is occupied, without looking at pop, to keep the late grant off the
-  // ring's load enables. When the same edge pops an only head, the descriptor also goes to the head and
-  // the ring copy is left unclaimed.
+  // write the ring whenever the head is occupied, without looking at pop, to keep the late grant off the
+  // ring's load enables. when the same edge pops an only head, the descriptor also goes to the head and
+  // the ring copy is left unclaimed
   assign ring_write = write & head_valid;
   assign ring_add = ring_write & !(pop & ring_empty);
   assign ring_take = pop & !ring_empty;
