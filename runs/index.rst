@@ -1,0 +1,37 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates
+and the specified uncertainty. Figures before the clock tree use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 10 10 10 10 8 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area or cells
+   * - :doc:`stage_depth`
+     - kudu_port
+     - synthesis, depths 5 to 8
+     - -13 at depth 8
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - 10,120 to 12,613 cells
+   * - :doc:`kudu_edf_trial_route`
+     - kudu_edf
+     - global route (trial)
+     - 0 (trial SDC)
+     - 0
+     - not run
+     - 0 (1,823 after the first pass)
+     - not run
+     - 71,353 cells, die 449.3 x 224.6 um

@@ -1,0 +1,49 @@
+include = "signoff/kudu_edf.limits.toml"
+design = "designs/kudu_edf.json"
+
+[files]
+synth = "build/kudu_edf/synth.v"
+def = "build/kudu_edf/final.def"
+gds = "build/kudu_edf/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kudu_edf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kudu_edf.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# scan chain ends in functional mode keep the time bus and egress budgets
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.427]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.533]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# shift mode gives half the scan period to each side of the block edge
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# clocks, resets and static test inputs
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
