@@ -1,0 +1,114 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+FLOW_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_SS_LIBS := $(foreach vt,RVT LVT,$(foreach group,INVBUF AO OA SIMPLE SEQ,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+SRAM_LIB := $(ASAP7_LIB)/fakeram_256x64.lib
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+
+KUDU_COMMON_RTL ?= rtl/common/kudu_pkg.sv rtl/common/kudu_sync.sv rtl/common/kudu_reset_sync.sv rtl/common/kudu_clock_gate.sv
+KUDU_PORT_RTL ?= $(KUDU_COMMON_RTL) $(sort $(wildcard rtl/port/*.sv))
+KUDU_EDF_RTL ?= $(KUDU_COMMON_RTL) rtl/common/kudu_clock_mux.sv rtl/common/kudu_sram_256x64.sv \
+	$(sort $(wildcard rtl/top/*.sv)) rtl/port/kudu_port.sv
+
+block_rtl = $(if $(filter kudu_edf,$(1)),$(KUDU_EDF_RTL),$(KUDU_PORT_RTL))
+block_clocks = $(if $(filter kudu_edf,$(1)),core_clk cfg_clk $(foreach n,0 1 2 3 4 5 6 7,pipe_clk_$(n)),core_clk pipe_clk)
+block_libs = $(ASAP7_SS_LIBS) $(if $(filter kudu_edf,$(1)),$(SRAM_LIB))
+
+# content stamps
+# A stamp is rewritten only when the hash of its inputs or the tool's version changes, so a stage reruns
+# on new content and never on a new date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: tools-always
+tools-always:
+
+# synthesis
+define run_synthesis
+	@echo "synthesis of $(1)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) \
+	SYNTH_LIBS="$(ASAP7_SS_LIBS) $(3)" SYNTH_RTL="$(2)" SYNTH_BLACKBOXES="$(4)" SYNTH_SDC=constraints/$(1).func.sdc \
+	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "^cells\|^area\|slack" $(@D)/synth_results.txt
+endef
+
+build/kudu_port/synth.stamp: tools-always
+	$(call content_stamp,$(KUDU_PORT_RTL) constraints/kudu_port.func.sdc tools/synth.tcl tools/tools.mk,$(GATESYN) --version)
+
+build/kudu_port/synth.v: build/kudu_port/synth.stamp
+	$(call run_synthesis,kudu_port,$(KUDU_PORT_RTL),,)
+
+build/kudu_edf/synth.stamp: tools-always
+	$(call content_stamp,$(KUDU_EDF_RTL) constraints/kudu_edf.func.sdc tools/synth.tcl tools/tools.mk,$(GATESYN) --version)
+
+build/kudu_edf/synth.v: build/kudu_edf/synth.stamp
+	$(call run_synthesis,kudu_edf,$(KUDU_EDF_RTL),$(SRAM_LIB),kudu_port)
+
+# layout stages
+# Each stage starts from the database of the one before and is rerun when that database, its own
+# scripts or the constraints change.
+define run_layout
+	@echo "$(2) of $(1)"
+	@BLOCK_BUILD=$(@D) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/$(1)/$(2).tcl > $(@D)/$(2).log 2>&1 \
+	|| { grep -h "FLOW-FAIL\|ERROR\|Error" $(@D)/$(2).log | head -20; exit 1; }
+endef
+
+build/%/floorplan.stamp: build/%/synth.v tools-always
+	$(call content_stamp,$< flow/lib.tcl flow/$*/setup.tcl flow/$*/floorplan.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
+
+build/%/floorplan.odb: build/%/floorplan.stamp
+	$(call run_layout,$*,floorplan)
+
+build/%/place.stamp: build/%/floorplan.odb tools-always
+	$(call content_stamp,$< flow/lib.tcl flow/$*/setup.tcl flow/$*/place.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
+
+build/%/place.odb: build/%/place.stamp
+	$(call run_layout,$*,place)
+	@cat $(@D)/place_slack.rpt
+
+.PRECIOUS: build/%/floorplan.stamp build/%/floorplan.odb build/%/place.stamp build/%/place.odb
+
+# equivalence of the placed netlist with the RTL
+# The reference and a copy of the netlist lose the scan outputs, and scan_en is held low, so the
+# chains that the layout stitched play no part.
+build/%/eqcheck/in/ref.v: build/%/place.odb tools/eqcheck_job.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@echo "reference of $*"
+	@$(GATESYN) ref --top $* $(foreach lib,$(call block_libs,$*),--lib $(lib)) --remove-port scan_out \
+		--findings $(@D)/findings.txt -o $@ $(call block_rtl,$*) > $(@D)/ref.log 2>&1 || { tail -5 $(@D)/ref.log; exit 1; }
+	@tclsh tools/eqcheck_job.tcl $* $(realpath build/$*)/eqcheck "$(call block_clocks,$*)" $(call block_libs,$*)
+
+# eqcheck refuses a path through the build link, so it runs in the real folder
+define run_eqcheck
+	@echo "equivalence of $(1)"
+	@cd $(realpath build/$(1)/eqcheck) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+# stage targets
+.PHONY: synth-kudu_port floorplan-kudu_port place-kudu_port equivalence-kudu_port
+.PHONY: synth-kudu_edf floorplan-kudu_edf place-kudu_edf
+synth-kudu_port: build/kudu_port/synth.v
+floorplan-kudu_port: build/kudu_port/floorplan.odb
+place-kudu_port: build/kudu_port/place.odb
+equivalence-kudu_port: build/kudu_port/eqcheck/in/ref.v
+	$(call run_eqcheck,kudu_port)
+synth-kudu_edf: build/kudu_edf/synth.v
+floorplan-kudu_edf: build/kudu_edf/floorplan.odb
+place-kudu_edf: build/kudu_edf/place.odb
+
+# installed tools
+# CI stops here when a tool is missing, since a check that cannot run must fail.
+.PHONY: tools-check
+tools-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) signoff verilator openroad yosys; do \
+		command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
