@@ -1,0 +1,33 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BLOCK_BUILD)
+set top kudu_edf
+set constraints constraints/kudu_edf.func.sdc
+
+# partition views
+# The partition's run leaves its abstract and slow timing view in its own build folder. A trial before
+# that run can name another folder with both files in PORT_VIEWS.
+set port_views build/kudu_port
+if {[info exists ::env(PORT_VIEWS)]} {
+    set port_views $::env(PORT_VIEWS)
+}
+set port_lef $port_views/kudu_port.lef
+set port_lib $port_views/kudu_port.lib
+set ram_lef $platform/lef/fakeram_256x64.lef
+set ram_lib $platform/lib/NLDM/fakeram_256x64.lib
+
+# slow corner, rvt and lvt
+foreach group {INVBUF AO OA SIMPLE SEQ} {
+    foreach vt {RVT LVT} {
+        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+    }
+}
+read_liberty $ram_lib
+read_liberty $port_lib
+
+set site asap7sc7p5t
+set tap TAPCELL_ASAP7_75t_R
+
+# reset synchronizers stay plain flops
+set scan_exclude {u_reset_pipe.u_sync.* u_cfg_reset_sync.*}
+
+set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFASRHQNx1_* ICG*DC_*}

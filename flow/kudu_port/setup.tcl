@@ -1,0 +1,26 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BLOCK_BUILD)
+set top kudu_port
+set constraints constraints/kudu_port.func.sdc
+
+# slow corner, rvt and lvt
+foreach group {INVBUF AO OA SIMPLE SEQ} {
+    foreach vt {RVT LVT} {
+        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+    }
+}
+
+set site asap7sc7p5t
+set tap TAPCELL_ASAP7_75t_R
+set utilization 0.58
+
+# taps, port buffers and repair add about 5% to the synthesized cell area by the end of placement
+set placement_growth 1.05
+set aspect 0.57
+set margin 1.08
+
+# reset synchronizers stay plain flops
+set scan_exclude {u_intake.u_reset.u_pipe_reset.*}
+set scan_chains {core_clk {0 1 2 3 4 5} pipe_clk {6 7}}
+
+set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFASRHQNx1_* ICG*DC_*}
