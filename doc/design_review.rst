@@ -128,8 +128,9 @@ from the second. Each fix is in the specification, and none relaxes a target.
      - Budgets up to 2^15 let waiting deadlines differ by more than half the
        range, so no head compared earliest and the merge stopped.
      - serious
-     - Budgets stay below 12,288 ticks, and every arbiter falls back to its
-       rotating pick when no winner is found.
+     - Budgets stay below 12,288 ticks. When no head compares earliest, the
+       send arbiter takes its rotating pick and the merge arbiter its least
+       recently granted head.
      - ``+test=config``
    * - S4 reset assertion corrupts a setting
      - An asynchronous assertion into synchronous-reset flops reached a

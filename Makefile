@@ -1,0 +1,74 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+PYTHON ?= python3
+SIGNOFF ?= signoff
+VERILATOR ?= verilator
+BENCH_THREADS ?= 4
+
+include tools/tools.mk
+include tools/kudu_edf.mk
+
+KUDU_ALL_RTL := rtl/common/kudu_pkg.sv $(filter-out rtl/common/kudu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+	$(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+BENCH_FILES := model/kudu_model.sv $(sort $(wildcard tb/*.sv))
+BENCH_MODELS := $(sort $(wildcard tb/models/*.v))
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("designs/kudu_edf.json"))["bench"]["plusargs"]))')
+
+.PHONY: all lint bench ci signoff views clean
+
+all: bench place-kudu_port
+
+# lint
+lint:
+	$(VERILATOR) --lint-only -Wall -Wno-fatal --top-module kudu_edf $(KUDU_ALL_RTL) tb/models/fakeram_256x64.v
+
+# testbench, every run of designs/kudu_edf.json, as the sign-off tool builds it
+build/bench/obj/Vkudu_tb: $(KUDU_ALL_RTL) $(BENCH_FILES) $(BENCH_MODELS)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) --top-module kudu_tb \
+		-Mdir $(@D) -o Vkudu_tb $(KUDU_ALL_RTL) $(BENCH_MODELS) $(BENCH_FILES) > build/bench/verilate.log 2>&1 \
+		|| { tail -30 build/bench/verilate.log; exit 1; }
+
+bench: build/bench/obj/Vkudu_tb
+	@status=0; for run in $(BENCH_RUNS); do \
+		args=$$(echo $$run | tr ',' ' '); \
+		build/bench/obj/Vkudu_tb $$args +period_ns=1.0667 > build/bench/$$run.log 2>&1; \
+		last=$$(tail -1 build/bench/$$run.log); \
+		printf '%-40s %s\n' "$$run" "$$last"; \
+		grep -h '^FIGURE' build/bench/$$run.log || true; \
+		[ "$$last" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# CI: sign-off groups that need only sources, the partition's flow through global placement,
+# equivalence of its placed netlist, early sign-off of both levels and the layout targets
+ci: tools-check
+	$(SIGNOFF) run signoff/kudu_edf.toml --only lock,design,bench --out build/ci/kudu_edf
+	$(SIGNOFF) run signoff/kudu_port.toml --only lock,design,bench --out build/ci/kudu_port
+	$(MAKE) place-kudu_port
+	$(MAKE) equivalence-kudu_port
+	$(SIGNOFF) run signoff/kudu_port.toml --early build/kudu_port/place.def --out build/ci/early_kudu_port
+	$(MAKE) synth-kudu_edf
+	$(SIGNOFF) run signoff/kudu_edf.toml --early build/kudu_edf/synth.v --out build/ci/early_kudu_edf
+	$(MAKE) layout-check-kudu_port layout-check-fails
+
+# floorplan and scan targets of the placed partition, and the same check seen to fail on wrong targets
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PORT_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef
+
+.PHONY: layout-check-kudu_port layout-check-fails
+layout-check-kudu_port: build/kudu_port/place.odb
+	$(PYTHON) scripts/check_layout.py --def build/kudu_port/place.def --targets scripts/targets/kudu_port.toml \
+		--lef $(PORT_LEFS) --settings flow/kudu_port/place.tcl
+
+layout-check-fails: build/kudu_port/place.odb
+	@if $(PYTHON) scripts/check_layout.py --def build/kudu_port/place.def --targets tests/cases/kudu_port_swapped_sides.toml \
+		--lef $(PORT_LEFS) > build/kudu_port/layout_check_fails.log 2>&1; then \
+		echo "the layout check passed wrong targets"; exit 1; \
+	else grep -c '^FAIL' build/kudu_port/layout_check_fails.log | sed 's/$$/ failures on wrong targets, as expected/'; fi
+
+signoff:
+	$(SIGNOFF) run signoff/kudu_port.toml
+	$(SIGNOFF) run signoff/kudu_edf.toml
+
+clean:
+	rm -rf build/*
