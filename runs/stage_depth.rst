@@ -30,7 +30,7 @@ kept by name.
      - -13.0
 
 Every depth lies well below the planned 22,000 cells, so the deepest allowed depth, 8, comes nearest and is set
-in the shared package (commit c1021fe). The partition holds fewer cells than planned because inferred clock gates
+in kudu_pkg (commit c1021fe). The partition holds fewer cells than planned because inferred clock gates
 replace the load-enable multiplexers of the intake FIFO, the staging FIFOs and the budget table.
 
 The same script put the top at 72,906 cells with 15,227 registers, against the planned 25,000 and the ceiling of

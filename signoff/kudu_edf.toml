@@ -47,3 +47,6 @@ load_ff = 10.0
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[macro]]
+name = "kudu_port"

@@ -61,6 +61,24 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 [[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.693]
+output_ns = [0.0, 0.693]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# shift mode gives half the scan period to each side of the block edge
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# clocks, resets and wake
+[[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
