@@ -45,7 +45,16 @@
     "instance": "dut.u_port_0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=calendar",
+      "+test=incast",
+      "+test=config",
+      "+test=pacing",
+      "+test=idle_gates",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1663 @@
+`timescale 1ns/1ps
+
+module kudu_tb;
+
+  import kudu_pkg::*;
+  import kudu_model::*;
+
+  localparam int PORTS = NUM_PORTS;
+  localparam int AXI_WAIT = 64;
+  localparam int AXI_LATENCY = 8;
+  localparam int READY_FALL = 11;
+  localparam int READY_RISE = 17;
+  localparam int AXI_QUIET = 8;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int LINK_ENTER = 0;
+  localparam int LINK_HELD = 1;
+  localparam int LINK_EXIT = 2;
+  localparam int LINK_UP = 3;
+
+  kudu_model model;
+  string test_name;
+  int seed;
+  int watchdog_ns;
+
+  // clocks
+  real core_period;
+  real pipe_period;
+  logic core_clk;
+  logic cfg_clk;
+  logic scan_clk;
+  logic [PORTS-1:0] pipe_clk;
+
+  // resets
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic [PORTS-1:0] pipe_rst_n;
+  bit core_reset_held;
+  bit cfg_reset_held;
+  bit [PORTS-1:0] pipe_reset_held;
+  int core_fall_cycle;
+
+  // ports
+  logic [PORTS-1:0] ing_valid;
+  logic [PORTS-1:0] ing_ready;
+  logic [63:0] ing_desc [PORTS];
+  logic [PORTS-1:0] egr_valid;
+  logic [63:0] egr_desc [PORTS];
+  logic [15:0] time_now;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [15:0] axi_awaddr;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [15:0] axi_araddr;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic scan_mode;
+  logic scan_en;
+  logic [79:0] scan_in;
+  logic [79:0] scan_out;
+
+  int cycle;
+  int errors;
+
+  function automatic void fail(string text);
+    model.error(text);
+  endfunction
+
+  // xorshift, so that every simulator draws the same stream
+  int unsigned random_state;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  // clock generation
+  initial begin
+    core_period = 1.0667;
+    pipe_period = 1.28;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 0;
+    cfg_clk = 0;
+    scan_clk = 0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1;
+      cfg_clk = ~cfg_clk;
+      #(core_period / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : pipe_clock
+    initial begin
+      pipe_clk[p] = 0;
+      #(0.07 + 0.149 * p);
+      forever begin
+        #(pipe_period / 2.0);
+        pipe_clk[p] = 1;
+        #(pipe_period / 2.0);
+        pipe_clk[p] = 0;
+      end
+    end
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  kudu_edf dut (
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .pipe_clk_0(pipe_clk[0]),
+    .pipe_clk_1(pipe_clk[1]),
+    .pipe_clk_2(pipe_clk[2]),
+    .pipe_clk_3(pipe_clk[3]),
+    .pipe_clk_4(pipe_clk[4]),
+    .pipe_clk_5(pipe_clk[5]),
+    .pipe_clk_6(pipe_clk[6]),
+    .pipe_clk_7(pipe_clk[7]),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .pipe_rst_n_0(pipe_rst_n[0]),
+    .pipe_rst_n_1(pipe_rst_n[1]),
+    .pipe_rst_n_2(pipe_rst_n[2]),
+    .pipe_rst_n_3(pipe_rst_n[3]),
+    .pipe_rst_n_4(pipe_rst_n[4]),
+    .pipe_rst_n_5(pipe_rst_n[5]),
+    .pipe_rst_n_6(pipe_rst_n[6]),
+    .pipe_rst_n_7(pipe_rst_n[7]),
+    .ing_valid_0(ing_valid[0]),
+    .ing_ready_0(ing_ready[0]),
+    .ing_desc_0(ing_desc[0]),
+    .ing_valid_1(ing_valid[1]),
+    .ing_ready_1(ing_ready[1]),
+    .ing_desc_1(ing_desc[1]),
+    .ing_valid_2(ing_valid[2]),
+    .ing_ready_2(ing_ready[2]),
+    .ing_desc_2(ing_desc[2]),
+    .ing_valid_3(ing_valid[3]),
+    .ing_ready_3(ing_ready[3]),
+    .ing_desc_3(ing_desc[3]),
+    .ing_valid_4(ing_valid[4]),
+    .ing_ready_4(ing_ready[4]),
+    .ing_desc_4(ing_desc[4]),
+    .ing_valid_5(ing_valid[5]),
+    .ing_ready_5(ing_ready[5]),
+    .ing_desc_5(ing_desc[5]),
+    .ing_valid_6(ing_valid[6]),
+    .ing_ready_6(ing_ready[6]),
+    .ing_desc_6(ing_desc[6]),
+    .ing_valid_7(ing_valid[7]),
+    .ing_ready_7(ing_ready[7]),
+    .ing_desc_7(ing_desc[7]),
+    .egr_valid_0(egr_valid[0]),
+    .egr_desc_0(egr_desc[0]),
+    .egr_valid_1(egr_valid[1]),
+    .egr_desc_1(egr_desc[1]),
+    .egr_valid_2(egr_valid[2]),
+    .egr_desc_2(egr_desc[2]),
+    .egr_valid_3(egr_valid[3]),
+    .egr_desc_3(egr_desc[3]),
+    .egr_valid_4(egr_valid[4]),
+    .egr_desc_4(egr_desc[4]),
+    .egr_valid_5(egr_valid[5]),
+    .egr_desc_5(egr_desc[5]),
+    .egr_valid_6(egr_valid[6]),
+    .egr_desc_6(egr_desc[6]),
+    .egr_valid_7(egr_valid[7]),
+    .egr_desc_7(egr_desc[7]),
+    .time_now(time_now),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // time bus
+  longint time_abs;
+  int time_step;
+  int time_count;
+
+  always @(negedge core_clk) begin
+    if (time_step > 0) begin
+      time_count++;
+      if (time_count >= time_step) begin
+        time_count = 0;
+        time_abs++;
+      end
+    end
+    time_now <= 16'(time_abs);
+  end
+
+  always @(posedge core_clk) model.tick(cycle, time_abs);
+
+  // ingress traffic settings
+  int offer_percent [PORTS];
+  int link_spacing [PORTS];
+  int link_quota [PORTS];
+  int link_ports [PORTS][$];
+  int link_classes [PORTS][$];
+  logic [63:0] directed [PORTS][$];
+  int serial [PORTS];
+  int pipe_cycle [PORTS];
+  int idle_count [PORTS];
+  bit taken [PORTS];
+  kudu_entry last_entry [PORTS];
+  int link_state [PORTS];
+  int link_timer [PORTS];
+  bit link_reset_seen [PORTS];
+  bit link_core_reset [PORTS];
+  int transfers [PORTS];
+  bit admit_measure [PORTS];
+  bit admit_marks [PORTS][$];
+
+  function automatic logic [63:0] make_descriptor(int partition, int port, int class_index);
+    logic [63:0] descriptor;
+    descriptor[63:48] = 16'(next_random());
+    descriptor[47:43] = 5'(class_index);
+    descriptor[42:40] = 3'(port);
+    descriptor[39:37] = 3'(partition);
+    descriptor[36:24] = 13'(next_random());
+    descriptor[23:0] = 24'(serial[partition]);
+    serial[partition]++;
+    return descriptor;
+  endfunction
+
+  for (genvar p = 0; p < PORTS; p++) begin : link
+
+    always @(negedge pipe_clk[p]) begin
+      if (ing_valid[p] !== 1'b1 || taken[p]) begin
+        if (directed[p].size() > 0) begin
+          ing_valid[p] <= 1'b1;
+          ing_desc[p] <= directed[p].pop_front();
+        end else if (link_quota[p] != 0 && link_ports[p].size() > 0 && idle_count[p] >= link_spacing[p] &&
+                     int'(next_random() % 100) < offer_percent[p]) begin
+          ing_valid[p] <= 1'b1;
+          ing_desc[p] <= make_descriptor(p, link_ports[p][next_random() % link_ports[p].size()],
+                                         link_classes[p][next_random() % link_classes[p].size()]);
+          if (link_quota[p] > 0) link_quota[p]--;
+          idle_count[p] = 0;
+        end else begin
+          ing_valid[p] <= 1'b0;
+          ing_desc[p] <= {next_random(), next_random()};
+          idle_count[p]++;
+        end
+      end
+    end
+
+    always @(posedge pipe_clk[p]) begin
+      bit in_reset;
+      pipe_cycle[p]++;
+      taken[p] = 0;
+      in_reset = pipe_reset_held[p] || core_reset_held;
+      if (in_reset && !link_reset_seen[p]) begin
+        link_state[p] = LINK_ENTER;
+        link_timer[p] = 0;
+      end else if (!in_reset && link_reset_seen[p]) begin
+        link_state[p] = LINK_EXIT;
+        link_timer[p] = 0;
+      end
+      if (core_reset_held) link_core_reset[p] = 1;
+      link_reset_seen[p] = in_reset;
+      link_timer[p]++;
+
+      case (link_state[p])
+        LINK_ENTER: begin
+          if (link_timer[p] >= READY_FALL) link_state[p] = LINK_HELD;
+        end
+        LINK_HELD: begin
+          if (ing_ready[p] !== 1'b0) fail($sformatf("ing_ready_%0d is %b while link %0d is in reset", p, ing_ready[p], p));
+        end
+        LINK_EXIT: begin
+          if (ing_ready[p] === 1'b1) begin
+            link_state[p] = LINK_UP;
+            link_core_reset[p] = 0;
+          end else if (ing_ready[p] !== 1'b0) begin
+            fail($sformatf("ing_ready_%0d is %b after reset", p, ing_ready[p]));
+          end else if (link_timer[p] > READY_RISE) begin
+            fail($sformatf("ing_ready_%0d still low %0d pipe cycles after reset", p, link_timer[p]));
+            link_timer[p] = 0;
+          end
+        end
+        default: begin
+          if (ing_ready[p] !== 1'b1) fail($sformatf("ing_ready_%0d is %b outside reset", p, ing_ready[p]));
+        end
+      endcase
+
+      if (ing_valid[p] === 1'b1 && ing_ready[p] === 1'b1) begin
+        kudu_entry entry;
+        if (link_state[p] == LINK_HELD) fail($sformatf("link %0d took a transfer in reset", p));
+        entry = model.accept(p, ing_desc[p], cycle, pipe_cycle[p]);
+        if (link_state[p] == LINK_ENTER || link_state[p] == LINK_HELD) begin
+          if (link_core_reset[p]) model.doom(entry, core_fall_cycle);
+          else entry.discard_possible = 1;
+        end
+        last_entry[p] = entry;
+        taken[p] = 1;
+        transfers[p]++;
+      end
+      if (admit_measure[p]) admit_marks[p].push_back(taken[p]);
+    end
+  end
+
+  // egress
+  bit trace;
+  logic [63:0] egress_last [PORTS];
+  bit egress_hold [PORTS];
+  bit egress_armed;
+  int releases [PORTS];
+  int release_marks [PORTS][$];
+
+  always @(posedge core_clk) begin
+    if (egress_armed) begin
+      for (int o = 0; o < PORTS; o++) begin
+        if (egr_valid[o] === 1'b1) begin
+          if (core_reset_held && cycle >= core_fall_cycle + CORE_RESET_EGRESS)
+            fail($sformatf("egr_valid_%0d high in core reset", o));
+          if (trace) $display("release %0d cycle %0d %h", o, cycle, egr_desc[o]);
+          model.release_descriptor(o, egr_desc[o], cycle);
+          egress_last[o] = egr_desc[o];
+          egress_hold[o] = !core_reset_held;
+          releases[o]++;
+          release_marks[o].push_back(cycle);
+        end else if (egr_valid[o] !== 1'b0) begin
+          fail($sformatf("egr_valid_%0d is %b", o, egr_valid[o]));
+        end else if (egress_hold[o] && egr_desc[o] !== egress_last[o]) begin
+          fail($sformatf("egr_desc_%0d changed to %h while egr_valid_%0d was low", o, egr_desc[o], o));
+          egress_last[o] = egr_desc[o];
+        end
+      end
+    end
+  end
+
+  // AXI monitor
+  bit axi_armed;
+  bit axi_outstanding;
+  bit axi_outstanding_read;
+  bit axi_read_mapped;
+  int axi_since;
+  int axi_read_latency;
+  int axi_quiet_edges;
+  logic axi_bvalid_last;
+  logic axi_bready_last;
+  logic [1:0] axi_bresp_last;
+  logic axi_rvalid_last;
+  logic axi_rready_last;
+  logic [33:0] axi_read_last;
+
+  always @(posedge cfg_clk) begin
+    if (core_reset_held || cfg_reset_held) axi_quiet_edges++;
+    else axi_quiet_edges = 0;
+    if (cfg_reset_held) axi_outstanding = 0;
+    if (axi_armed && !cfg_reset_held) begin
+      bit address_taken;
+      bit write_taken;
+      bit read_taken;
+      write_taken = axi_awvalid === 1'b1 && axi_awready === 1'b1;
+      read_taken = axi_arvalid === 1'b1 && axi_arready === 1'b1;
+      address_taken = write_taken || read_taken;
+      if (axi_quiet_edges >= AXI_QUIET && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
+        fail("AXI ready high in reset");
+      if (write_taken && read_taken) fail("read and write address taken in one cycle");
+      if (axi_awready !== axi_wready) fail("axi_awready and axi_wready differ");
+      if (axi_awready === 1'b1 && !(axi_awvalid === 1'b1 && axi_wvalid === 1'b1))
+        fail("axi_awready high without both write valids");
+      if (axi_bvalid_last === 1'b1 && axi_bready_last !== 1'b1 && (axi_bvalid !== 1'b1 || axi_bresp !== axi_bresp_last))
+        fail("write response changed before it was taken");
+      if (axi_rvalid_last === 1'b1 && axi_rready_last !== 1'b1 &&
+          (axi_rvalid !== 1'b1 || {axi_rresp, axi_rdata} !== axi_read_last))
+        fail("read response changed before it was taken");
+      if (axi_bvalid === 1'b1 && (axi_bresp !== OKAY && axi_bresp !== SLVERR)) fail($sformatf("bresp %b", axi_bresp));
+      if (axi_rvalid === 1'b1 && (axi_rresp !== OKAY && axi_rresp !== SLVERR)) fail($sformatf("rresp %b", axi_rresp));
+      if (axi_bvalid !== 1'b0 && axi_bvalid !== 1'b1) fail("axi_bvalid unknown");
+      if (axi_rvalid !== 1'b0 && axi_rvalid !== 1'b1) fail("axi_rvalid unknown");
+      if (axi_outstanding) begin
+        axi_since++;
+        if (address_taken) fail("AXI address taken while a transaction was outstanding");
+        if (!axi_outstanding_read && axi_rvalid === 1'b1) fail("read response during a write");
+        if (axi_outstanding_read && axi_bvalid === 1'b1) fail("write response during a read");
+        if (axi_outstanding_read && axi_rvalid === 1'b1 && axi_rvalid_last !== 1'b1 && !core_reset_held) begin
+          if (axi_since > AXI_LATENCY) fail($sformatf("read answered after %0d cfg cycles", axi_since));
+          if (axi_read_mapped) begin
+            if (axi_read_latency < 0) axi_read_latency = axi_since;
+            else if (axi_read_latency != axi_since)
+              fail($sformatf("read answered after %0d cfg cycles, earlier after %0d", axi_since, axi_read_latency));
+          end
+        end
+        if (!axi_outstanding_read && axi_bvalid === 1'b1 && axi_bvalid_last !== 1'b1 && axi_since > AXI_LATENCY)
+          fail($sformatf("write answered after %0d cfg cycles", axi_since));
+        if ((axi_bvalid === 1'b1 && axi_bready === 1'b1) || (axi_rvalid === 1'b1 && axi_rready === 1'b1))
+          axi_outstanding = 0;
+      end else begin
+        if ((axi_bvalid === 1'b1 && axi_bvalid_last !== 1'b1) || (axi_rvalid === 1'b1 && axi_rvalid_last !== 1'b1))
+          fail("AXI response without a request");
+        if (write_taken) begin
+          axi_outstanding = 1;
+          axi_outstanding_read = 0;
+          axi_since = 0;
+        end else if (read_taken) begin
+          int kind;
+          int unit;
+          int index;
+          decode(axi_araddr, kind, unit, index);
+          axi_outstanding = 1;
+          axi_outstanding_read = 1;
+          axi_read_mapped = kind != REG_UNMAPPED;
+          axi_since = 0;
+        end
+      end
+    end
+    axi_bvalid_last = axi_bvalid;
+    axi_bready_last = axi_bready;
+    axi_bresp_last = axi_bresp;
+    axi_rvalid_last = axi_rvalid;
+    axi_rready_last = axi_rready;
+    axi_read_last = {axi_rresp, axi_rdata};
+  end
+
+  // AXI master
+  int axi_handshake;
+  int axi_answer;
+  bit axi_abandon;
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response);
+    int waited;
+    response = 2'bxx;
+    @(negedge cfg_clk);
+    axi_awaddr <= address;
+    axi_awvalid <= 1'b1;
+    axi_wdata <= data;
+    axi_wstrb <= strobe;
+    axi_wvalid <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (!(axi_awready === 1'b1 && axi_wready === 1'b1) && waited < AXI_WAIT && !axi_abandon);
+    axi_handshake = cycle;
+    @(negedge cfg_clk);
+    axi_awvalid <= 1'b0;
+    axi_wvalid <= 1'b0;
+    axi_awaddr <= 16'(next_random());
+    axi_wdata <= next_random();
+    axi_wstrb <= 4'(next_random());
+    if (axi_abandon) return;
+    if (waited >= AXI_WAIT) begin
+      fail($sformatf("write to %h not taken", address));
+      return;
+    end
+    waited = 0;
+    forever begin
+      axi_bready <= (next_random() % 4) != 0;
+      @(posedge cfg_clk);
+      if (axi_bvalid === 1'b1 && axi_bready === 1'b1) break;
+      waited++;
+      if (waited >= AXI_WAIT || axi_abandon) begin
+        if (!axi_abandon) fail($sformatf("write to %h not answered", address));
+        @(negedge cfg_clk);
+        axi_bready <= 1'b0;
+        return;
+      end
+      @(negedge cfg_clk);
+    end
+    axi_answer = cycle;
+    response = axi_bresp;
+    @(negedge cfg_clk);
+    axi_bready <= 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    int waited;
+    response = 2'bxx;
+    data = 'x;
+    @(negedge cfg_clk);
+    axi_araddr <= address;
+    axi_arvalid <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (axi_arready !== 1'b1 && waited < AXI_WAIT && !axi_abandon);
+    axi_handshake = cycle;
+    @(negedge cfg_clk);
+    axi_arvalid <= 1'b0;
+    axi_araddr <= 16'(next_random());
+    if (axi_abandon) return;
+    if (waited >= AXI_WAIT) begin
+      fail($sformatf("read of %h not taken", address));
+      return;
+    end
+    waited = 0;
+    forever begin
+      axi_rready <= (next_random() % 4) != 0;
+      @(posedge cfg_clk);
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) break;
+      waited++;
+      if (waited >= AXI_WAIT || axi_abandon) begin
+        if (!axi_abandon) fail($sformatf("read of %h not answered", address));
+        @(negedge cfg_clk);
+        axi_rready <= 1'b0;
+        return;
+      end
+      @(negedge cfg_clk);
+    end
+    axi_answer = cycle;
+    response = axi_rresp;
+    data = axi_rdata;
+    @(negedge cfg_clk);
+    axi_rready <= 1'b0;
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, 4'hF, response);
+    if (response !== OKAY) fail($sformatf("write of %h to %h answered %b", data, address, response));
+    else model.write(address, data, axi_handshake, axi_answer);
+  endtask
+
+  task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              input logic [1:0] expected);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    if (response !== expected)
+      fail($sformatf("write of %h to %h with strobe %b answered %b, expected %b", data, address, strobe, response, expected));
+    else if (response === OKAY) model.write(address, data, axi_handshake, axi_answer);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== OKAY) fail($sformatf("read of %h answered %b", address, response));
+  endtask
+
+  task automatic read_expect(input logic [15:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) fail($sformatf("read of %h gave %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic read_unmapped(input logic [15:0] address);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== SLVERR || data !== 32'd0)
+      fail($sformatf("read of unmapped %h answered %b with %h", address, response, data));
+  endtask
+
+  task automatic check_status(input int port, input logic [31:0] status, input bit pending);
+    if (^status === 1'bx) fail($sformatf("status of output %0d reads %h", port, status));
+    else begin
+      if (status[0] != (status[12:4] == 0)) fail($sformatf("status of output %0d reads %h", port, status));
+      if (status[1] != pending) fail($sformatf("status of output %0d reads %h, pending %0d expected", port, status, pending));
+      if ({status[31:13], status[3:2]} != 0) fail($sformatf("status of output %0d reads %h", port, status));
+      if (status[12:4] > 256) fail($sformatf("status of output %0d counts %0d entries", port, status[12:4]));
+    end
+  endtask
+
+  task automatic read_status(input int port, output logic [31:0] status, input bit pending = 0);
+    read_register(output_address(port, REG_STATUS), status);
+    check_status(port, status, pending);
+  endtask
+
+  task automatic set_output(input int port, input bit enabled, input int shift_value, input int gap_value);
+    logic [31:0] data;
+    write_register(output_address(port, REG_CONTROL), 0);
+    write_register(output_address(port, REG_SHIFT), shift_value);
+    read_register(output_address(port, REG_SHIFT), data);
+    if (data !== 32'(shift_value > 10 ? 10 : shift_value))
+      fail($sformatf("bucket_shift of idle output %0d reads %h after a write of %0d", port, data, shift_value));
+    model.shift_in_use(port, int'(data[3:0]));
+    write_register(output_address(port, REG_GAP), gap_value);
+    if (enabled) write_register(output_address(port, REG_CONTROL), 1);
+  endtask
+
+  task automatic set_budget(input int partition, input int class_index, input int value);
+    write_register(budget_address(partition, class_index), value);
+  endtask
+
+  task automatic set_budgets(input int classes[$], input int values[$]);
+    for (int p = 0; p < PORTS; p++)
+      foreach (classes[i]) set_budget(p, classes[i], values[i]);
+  endtask
+
+  task automatic enable_output(input int port, input bit enabled);
+    write_register(output_address(port, REG_CONTROL), enabled);
+  endtask
+
+  task automatic set_gap(input int port, input int value);
+    write_register(output_address(port, REG_GAP), value);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic void traffic(input int partition, input int percent, input int ports[$], input int classes[$],
+                                  input int quota = -1, input int spacing = 0);
+    link_ports[partition] = ports;
+    link_classes[partition] = classes;
+    offer_percent[partition] = percent;
+    link_quota[partition] = quota;
+    link_spacing[partition] = spacing;
+  endfunction
+
+  function automatic void stop_traffic();
+    for (int p = 0; p < PORTS; p++) link_quota[p] = 0;
+  endfunction
+
+  task automatic wait_links_idle();
+    int waited;
+    waited = 0;
+    while (waited < 2000) begin
+      bit busy;
+      busy = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (directed[p].size() > 0 || (ing_valid[p] === 1'b1 && link_state[p] == LINK_UP)) busy = 1;
+      if (!busy) break;
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic send(input int partition, input int port, input int class_index, output kudu_entry entry);
+    int transfers_before;
+    int waited;
+    transfers_before = transfers[partition];
+    directed[partition].push_back(make_descriptor(partition, port, class_index));
+    waited = 0;
+    while (transfers[partition] == transfers_before && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (transfers[partition] == transfers_before) fail($sformatf("link %0d took no transfer", partition));
+    entry = last_entry[partition];
+  endtask
+
+  task automatic read_counters(output logic [31:0] staging [PORTS], output logic [31:0] late [PORTS],
+                               output logic [31:0] overflow [PORTS], output logic [31:0] disabled [PORTS]);
+    for (int i = 0; i < PORTS; i++) begin
+      read_register(staging_address(i), staging[i]);
+      read_register(output_address(i, REG_LATE), late[i]);
+      read_register(output_address(i, REG_OVERFLOW), overflow[i]);
+      read_register(output_address(i, REG_DISABLED), disabled[i]);
+    end
+  endtask
+
+  task automatic clear_counters(input logic [31:0] staging [PORTS], input logic [31:0] late [PORTS],
+                                input logic [31:0] overflow [PORTS], input logic [31:0] disabled [PORTS]);
+    for (int i = 0; i < PORTS; i++) begin
+      if (staging[i] !== 0) write_register(staging_address(i), 0);
+      if (late[i] !== 0) write_register(output_address(i, REG_LATE), 0);
+      if (overflow[i] !== 0) write_register(output_address(i, REG_OVERFLOW), 0);
+      if (disabled[i] !== 0) write_register(output_address(i, REG_DISABLED), 0);
+    end
+  endtask
+
+  // advance time until every calendar is empty, so nothing is held
+  task automatic wait_empty(input bit [PORTS-1:0] pending = '0);
+    int saved_step;
+    int start;
+    logic [31:0] status;
+    saved_step = time_step;
+    start = cycle;
+    forever begin
+      bit all_empty;
+      all_empty = 1;
+      for (int o = 0; o < PORTS; o++) begin
+        read_status(o, status, pending[o]);
+        if (status[0] !== 1'b1) all_empty = 0;
+      end
+      if (all_empty) break;
+      time_step = 1;
+      wait_cycles(64);
+      if (cycle - start > 40000) begin
+        fail("calendars never emptied");
+        break;
+      end
+    end
+    time_step = saved_step;
+  endtask
+
+  // stop traffic, drain and check every counter against the model
+  task automatic settle(input string label, input bit [PORTS-1:0] pending = '0);
+    logic [31:0] staging [PORTS];
+    logic [31:0] late [PORTS];
+    logic [31:0] overflow [PORTS];
+    logic [31:0] disabled [PORTS];
+    int released;
+    stop_traffic();
+    wait_links_idle();
+    wait_cycles(96);
+    wait_empty(pending);
+    wait_cycles(32);
+    model.account();
+    read_counters(staging, late, overflow, disabled);
+    model.check_counters(staging, late, overflow, disabled);
+    if (trace) begin
+      for (int i = 0; i < PORTS; i++)
+        $display("counters %0d: staging %0d late %0d overflow %0d disabled %0d", i, staging[i], late[i], overflow[i],
+                 disabled[i]);
+    end
+    released = model.accounted - model.unreleased;
+    $display("%s: settled at cycle %0d, %0d transfers, %0d released, %0d dropped", label, cycle, model.accounted, released,
+             model.unreleased);
+    clear_counters(staging, late, overflow, disabled);
+    model.close_phase();
+  endtask
+
+  function automatic int min_window(ref int marks[$], input int first, input int last, input int width);
+    int best;
+    int low;
+    int high;
+    best = NEVER;
+    if (last - first < width) return 0;
+    low = 0;
+    high = 0;
+    for (int start = first; start + width <= last; start++) begin
+      while (low < marks.size() && marks[low] < start) low++;
+      while (high < marks.size() && marks[high] < start + width) high++;
+      if (high - low < best) best = high - low;
+    end
+    return best;
+  endfunction
+
+  // workload
+  int figure_enqueues;
+  int figure_dequeues;
+  int figure_admits;
+
+  task automatic measure_enqueues(input int ports[$], input int windows);
+    longint counts [$];
+    int edges [$];
+    int base;
+    logic [31:0] data;
+    base = cycle + 40;
+    if (base % 2 != cycle % 2) base++;
+    for (int k = 0; k <= windows; k++) begin
+      foreach (ports[j]) begin
+        while (cycle < base + 1000 * k + 24 * j) wait_cycles(1);
+        read_register(output_address(ports[j], REG_DISABLED), data);
+        counts.push_back(longint'(data));
+        edges.push_back(axi_handshake);
+      end
+    end
+    for (int k = 0; k < windows; k++) begin
+      foreach (ports[j]) begin
+        int first;
+        int second;
+        int span;
+        longint taken_count;
+        first = k * ports.size() + j;
+        second = first + ports.size();
+        span = edges[second] - edges[first];
+        taken_count = (counts[second] - counts[first]) * 1000 / span;
+        if (span != 1000) $display("enqueue window of output %0d spans %0d cycles", ports[j], span);
+        if (int'(taken_count) < figure_enqueues) figure_enqueues = int'(taken_count);
+      end
+    end
+  endtask
+
+  function automatic int admits_figure();
+    int best;
+    best = NEVER;
+    for (int p = 0; p < PORTS; p++) begin
+      int sum;
+      if (admit_marks[p].size() == 0) continue;
+      if (admit_marks[p].size() < 1000) return 0;
+      sum = 0;
+      for (int i = 0; i < 1000; i++) sum += admit_marks[p][i];
+      if (sum < best) best = sum;
+      for (int i = 1000; i < admit_marks[p].size(); i++) begin
+        sum += admit_marks[p][i] - admit_marks[p][i - 1000];
+        if (sum < best) best = sum;
+      end
+    end
+    return best == NEVER ? 0 : best;
+  endfunction
+
+  task automatic run_workload();
+    int classes[$];
+    int budgets[$];
+    int all_ports[$];
+    int measure_first;
+    int measure_last;
+    logic [31:0] status;
+    figure_enqueues = NEVER;
+    figure_dequeues = NEVER;
+    for (int c = 0; c < 8; c++) begin
+      classes.push_back(c);
+      budgets.push_back(200 + 100 * c);
+    end
+    for (int o = 0; o < PORTS; o++) all_ports.push_back(o);
+    set_budgets(classes, budgets);
+    for (int o = 0; o < PORTS; o++) set_output(o, 0, 5, 32);
+    time_step = 1;
+
+    // descriptors taken, counted as dropped by disabled outputs
+    for (int p = 0; p < PORTS; p++) traffic(p, 100, '{p}, classes);
+    wait_cycles(20);
+    for (int p = 0; p < PORTS; p++) admit_measure[p] = 1;
+    wait_cycles(280);
+    measure_enqueues(all_ports, 2);
+    for (int p = 0; p < PORTS; p++) traffic(p, 100, '{3}, classes);
+    wait_cycles(300);
+    measure_enqueues('{3}, 2);
+    for (int p = 0; p < PORTS; p++) traffic(p, 100, all_ports, classes);
+    wait_cycles(300);
+    measure_enqueues(all_ports, 2);
+    for (int p = 0; p < PORTS; p++) admit_measure[p] = 0;
+    figure_admits = admits_figure();
+    settle("workload intake");
+
+    // entries read out of enabled calendars that keep a backlog
+    for (int o = 0; o < PORTS; o++) begin
+      set_gap(o, 64);
+      enable_output(o, 1);
+    end
+    for (int p = 0; p < PORTS; p++) traffic(p, 100, all_ports, classes);
+    wait_cycles(200);
+    for (int o = 0; o < PORTS; o++) set_gap(o, 32);
+    wait_cycles(100);
+    measure_first = cycle;
+    wait_cycles(2600);
+    measure_last = cycle;
+    for (int o = 0; o < PORTS; o++) begin
+      int count;
+      read_status(o, status);
+      if (status[12:4] == 0) fail($sformatf("calendar %0d ran empty during the dequeue measurement", o));
+      count = min_window(release_marks[o], measure_first, measure_last, 1000);
+      $display("output %0d: %0d releases in its slowest 1000 cycles", o, count);
+      if (count < figure_dequeues) figure_dequeues = count;
+    end
+    settle("workload release");
+
+    $display("FIGURE enqueues_per_kcycle %0d", figure_enqueues);
+    $display("FIGURE dequeues_per_kcycle %0d", figure_dequeues);
+    $display("FIGURE admits_per_kcycle %0d", figure_admits);
+    if (figure_enqueues < 500) fail($sformatf("enqueues_per_kcycle %0d is below 500", figure_enqueues));
+    if (figure_dequeues < 500) fail($sformatf("dequeues_per_kcycle %0d is below 500", figure_dequeues));
+    if (figure_admits < 1000) fail($sformatf("admits_per_kcycle %0d is below 1000", figure_admits));
+  endtask
+
+  // register file
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [15:0] unmapped [$];
+    logic [15:0] address;
+
+    // reset values
+    for (int o = 0; o < PORTS; o++) begin
+      read_expect(output_address(o, REG_CONTROL), 0);
+      read_expect(output_address(o, REG_SHIFT), 0);
+      read_expect(output_address(o, REG_GAP), 32);
+      read_expect(output_address(o, REG_LATE), 0);
+      read_expect(output_address(o, REG_OVERFLOW), 0);
+      read_expect(output_address(o, REG_DISABLED), 0);
+      read_expect(output_address(o, REG_STATUS), 1);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      read_expect(staging_address(p), 0);
+      read_expect(budget_address(p, (p * 5) % 32), 0);
+    end
+
+    // budgets keep bits 15:0
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        int class_index;
+        class_index = (p * 7 + k * 9) % 32;
+        value = next_random();
+        write_register(budget_address(p, class_index), value);
+        read_expect(budget_address(p, class_index), {16'd0, value[15:0]});
+      end
+    end
+    write_register(budget_address(2, 5) | 16'd3, 32'hABCD_1234);
+    read_expect(budget_address(2, 5) | 16'd1, 32'h0000_1234);
+    read_expect(budget_address(2, 4), model.setting_value(budget_address(2, 4)));
+    read_expect(budget_address(2, 6), model.setting_value(budget_address(2, 6)));
+
+    // output settings
+    for (int o = 0; o < PORTS; o++) begin
+      write_register(output_address(o, REG_CONTROL), 32'hFFFF_FFFE);
+      read_expect(output_address(o, REG_CONTROL), 0);
+      write_register(output_address(o, REG_CONTROL), 32'hFFFF_FFFF);
+      read_expect(output_address(o, REG_CONTROL), 1);
+      write_register(output_address(o, REG_CONTROL), 0);
+      read_expect(output_address(o, REG_CONTROL), 0);
+      write_register(output_address(o, REG_GAP), 32'hFFFF_F000 | (o * 37 + 5));
+      read_expect(output_address(o, REG_GAP), o * 37 + 5);
+    end
+    for (int k = 0; k < 7; k++) begin
+      int written;
+      int expected;
+      case (k)
+        0: begin written = 11; expected = 10; end
+        1: begin written = 15; expected = 10; end
+        2: begin written = 10; expected = 10; end
+        3: begin written = 7; expected = 7; end
+        4: begin written = 32'hFFFF_FFF3; expected = 3; end
+        5: begin written = 1; expected = 1; end
+        default: begin written = 0; expected = 0; end
+      endcase
+      write_register(output_address(k, REG_SHIFT), written);
+      read_expect(output_address(k, REG_SHIFT), expected);
+      read_status(k, data);
+    end
+
+    // counters ignore non-zero writes, status is read only
+    for (int o = 0; o < PORTS; o++) begin
+      write_register(output_address(o, REG_LATE), 32'h1 << o);
+      write_register(output_address(o, REG_OVERFLOW), 32'hFFFF_FFFF);
+      write_register(output_address(o, REG_DISABLED), 32'h8000_0000);
+      read_expect(output_address(o, REG_LATE), 0);
+      read_expect(output_address(o, REG_OVERFLOW), 0);
+      read_expect(output_address(o, REG_DISABLED), 0);
+      write_expect(output_address(o, REG_STATUS), 32'hFFFF_FFFF, 4'hF, SLVERR);
+      read_expect(output_address(o, REG_STATUS), 1);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      write_register(staging_address(p), 32'h10 + p);
+      read_expect(staging_address(p), 0);
+    end
+
+    // partial strobes are refused
+    value = model.setting_value(budget_address(1, 1));
+    for (int strobe = 0; strobe < 15; strobe++) begin
+      write_expect(budget_address(1, 1), next_random(), 4'(strobe), SLVERR);
+      write_expect(output_address(strobe % 8, REG_CONTROL), 1, 4'(strobe), SLVERR);
+    end
+    read_expect(budget_address(1, 1), value);
+    for (int o = 0; o < PORTS; o++) read_expect(output_address(o, REG_CONTROL), 0);
+
+    // unmapped addresses
+    unmapped = '{16'h0084, 16'h00FC, 16'h0188, 16'h07FC, 16'h0784, 16'h081C, 16'h083C, 16'h08FC, 16'h0900, 16'h0A00,
+                 16'h1000, 16'h1800, 16'h2080, 16'h4000, 16'h8800, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      write_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+      read_unmapped(unmapped[i]);
+      read_unmapped(unmapped[i] | 16'd2);
+    end
+    for (int o = 0; o < PORTS; o++) read_expect(output_address(o, REG_CONTROL), 0);
+    read_expect(budget_address(0, 0), model.setting_value(budget_address(0, 0)));
+    read_expect(staging_address(0), 0);
+    read_expect(staging_address(1), 0);
+
+    // a read and a write offered together: the write goes first
+    for (int k = 0; k < 4; k++) begin
+      address = (k % 2) ? budget_address(4, 9 + k) : output_address(k, REG_GAP);
+      value = 32'(pick(100, 4000));
+      fork
+        axi_write(address, value, 4'hF, response);
+        axi_read(address, data, response);
+      join
+      model.write(address, value, axi_handshake, axi_answer);
+      if (data !== value) fail($sformatf("read beside a write of %h to %h gave %h", value, address, data));
+    end
+
+    // write address ahead of its data
+    @(negedge cfg_clk);
+    axi_awaddr <= budget_address(6, 3);
+    axi_awvalid <= 1'b1;
+    repeat (5) @(negedge cfg_clk);
+    axi_wdata <= 32'h0000_0BEE;
+    axi_wstrb <= 4'hF;
+    axi_wvalid <= 1'b1;
+    do @(posedge cfg_clk); while (axi_awready !== 1'b1);
+    @(negedge cfg_clk);
+    axi_awvalid <= 1'b0;
+    axi_wvalid <= 1'b0;
+    axi_bready <= 1'b1;
+    do @(posedge cfg_clk); while (axi_bvalid !== 1'b1);
+    if (axi_bresp !== OKAY) fail("write with late data refused");
+    @(negedge cfg_clk);
+    axi_bready <= 1'b0;
+    model.write(budget_address(6, 3), 32'h0BEE, cycle - 20, cycle);
+    read_expect(budget_address(6, 3), 32'h0BEE);
+
+    // descriptors through the new settings
+    for (int o = 0; o < PORTS; o++) set_output(o, 1, 4, 32);
+    for (int p = 0; p < PORTS; p++) begin
+      set_budget(p, 2, 100 + 10 * p);
+      traffic(p, 30, '{(p + 3) % 8, (p + 5) % 8}, '{2});
+    end
+    wait_cycles(600);
+    settle("registers traffic");
+  endtask
+
+  // resets
+  task automatic pipe_reset(input int partition, input int length);
+    #0.31;
+    pipe_rst_n[partition] = 1'b0;
+    pipe_reset_held[partition] = 1;
+    model.pipe_reset(partition, pipe_cycle[partition] - 8);
+    repeat (length) @(posedge pipe_clk[partition]);
+    #0.37;
+    pipe_rst_n[partition] = 1'b1;
+    pipe_reset_held[partition] = 0;
+  endtask
+
+  task automatic core_reset(input int length);
+    #0.21;
+    core_rst_n = 1'b0;
+    core_reset_held = 1;
+    core_fall_cycle = cycle;
+    model.core_reset(cycle);
+    for (int o = 0; o < PORTS; o++) egress_hold[o] = 0;
+    wait_cycles(length);
+    #0.13;
+    core_rst_n = 1'b1;
+    core_reset_held = 0;
+  endtask
+
+  task automatic cfg_reset(input int length);
+    #0.43;
+    cfg_rst_n = 1'b0;
+    cfg_reset_held = 1;
+    axi_abandon = 1;
+    repeat (length) @(posedge cfg_clk);
+    #0.29;
+    cfg_rst_n = 1'b1;
+    cfg_reset_held = 0;
+    axi_abandon = 0;
+  endtask
+
+  task automatic wait_link_up(input int partition);
+    int waited;
+    waited = 0;
+    while (link_state[partition] != LINK_UP && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic expect_released(input kudu_entry entry, input int latency, input string label);
+    int waited;
+    waited = 0;
+    while (!entry.released && waited < latency + 40) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!entry.released) fail($sformatf("%s: %h not released", label, entry.offered));
+    else if (entry.release_cycle - entry.accept_cycle > latency)
+      fail($sformatf("%s: %h released %0d cycles after its transfer, %0d allowed", label, entry.offered,
+                     entry.release_cycle - entry.accept_cycle, latency));
+  endtask
+
+  task automatic check_reset_values();
+    for (int o = 0; o < PORTS; o++) begin
+      read_expect(output_address(o, REG_CONTROL), 0);
+      read_expect(output_address(o, REG_SHIFT), 0);
+      read_expect(output_address(o, REG_GAP), 32);
+      read_expect(output_address(o, REG_LATE), 0);
+      read_expect(output_address(o, REG_OVERFLOW), 0);
+      read_expect(output_address(o, REG_DISABLED), 0);
+      read_expect(output_address(o, REG_STATUS), 1);
+      model.shift_in_use(o, 0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      read_expect(staging_address(p), 0);
+      read_expect(budget_address(p, p % 4), 0);
+    end
+  endtask
+
+  task automatic run_resets();
+    int classes[$];
+    int budgets[$];
+    int all_ports[$];
+    int released;
+    int handshake;
+    kudu_entry entry;
+    logic [31:0] data;
+    logic [1:0] response;
+    classes = '{0, 1, 2, 3};
+    budgets = '{300, 350, 400, 450};
+    for (int o = 0; o < PORTS; o++) all_ports.push_back(o);
+    set_budgets(classes, budgets);
+    for (int o = 0; o < PORTS; o++) set_output(o, 1, 4, 32);
+    time_step = 4;
+
+    // each pipe reset alone, in mid-traffic with its intake FIFO filling
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < PORTS; q++) traffic(q, q == p ? 100 : 35, all_ports, classes);
+      wait_cycles(150 + pick(0, 7));
+      pipe_reset(p, 10 + p);
+      wait_link_up(p);
+      wait_cycles(150);
+    end
+    settle("pipe resets");
+    for (int p = 0; p < PORTS; p++) read_expect(budget_address(p, 3), 450);
+
+    // pipe reset of an idle partition, whose clock gate has closed
+    wait_cycles(300);
+    pipe_reset(5, 10);
+    wait_link_up(5);
+    send(5, 2, 1, entry);
+    expect_released(entry, IDLE_LATENCY, "idle partition after its pipe reset");
+    settle("idle pipe reset");
+
+    // core reset in mid-traffic with a read outstanding
+    for (int q = 0; q < PORTS; q++) traffic(q, q == 2 ? 100 : 35, all_ports, classes);
+    wait_cycles(300);
+    fork
+      begin
+        axi_read(budget_address(3, 1), data, response);
+        if (!((response === OKAY && data === 32'd350) || (response === SLVERR && data === 32'd0)))
+          fail($sformatf("read across a core reset answered %b with %h", response, data));
+      end
+      begin
+        repeat (2) @(posedge cfg_clk);
+        stop_traffic();
+        core_reset(12);
+      end
+    join
+    handshake = cycle;
+    write_register(budget_address(0, 0), 77);
+    if ((axi_handshake - handshake) / 2 > AXI_QUIET + 1)
+      fail($sformatf("write after the core reset taken %0d cycles after release", axi_handshake - handshake));
+    read_expect(budget_address(0, 0), 77);
+    write_register(budget_address(0, 0), 0);
+    check_reset_values();
+    set_budgets(classes, budgets);
+    for (int o = 0; o < PORTS; o++) set_output(o, 1, 4, 32);
+    for (int q = 0; q < PORTS; q++) traffic(q, 35, all_ports, classes);
+    wait_cycles(300);
+    settle("core reset");
+
+    // register file reset in mid-traffic, traffic carries on untouched
+    for (int q = 0; q < PORTS; q++) traffic(q, 35, all_ports, classes);
+    wait_cycles(200);
+    cfg_reset(10);
+    handshake = cycle;
+    read_expect(budget_address(3, 1), 350);
+    if ((axi_handshake - handshake) / 2 > AXI_QUIET + 1)
+      fail($sformatf("read after the register file reset taken %0d cycles after release", axi_handshake - handshake));
+    for (int o = 0; o < PORTS; o++) read_expect(output_address(o, REG_GAP), 32);
+    wait_cycles(200);
+    settle("register file reset");
+
+    // a write in flight when the register file is reset takes effect or not, but is never answered
+    fork
+      begin
+        logic [1:0] lost;
+        axi_write(budget_address(6, 7), 32'd1234, 4'hF, lost);
+        handshake = axi_handshake;
+      end
+      begin
+        repeat (1) @(posedge cfg_clk);
+        cfg_reset(9);
+      end
+    join
+    read_register(budget_address(6, 7), data);
+    if (data === 32'd1234) model.write(budget_address(6, 7), 1234, handshake, cycle);
+    else if (data !== 32'd0) fail($sformatf("budget written across a register file reset reads %h", data));
+    for (int p = 0; p < PORTS; p++) read_expect(budget_address(p, 2), 400);
+    for (int o = 0; o < PORTS; o++) read_expect(output_address(o, REG_CONTROL), 1);
+  endtask
+
+  // calendar
+  task automatic run_calendar();
+    kudu_entry first;
+    kudu_entry later;
+    kudu_entry earlier;
+    logic [31:0] data;
+    int classes[$];
+    classes = '{0, 1, 2, 3, 4, 5, 6, 7};
+
+    // expiry, filing and release meeting on one bucket, time stepping every cycle
+    for (int k = 0; k < 2; k++) begin
+      if (k == 0) set_budgets(classes, '{12, 18, 24, 30, 36, 40, 44, 50});
+      else set_budgets(classes, '{120, 170, 220, 236, 244, 252, 262, 300});
+      set_output(1, 1, k == 0 ? 0 : 3, 48);
+      time_step = 1;
+      for (int p = 0; p < 4; p++) traffic(p, 15, '{1}, classes);
+      wait_cycles(1500);
+      settle(k == 0 ? "calendar at bucket_shift 0" : "calendar at bucket_shift 3");
+    end
+
+    // the largest budget that keeps the horizon rule, and one beyond it
+    set_output(4, 1, 8, 32);
+    set_budget(6, 0, 31 * 256 - 11);
+    set_budget(6, 1, 32 * 256 + 10);
+    time_step = 2;
+    traffic(6, 100, '{4}, '{0, 1}, 24, 40);
+    wait_cycles(1400);
+    settle("horizon at bucket_shift 8");
+
+    // a filing into an earlier bucket withdraws the entry chosen for release
+    time_step = 0;
+    set_output(2, 1, 4, 640);
+    set_budget(1, 0, 20);
+    set_budget(1, 1, 300);
+    set_budget(2, 2, 60);
+    send(1, 2, 0, first);
+    expect_released(first, IDLE_LATENCY, "first release");
+    send(1, 2, 1, later);
+    wait_cycles(20);
+    send(2, 2, 2, earlier);
+    wait_cycles(80);
+    if (!earlier.released || !later.released || later.release_cycle < earlier.release_cycle)
+      fail("the entry chosen for release left ahead of an earlier bucket");
+
+    // a full bucket drops with an overflow count
+    set_output(5, 1, 2, 4095);
+    set_budget(3, 4, 40);
+    traffic(3, 100, '{5}, '{4}, 12, 8);
+    wait_cycles(200);
+    read_status(5, data);
+    if (data[12:4] != 8) fail($sformatf("a full bucket holds %0d entries", data[12:4]));
+    read_expect(output_address(5, REG_OVERFLOW), 3);
+    settle("calendar directed");
+  endtask
+
+  // incast
+  task automatic run_incast();
+    int classes[$];
+    int lost;
+    int delivered;
+    set_budgets('{0, 1, 2}, '{60, 600, 300});
+    set_output(0, 1, 5, 32);
+    set_output(1, 1, 5, 32);
+    time_step = 1;
+    for (int p = 1; p < PORTS; p++) traffic(p, 100, '{0}, '{0, 1});
+    traffic(0, 100, '{0, 1}, '{0, 1, 2});
+    wait_cycles(20);
+    admit_measure[0] = 1;
+    wait_cycles(3000);
+    admit_measure[0] = 0;
+    stop_traffic();
+    wait_links_idle();
+    wait_cycles(300);
+    lost = 0;
+    delivered = 0;
+    foreach (model.flow[0][1][i]) begin
+      if (model.flow[0][1][i].released) delivered++;
+      else lost++;
+    end
+    $display("incast: bystander flow delivered %0d, lost %0d, link 0 admitted %0d per 1000 pipe cycles", delivered, lost,
+             admits_figure());
+    if (lost != 0) fail($sformatf("incast slowed the bystander flow, %0d descriptors lost", lost));
+    if (admits_figure() < 1000) fail("incast slowed admission");
+    $display("incast: inversion on output 0 reached %0d ticks, bound %0d", model.inversion[0],
+             model.budget_max[0] - model.budget_min[0] + 32);
+    settle("incast");
+  endtask
+
+  // configuration
+  task automatic run_config();
+    kudu_entry entry;
+    kudu_entry filed [$];
+    logic [31:0] data;
+    int classes[$];
+    int handshake;
+    int answer;
+    int low;
+    int high;
+    int filed_count;
+
+    // a budget written to a gated partition is used by its next descriptor
+    time_step = 0;
+    set_output(0, 1, 6, 32);
+    wait_cycles(300);
+    set_budget(5, 7, 1234);
+    wait_cycles(10);
+    send(5, 0, 7, entry);
+    expect_released(entry, IDLE_LATENCY, "budget write to a gated partition");
+    if (entry.released && entry.deadline != time_abs + 1234) fail("descriptor after a budget write used another budget");
+    settle("budget write");
+
+    // counter clear while a bucket expires every cycle
+    set_output(7, 1, 0, 4095);
+    for (int c = 1; c <= 30; c++) begin
+      set_budget(4, c, c + 1);
+      classes.push_back(c);
+    end
+    traffic(4, 100, '{7}, classes, 30, 3);
+    wait_cycles(200);
+    read_expect(output_address(7, REG_LATE), 0);
+    time_step = 1;
+    wait_cycles(14);
+    write_register(output_address(7, REG_LATE), 0);
+    handshake = axi_handshake;
+    answer = axi_answer;
+    wait_cycles(360);
+    time_step = 0;
+    foreach (model.flow[4][7][i]) begin
+      model.find_window(model.flow[4][7][i], cycle);
+      if (!model.flow[4][7][i].released) filed.push_back(model.flow[4][7][i]);
+    end
+    filed.sort() with (item.deadline_low);
+    low = 0;
+    high = 0;
+    for (int i = 0; i < filed.size(); i++) begin
+      int expiry;
+      expiry = model.edge_of_time(filed[i].deadline_low + 1, filed[i].accept_cycle);
+      if (expiry > answer) low++;
+      if (expiry + NOW_LAG + 2 >= handshake) high++;
+    end
+    // the entry chosen for release is counted at its paced release, which may still be ahead
+    if (low > 0) low--;
+    read_register(output_address(7, REG_LATE), data);
+    $display("config: late counter after a clear during expiry reads %0d, expected %0d to %0d", data, low, high);
+    if (int'(data) < low || int'(data) > high) fail($sformatf("late counter reads %0d after a clear, expected %0d to %0d",
+                                                              data, low, high));
+    write_register(output_address(7, REG_LATE), 0);
+    read_expect(output_address(7, REG_OVERFLOW), 0);
+    read_expect(output_address(7, REG_DISABLED), 0);
+    read_expect(staging_address(4), 0);
+    model.close_phase();
+
+    // bucket_shift held pending while entries are filed
+    set_output(3, 1, 3, 4095);
+    classes.delete();
+    for (int c = 0; c < 10; c++) begin
+      set_budget(2, c, 80 + 16 * c);
+      classes.push_back(c);
+    end
+    for (int c = 0; c < 10; c++) begin
+      send(2, 3, c, entry);
+      wait_cycles(6);
+    end
+    wait_cycles(300);
+    write_register(output_address(3, REG_SHIFT), 0);
+    read_expect(output_address(3, REG_SHIFT), 3);
+    read_status(3, data, 1);
+    read_expect(output_address(3, REG_LATE), 0);
+    enable_output(3, 0);
+    filed_count = 0;
+    foreach (model.flow[2][3][i]) if (!model.flow[2][3][i].released) filed_count++;
+    read_status(3, data, 1);
+    if (data[12:4] != filed_count)
+      fail($sformatf("disabled output holds %0d entries, %0d expected", data[12:4], filed_count));
+    read_expect(output_address(3, REG_LATE), 0);
+    time_step = 1;
+    wait_cycles(400);
+    read_status(3, data, 0);
+    read_expect(output_address(3, REG_SHIFT), 0);
+    read_expect(output_address(3, REG_LATE), filed_count);
+    model.shift_in_use(3, 0);
+    time_step = 0;
+    enable_output(3, 1);
+    set_budget(2, 1, 20);
+    send(2, 3, 0, entry);
+    send(2, 3, 1, entry);
+    expect_released(entry, IDLE_LATENCY, "release after a bucket_shift change");
+    wait_cycles(100);
+    read_expect(output_address(3, REG_OVERFLOW), 1);
+    settle("bucket_shift change");
+
+    // an output disabled under traffic for more than 2^15 ticks
+    set_budgets('{5, 6}, '{5000, 300});
+    set_output(6, 1, 10, 4095);
+    set_output(2, 1, 5, 32);
+    time_step = 1;
+    traffic(0, 100, '{6}, '{5}, 6, 20);
+    wait_cycles(300);
+    enable_output(6, 0);
+    traffic(0, 3, '{6}, '{5});
+    traffic(1, 3, '{2}, '{6});
+    wait_cycles(33500);
+    enable_output(6, 1);
+    traffic(0, 10, '{6}, '{6});
+    wait_cycles(600);
+    settle("output disabled for 2^15 ticks");
+
+    // deadlines more than 2^15 apart never stall an arbiter
+    time_step = 1;
+    for (int o = 0; o < 3; o++) set_output(o, 1, 10, 32);
+    set_output(5, 1, 10, 32);
+    set_output(4, 1, 5, 32);
+    for (int o = 0; o < 3; o++) model.lax[o] = 1;
+    model.lax[5] = 1;
+    set_budget(0, 9, 0);
+    set_budget(1, 9, 21845);
+    set_budget(2, 9, 43690);
+    set_budget(3, 9, 300);
+    set_budget(7, 10, 0);
+    set_budget(7, 11, 21845);
+    set_budget(7, 12, 43690);
+    for (int p = 0; p < 3; p++) traffic(p, 100, '{5}, '{9});
+    traffic(3, 30, '{4}, '{9});
+    traffic(7, 100, '{0, 1, 2}, '{10, 11, 12});
+    wait_cycles(800);
+    settle("far-apart deadlines");
+  endtask
+
+  // pacing
+  task automatic run_pacing();
+    kudu_entry entry;
+    kudu_entry next;
+    int first;
+    int count;
+    real mean;
+    set_budgets('{0}, '{600});
+    set_output(2, 1, 5, 101);
+    set_output(3, 1, 5, 5);
+    time_step = 1;
+    traffic(0, 100, '{2}, '{0}, -1, 4);
+    traffic(1, 100, '{3}, '{0});
+    wait_cycles(7200);
+    stop_traffic();
+    count = release_marks[2].size();
+    if (count < 1050) fail($sformatf("only %0d releases at a gap of 6.3125 cycles", count));
+    else begin
+      first = count - 1001;
+      mean = real'(release_marks[2][first + 1000] - release_marks[2][first]) / 1000.0;
+      $display("pacing: mean spacing %0.4f cycles over 1000 releases at release_gap 101", mean);
+      if (mean < 6.3125 * 0.99 || mean > 6.3125 * 1.01) fail($sformatf("mean release spacing %0.4f", mean));
+    end
+    count = release_marks[3].size();
+    mean = real'(release_marks[3][count - 1] - release_marks[3][count - 501]) / 500.0;
+    $display("pacing: mean spacing %0.4f cycles over 500 releases at release_gap 5", mean);
+    if (mean > 2.0 * 1.01) fail($sformatf("mean release spacing %0.4f at release_gap 5", mean));
+    settle("pacing");
+
+    // an idle output releases at once and never bursts
+    time_step = 0;
+    set_output(4, 1, 5, 640);
+    send(2, 4, 0, entry);
+    expect_released(entry, IDLE_LATENCY, "idle output");
+    wait_cycles(200);
+    send(2, 4, 0, entry);
+    expect_released(entry, IDLE_LATENCY, "idle output after a long gap");
+    wait_cycles(10);
+    send(2, 4, 0, next);
+    expect_released(next, 60, "paced release");
+    if (next.release_cycle > entry.release_cycle + 40 + 3)
+      fail($sformatf("paced release came %0d cycles after the previous", next.release_cycle - entry.release_cycle));
+    wait_cycles(100);
+    traffic(2, 100, '{4}, '{0}, 4);
+    wait_cycles(400);
+    settle("idle pacing");
+  endtask
+
+  // clock gates
+  task automatic run_idle_gates();
+    kudu_entry entry;
+    kudu_entry next;
+    int before_count;
+    logic [31:0] data;
+    set_budgets('{0}, '{400});
+    set_output(1, 1, 4, 32);
+    time_step = 8;
+
+    // one descriptor through an idle output
+    wait_cycles(200);
+    before_count = releases[1];
+    send(0, 1, 0, entry);
+    expect_released(entry, IDLE_LATENCY, "single descriptor");
+    wait_cycles(300);
+    if (releases[1] != before_count + 1) fail($sformatf("one descriptor gave %0d releases", releases[1] - before_count));
+
+    // drain an output to empty
+    before_count = releases[1];
+    traffic(0, 100, '{1}, '{0}, 100, 2);
+    wait_cycles(600);
+    if (releases[1] != before_count + 100) fail($sformatf("100 descriptors gave %0d releases", releases[1] - before_count));
+    read_status(1, data);
+    if (data !== 32'd1) fail("output not empty after draining");
+
+    // pipe reset of an idle partition
+    wait_cycles(300);
+    pipe_reset(6, 10);
+    wait_link_up(6);
+    send(6, 1, 0, entry);
+    expect_released(entry, IDLE_LATENCY, "idle partition after its pipe reset");
+
+    // the release gap keeps running while the calendar gate is closed
+    set_gap(1, 1600);
+    wait_cycles(150);
+    send(3, 1, 0, entry);
+    expect_released(entry, IDLE_LATENCY, "release before a long gap");
+    wait_cycles(50);
+    send(3, 1, 0, next);
+    expect_released(next, 120, "paced release after the gate closed");
+    if (next.release_cycle > entry.release_cycle + 100 + 3)
+      fail($sformatf("paced release came %0d cycles after the previous", next.release_cycle - entry.release_cycle));
+    settle("idle gates");
+  endtask
+
+  // random settings and traffic within the software rules
+  task automatic run_random();
+    int classes[$];
+    int budgets[$];
+    for (int phase = 0; phase < 4; phase++) begin
+      int shift_min;
+      shift_min = 10;
+      for (int o = 0; o < PORTS; o++) begin
+        int shift_value;
+        shift_value = pick(2, 7);
+        if (shift_value < shift_min) shift_min = shift_value;
+        set_output(o, pick(0, 7) != 0, shift_value, pick(20, 400));
+      end
+      classes.delete();
+      budgets.delete();
+      for (int c = 0; c < 6; c++) begin
+        classes.push_back(pick(0, 31));
+        budgets.push_back(pick(0, 31 * (1 << shift_min) - 12));
+      end
+      set_budgets(classes, budgets);
+      time_step = pick(0, 3);
+      for (int p = 0; p < PORTS; p++) begin
+        int ports[$];
+        for (int o = 0; o < PORTS; o++) if (pick(0, 2) == 0) ports.push_back(o);
+        if (ports.size() == 0) ports.push_back(p);
+        traffic(p, pick(5, 60), ports, classes);
+      end
+      wait_cycles(800);
+      enable_output(pick(0, 7), pick(0, 1));
+      wait_cycles(800);
+      settle($sformatf("random phase %0d", phase));
+    end
+  endtask
+
+  // reset control
+  task automatic initial_reset();
+    core_reset_held = 1;
+    cfg_reset_held = 1;
+    pipe_reset_held = '1;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    pipe_rst_n = '0;
+    core_fall_cycle = 0;
+    wait_cycles(12);
+    egress_armed = 1;
+    wait_cycles(8);
+    axi_armed = 1;
+    @(negedge core_clk);
+    pipe_rst_n = '1;
+    pipe_reset_held = '0;
+    wait_cycles(3);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    cfg_reset_held = 0;
+    wait_cycles(2);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_reset_held = 0;
+    wait_cycles(40);
+  endtask
+
+  task automatic finish_run();
+    $display("run %s: %0d core cycles, %0d errors", test_name, cycle, model.errors);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    model = new();
+    cycle = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 1;
+    watchdog_ns = 300000;
+    time_abs = 64'h1_0000 - 2000 + longint'(next_random() % 1000);
+    time_step = 0;
+    time_count = 0;
+    time_now = 16'(time_abs);
+    egress_armed = 0;
+    axi_armed = 0;
+    axi_abandon = 0;
+    axi_outstanding = 0;
+    axi_read_latency = -1;
+    axi_quiet_edges = 0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    axi_awaddr = '0;
+    axi_araddr = '0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      ing_valid[p] = 1'b0;
+      ing_desc[p] = '0;
+      offer_percent[p] = 0;
+      link_spacing[p] = 0;
+      link_quota[p] = 0;
+      serial[p] = 0;
+      pipe_cycle[p] = 0;
+      idle_count[p] = 0;
+      taken[p] = 0;
+      link_state[p] = LINK_ENTER;
+      link_timer[p] = 0;
+      link_reset_seen[p] = 1;
+      link_core_reset[p] = 1;
+      transfers[p] = 0;
+      admit_measure[p] = 0;
+      egress_hold[p] = 0;
+      releases[p] = 0;
+    end
+    case (test_name)
+      "workload": watchdog_ns = 40000;
+      default: ;
+    endcase
+    initial_reset();
+    case (test_name)
+      "workload": run_workload();
+      "registers": run_registers();
+      "resets": run_resets();
+      "calendar": run_calendar();
+      "incast": run_incast();
+      "config": run_config();
+      "pacing": run_pacing();
+      "idle_gates": run_idle_gates();
+      "random": run_random();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #1;
+    #(watchdog_ns * 1.0);
+    fail($sformatf("watchdog expired after %0d ns in cycle %0d", watchdog_ns, cycle));
+    finish_run();
+  end
+
+endmodule
