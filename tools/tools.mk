@@ -76,6 +76,13 @@ build/%/place.odb: build/%/place.stamp
 
 .PRECIOUS: build/%/floorplan.stamp build/%/floorplan.odb build/%/place.stamp build/%/place.odb
 
+# partition views for the top
+build/kudu_port/abstract.stamp: build/kudu_port/place.odb tools-always
+	$(call content_stamp,$< flow/lib.tcl flow/kudu_port/setup.tcl flow/kudu_port/abstract.tcl constraints/kudu_port.func.sdc,$(LAYPNR) -version)
+
+build/kudu_port/kudu_port.lef build/kudu_port/kudu_port.lib &: build/kudu_port/abstract.stamp
+	$(call run_layout,kudu_port,abstract)
+
 # equivalence of the placed netlist with the RTL
 # The reference and a copy of the netlist lose the scan outputs, and scan_en is held low, so the
 # chains that the layout stitched play no part.
@@ -94,11 +101,12 @@ define run_eqcheck
 endef
 
 # stage targets
-.PHONY: synth-kudu_port floorplan-kudu_port place-kudu_port equivalence-kudu_port
+.PHONY: synth-kudu_port floorplan-kudu_port place-kudu_port abstract-kudu_port equivalence-kudu_port
 .PHONY: synth-kudu_edf floorplan-kudu_edf place-kudu_edf
 synth-kudu_port: build/kudu_port/synth.v
 floorplan-kudu_port: build/kudu_port/floorplan.odb
 place-kudu_port: build/kudu_port/place.odb
+abstract-kudu_port: build/kudu_port/kudu_port.lef build/kudu_port/kudu_port.lib
 equivalence-kudu_port: build/kudu_port/eqcheck/in/ref.v
 	$(call run_eqcheck,kudu_port)
 synth-kudu_edf: build/kudu_edf/synth.v
