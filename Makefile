@@ -7,6 +7,7 @@ BENCH_THREADS ?= 4
 
 include tools/tools.mk
 include tools/kudu_edf.mk
+include flow/pictures.mk
 
 KUDU_ALL_RTL := rtl/common/kudu_pkg.sv $(filter-out rtl/common/kudu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
 	$(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/top/*.sv))

@@ -152,7 +152,8 @@ proc remove_dead_driver {net} {
     }
 }
 
-# clock domain of a register: the port that its clock comes from, through gates and buffers
+# clock domain of a register: the port that its clock comes from, through gates, buffers and scan muxes
+# The scan clock muxes are and-or cells with the functional clock on A1, which is followed.
 proc clock_root {iterm} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set net [$iterm getNet]
@@ -165,18 +166,23 @@ proc clock_root {iterm} {
         }
         if {$driver eq ""} { return "" }
         set inst [$driver getInst]
-        set iterm [$inst findITerm CLK]
-        if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+        set iterm "NULL"
+        foreach pin {CLK A A1} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL"} break
+        }
         if {$iterm eq "NULL"} { return "" }
     }
     return ""
 }
 
 # scan chains
-# Chains are stitched by location: the registers of a clock are cut into as many vertical strips as
-# it has chains, and each strip is walked in a serpentine. A chain never ends on the first stage of a
+# Chains are stitched by location: the registers of a clock are cut into as many strips as it has
+# chains. Vertical strips are walked in a serpentine, for chain ports along a horizontal edge. For ports on
+# the west edge, each horizontal strip is walked as a loop, east along its upper half and back along its
+# lower half, so that both ends of a chain lie near that edge. A chain never ends on the first stage of a
 # synchronizer, since capture there is not defined.
-proc stitch_scan_chains {scan_pattern chains} {
+proc stitch_scan_chains {scan_pattern chains {strips vertical}} {
     set block [ord::get_db_block]
     set flops {}
     foreach inst [$block getInsts] {
@@ -192,16 +198,28 @@ proc stitch_scan_chains {scan_pattern chains} {
         if {![dict exists $flops $clock]} {
             fail "no scan flops on $clock"
         }
-        set members [lsort -command compare_x [dict get $flops $clock]]
-        set strips [llength $indexes]
-        set size [expr {int(ceil([llength $members] / double($strips)))}]
-        for {set strip 0} {$strip < $strips} {incr strip} {
+        if {$strips eq "vertical"} {
+            set members [lsort -command compare_x [dict get $flops $clock]]
+        } else {
+            set members [lsort -command compare_y [dict get $flops $clock]]
+        }
+        set count [llength $indexes]
+        set size [expr {int(ceil([llength $members] / double($count)))}]
+        for {set strip 0} {$strip < $count} {incr strip} {
             set part [lrange $members [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-            set ordered [serpentine $part]
-            set last [lindex $ordered end]
-            if {[first_sync_stage $last $domains]} {
-                set ordered [linsert [lrange $ordered 0 end-2] end [lindex $ordered end] [lindex $ordered end-1]]
+            if {$strips eq "vertical"} {
+                set ordered [serpentine $part]
+            } else {
+                set ordered [loop $part]
             }
+            set last [expr {[llength $ordered] - 1}]
+            while {$last >= 0 && [first_sync_stage [lindex $ordered $last] $domains]} {
+                incr last -1
+            }
+            if {$last < 0} {
+                fail "chain [lindex $indexes $strip] holds only first synchronizer stages"
+            }
+            set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
             link_chain $ordered [lindex $indexes $strip]
         }
         puts "scan: $clock [llength $members] flops in chains $indexes, at most $size a chain"
@@ -214,6 +232,18 @@ proc stitch_scan_chains {scan_pattern chains} {
 
 proc compare_x {a b} {
     expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+}
+
+proc compare_y {a b} {
+    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+}
+
+proc loop {insts} {
+    set insts [lsort -command compare_y $insts]
+    set half [expr {[llength $insts] / 2}]
+    set lower [lsort -command compare_x [lrange $insts 0 [expr {$half - 1}]]]
+    set upper [lsort -command compare_x [lrange $insts $half end]]
+    return [concat $upper [lreverse $lower]]
 }
 
 proc serpentine {insts} {
@@ -233,12 +263,14 @@ proc serpentine {insts} {
     return $ordered
 }
 
+# A hardened block's output counts as a crossing, since its clock can't be traced from here.
 proc first_sync_stage {inst domains} {
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL"} { return 0 }
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set driver [$iterm getInst]
+        if {[[$driver getMaster] isBlock]} { return 1 }
         if {[dict exists $domains $driver] && [dict get $domains $driver] ne [dict get $domains $inst]} { return 1 }
     }
     return 0

@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 
 # scan flops
 set scan_en [[$block findBTerm scan_en] getNet]
-set swapped [swap_scan_flops DFFHQNx*_ASAP7_75t_* {SDFHx[string index [$master getName] 7]_ASAP7_75t_[string index [$master getName] end]} $scan_exclude $scan_en]
+set swapped [swap_scan_flops {^DFFHQNx([123])_ASAP7_75t_([RL])$} {SDFHx\1_ASAP7_75t_\2} $scan_exclude $scan_en]
 set gates [connect_test_enables ICG*_ASAP7_75t_* SE $scan_en]
 puts "scan: $swapped flops swapped, $gates clock gates on scan_en"
 
@@ -50,14 +50,16 @@ set y_step 2.16
 # 455 egress, and the SRAMs block M4 over 42 um of it. In trial global routes a band of 86 um ended
 # without overflow but with 0.7% of the die above what detailed routing can fill, and one of 101.5 um
 # with 0.1% (0.3% with the top's own netlist), so the band keeps about 100 um. The die is twice as wide
-# as high. Channels take what the four columns leave, up to their limit, and the two ends the rest.
+# as high. Channels take what the four columns leave, up to their limit, and the two ends the rest. The
+# column pitch is a whole number of x steps, so every partition's pins fall on the same top tracks.
 set band_height 100.0
 set outer_margin 4.32
 set end_margin 4.32
 set channel_limit 12.0
 set die_height [snap_up [expr {2 * $port_height + $band_height + 2 * $outer_margin}] $y_step]
 set die_width [expr {2 * $die_height}]
-set channel [expr {floor(min($channel_limit, ($die_width - 4 * $port_width - 2 * $end_margin) / 3) / $x_step) * $x_step}]
+set column_pitch [expr {$port_width + min($channel_limit, ($die_width - 4 * $port_width - 2 * $end_margin) / 3)}]
+set channel [expr {floor($column_pitch / $x_step + 1e-6) * $x_step - $port_width}]
 set west [snap [expr {($die_width - 4 * $port_width - 3 * $channel) / 2}] $x_step]
 if {$channel < 0 || $west < $end_margin} {
     fail [format "partitions of %.3f um don't fit a die %.3f um wide" $port_width $die_width]

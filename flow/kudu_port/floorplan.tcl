@@ -25,9 +25,10 @@ source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: cells %.1f um2, die %.3f x %.3f um" $area [lindex $die 2] [lindex $die 3]]
 
 # pins
-# Ingress and the pipe clock face the outer (north) edge, everything from the top's band the inner (south)
-# edge. Configuration and time come from the west, the crossbar link heads for the slices east of the middle,
-# and both clocks sit at the middle of their edge where the column tap and the ingress port are.
+# Ingress, the pipe clock and the scan chains face the outer (north) edge, where the top's ports for them
+# are. Everything from the top's band faces the inner (south) edge, wake too, because its synchronizer is a
+# band flop. Configuration and time come from the west, the crossbar link heads for the slices east of the
+# middle, and both clocks sit at the middle of their edge where the column tap and the ingress port are.
 set width [lindex $die 2]
 proc span {edge from to} {
     global width
@@ -38,12 +39,13 @@ proc bus {name width} {
     for {set bit 0} {$bit < $width} {incr bit} { lappend bits "$name\[$bit\]" }
     return $bits
 }
-set ingress [concat [bus ing_desc 32] ing_valid ing_ready pipe_rst_n wake [lrange [bus ing_desc 64] 32 end]]
+set ingress [concat [bus ing_desc 32] ing_valid ing_ready pipe_rst_n [lrange [bus ing_desc 64] 32 end]]
 set_io_pin_constraint -pin_names $ingress -region [span top 0.30 0.70] -group -order
 set_io_pin_constraint -pin_names pipe_clk -region [span top 0.49 0.51]
+set_io_pin_constraint -pin_names [concat [bus scan_in 8] [bus scan_out 8]] -region [span top 0.74 0.86] -group -order
 set configuration [concat cfg_valid cfg_write [bus cfg_addr 6] [bus cfg_wdata 32] [bus cfg_rdata 32] [bus time_now 16]]
 set_io_pin_constraint -pin_names $configuration -region [span bottom 0.05 0.40] -group -order
-set control [concat core_reset busy scan_en [bus scan_in 8] [bus scan_out 8]]
+set control [concat core_reset busy wake scan_en]
 set_io_pin_constraint -pin_names $control -region [span bottom 0.40 0.48] -group -order
 set_io_pin_constraint -pin_names core_clk -region [span bottom 0.49 0.51]
 set crossbar [concat [bus xbar_credit 8] xbar_valid [bus xbar_desc 64]]

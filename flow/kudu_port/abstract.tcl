@@ -1,0 +1,19 @@
+source flow/lib.tcl
+source flow/kudu_port/setup.tcl
+
+read_db $build/place.odb
+
+# The view is written from the constraints without their driving cells. With them, every arc of the
+# view would hold the input driver's delay once more, and the top times its own drivers.
+set channel [open $constraints]
+set lines [lsearch -all -inline -not -regexp [split [read $channel] "\n"] {^\s*set_driving_cell\s}]
+close $channel
+set channel [open $build/views.sdc w]
+puts $channel [join $lines "\n"]
+close $channel
+read_constraints $build/views.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name kudu_port_ss $build/kudu_port.lib
+write_abstract_lef -bloat_occupied_layers $build/kudu_port.lef
