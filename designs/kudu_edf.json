@@ -140,7 +140,8 @@
   "spec": "doc/specification.rst",
   "model": "model/kudu_model.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "kudu_port"
   ],
   "platform": "asap7",
   "flow": {

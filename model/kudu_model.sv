@@ -410,7 +410,7 @@ package kudu_model;
     endfunction
 
     // index of the first mark at or after edge_index
-    function int first_at(ref int marks[$], input int edge_index);
+    function int first_at(input int marks[$], input int edge_index);
       int low;
       int high;
       low = 0;

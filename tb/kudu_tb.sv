@@ -743,7 +743,7 @@ module kudu_tb;
     model.close_phase();
   endtask
 
-  function automatic int min_window(ref int marks[$], input int first, input int last, input int width);
+  function automatic int min_window(input int marks[$], input int first, input int last, input int width);
     int best;
     int low;
     int high;
