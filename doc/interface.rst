@@ -303,9 +303,9 @@ Event                                  Timing
 ``pipe_rst_n_N`` falls                 ``ing_ready_N`` is low from the 3rd ``pipe_clk_N`` edge. Descriptors transferred more than 8 ``pipe_clk_N`` cycles before the fall are delivered. Of the later ones, those delivered are a prefix in transfer order and the rest are discarded.
 ``core_rst_n`` falls                   ``ing_ready_N`` falls within 10 ``pipe_clk_N`` cycles. ``egr_valid_N`` can rise up to the 5th ``core_clk`` edge after the fall and is low after the 6th, until traffic sent after the reset is released.
 ``cfg_rst_n`` falls                    Let R be the 2nd ``cfg_clk`` edge after the fall. The ready signals are low from R and the register file clears at R+1. A transaction whose handshake completed by R is carried out in the core, but its response is dropped unless taken by R+1. Other transactions are abandoned and must be offered again.
-Transaction near a core reset          A transaction whose handshake completes less than 5 ``cfg_clk`` cycles before ``core_rst_n`` falls gets its normal response, but what its read returns is not defined, and the reset undoes its write. A transaction offered during the reset waits and is then taken normally.
+Transaction near a core reset          A read whose handshake completes at cfg edge K is answered SLVERR with data 0 if ``core_rst_n`` falls after K-2 and before K+2. A write is answered SLVERR if it falls after K-2 and before K-1. Such a transaction has no effect. Any other transaction gets its normal response, a read returning the value from before the reset, and the reset undoes a write. No handshake completes after the 2nd ``cfg_clk`` edge following the fall until the reset ends. A transaction offered during the reset waits and is then taken normally.
 Last reset behind link N released      ``ing_ready_N`` rises within 16 ``pipe_clk_N`` cycles (8 after a pipe reset alone at the nominal clocks). A transfer in its first high cycle is taken.
-``cfg_rst_n`` or ``core_rst_n`` rises  Ready can rise at the 3rd ``cfg_clk`` edge after ``cfg_rst_n`` rises and within 5 after ``core_rst_n`` rises, whichever is later. A transaction offered in the first ready cycle is carried out.
+``cfg_rst_n`` or ``core_rst_n`` rises  Ready can rise at the 3rd ``cfg_clk`` edge after ``cfg_rst_n`` or ``core_rst_n`` rises, whichever is later. A transaction offered in the first ready cycle is carried out.
 =====================================  ===============================================================
 
 

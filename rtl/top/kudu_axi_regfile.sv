@@ -38,7 +38,6 @@ module kudu_axi_regfile (
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [2:0] READ_LATENCY = 3'd4;
 
-  logic        core_reset_seen;
   logic        write_ready;
   logic        read_ready;
   logic        busy;
@@ -47,6 +46,8 @@ module kudu_axi_regfile (
   logic        read_handshake;
   logic [2:0]  read_wait;
   logic        read_error;
+  logic        read_lost;
+  logic        read_failed;
   logic [1:0]  read_column;
 
   logic [15:2] address;
@@ -67,10 +68,6 @@ module kudu_axi_regfile (
     end else begin
       cfg_toggle <= ~cfg_toggle;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    core_reset_seen <= core_reset;
   end
 
   // address decode
@@ -96,7 +93,9 @@ module kudu_axi_regfile (
   end
 
   // handshakes
-  assign idle = ~busy & ~write_ready & ~read_ready & ~core_reset_seen;
+  // core_reset is taken unregistered to keep the ready flops low from the first edge that sees a reset stage.
+  // a stage that rises within the ready cycle is caught at the handshake edge, and that transaction gets SLVERR
+  assign idle = ~busy & ~write_ready & ~read_ready & ~core_reset;
   assign write_handshake = write_ready & axi_awvalid & axi_wvalid;
   assign read_handshake = read_ready & axi_arvalid;
 
@@ -127,7 +126,7 @@ module kudu_axi_regfile (
       axi_rvalid <= 1'b0;
       axi_rresp <= RESP_OKAY;
     end else begin
-      req_valid <= (write_handshake & write_ok) | (read_handshake & read_ok);
+      req_valid <= ((write_handshake & write_ok) | (read_handshake & read_ok)) & ~core_reset;
 
       if (write_handshake | read_handshake) begin
         busy <= 1'b1;
@@ -143,14 +142,14 @@ module kudu_axi_regfile (
 
       if (write_handshake) begin
         axi_bvalid <= 1'b1;
-        axi_bresp <= write_ok ? RESP_OKAY : RESP_SLVERR;
+        axi_bresp <= (write_ok & ~core_reset) ? RESP_OKAY : RESP_SLVERR;
       end else if (axi_bready) begin
         axi_bvalid <= 1'b0;
       end
 
       if (read_wait == 3'd1) begin
         axi_rvalid <= 1'b1;
-        axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+        axi_rresp <= read_failed ? RESP_SLVERR : RESP_OKAY;
       end else if (axi_rready) begin
         axi_rvalid <= 1'b0;
       end
@@ -171,10 +170,22 @@ module kudu_axi_regfile (
     end
   end
 
+  // a read that meets any core reset stage before its response edge gets SLVERR and 0, because the reset
+  // can clear the request or the unit's read data before column_rdata is loaded
+  always_ff @(posedge clk) begin
+    if (read_handshake) begin
+      read_lost <= core_reset;
+    end else if (core_reset) begin
+      read_lost <= 1'b1;
+    end
+  end
+
+  assign read_failed = read_error | read_lost;
+
   // response
   always_ff @(posedge clk) begin
     if (read_wait == 3'd1) begin
-      axi_rdata <= read_error ? 32'd0 : column_rdata[read_column];
+      axi_rdata <= read_failed ? 32'd0 : column_rdata[read_column];
     end
   end
 
