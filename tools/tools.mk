@@ -80,8 +80,19 @@ build/%/place.odb: build/%/place.stamp
 build/kudu_port/abstract.stamp: build/kudu_port/place.odb tools-always
 	$(call content_stamp,$< flow/lib.tcl flow/kudu_port/setup.tcl flow/kudu_port/abstract.tcl constraints/kudu_port.func.sdc,$(LAYPNR) -version)
 
-build/kudu_port/kudu_port.lef build/kudu_port/kudu_port.lib &: build/kudu_port/abstract.stamp
-	$(call run_layout,kudu_port,abstract)
+PORT_VIEWS := build/kudu_port/kudu_port.lef $(foreach corner,ss tt ff,build/kudu_port/kudu_port_$(corner).lib)
+
+# one session for each corner's view
+define run_view
+	@echo "abstract of kudu_port at $(1)"
+	@CORNER=$(1) BLOCK_BUILD=$(@D) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/kudu_port/abstract.tcl \
+		> $(@D)/abstract_$(1).log 2>&1 || { grep -h "FLOW-FAIL\|ERROR\|Error" $(@D)/abstract_$(1).log | head -20; exit 1; }
+endef
+
+$(PORT_VIEWS) &: build/kudu_port/abstract.stamp
+	$(call run_view,FF)
+	$(call run_view,TT)
+	$(call run_view,SS)
 
 # equivalence of the placed netlist with the RTL
 # The reference and a copy of the netlist lose the scan outputs, and scan_en is held low, so the
@@ -106,7 +117,7 @@ endef
 synth-kudu_port: build/kudu_port/synth.v
 floorplan-kudu_port: build/kudu_port/floorplan.odb
 place-kudu_port: build/kudu_port/place.odb
-abstract-kudu_port: build/kudu_port/kudu_port.lef build/kudu_port/kudu_port.lib
+abstract-kudu_port: $(PORT_VIEWS)
 equivalence-kudu_port: build/kudu_port/eqcheck/in/ref.v
 	$(call run_eqcheck,kudu_port)
 synth-kudu_edf: build/kudu_edf/synth.v
