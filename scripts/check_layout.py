@@ -147,7 +147,7 @@ def trace_chains(design, scan):
                    key=lambda name: int(re.search(r"(\d+)\]?$", name)[1]))
     for port in ports:
         net = net_of.get(("PIN", port))
-        flops, inversions, end, seen = [], 0, None, set()
+        flops, inversions, end, seen, blocks_passed = [], 0, None, set(), []
         while net is not None and net not in seen:
             seen.add(net)
             found = follow_repeaters(design, net, net_of, port, scan)
@@ -158,10 +158,14 @@ def trace_chains(design, scan):
             if kind == "port":
                 end = value
                 break
+            if kind == "block":
+                blocks_passed.append(value)
+                net = net_of.get((value, net.replace("scan_in", "scan_out")))
+                continue
             flops.append(value)
             net = net_of.get((value, scan["scan_output"]))
             inversions += scan.get("output_inverts", False)
-        chains.append((port, flops, inversions, end))
+        chains.append((port, flops, inversions, end, blocks_passed))
     return chains
 
 
@@ -178,6 +182,8 @@ def follow_repeaters(design, start, net_of, port, scan):
                 return ("port", pin, net, inversions)
             if inst != "PIN" and pin == scan["scan_input"]:
                 return ("flop", inst, net, inversions)
+            if inst != "PIN" and pin.startswith("scan_in[") and fnmatch.fnmatchcase(components[inst]["master"], scan.get("blocks", "")):
+                return ("block", inst, pin, inversions)
         for inst, pin in nets[net]:
             if inst == "PIN" or directions.get(components[inst]["master"], {}).get(pin) != "INPUT":
                 continue
@@ -189,30 +195,40 @@ def follow_repeaters(design, start, net_of, port, scan):
     return None
 
 
-def clock_roots(design, inst, pin, seen=None):
+def clock_roots(design, inst, pin):
     """The ports that reach a clock pin back through gates, buffers and muxes."""
     nets = design["nets"]
     components = design["components"]
-    seen = seen if seen is not None else set()
     if "net_of" not in design:
         design["net_of"] = {pin_key: name for name, pins in nets.items() for pin_key in pins}
+        design["roots"] = {}
     net = design["net_of"].get((inst, pin))
-    if net is None or net in seen:
+    return set() if net is None else net_roots(design, net, set())
+
+
+def net_roots(design, net, active):
+    cache = design["roots"]
+    if net in cache:
+        return cache[net]
+    if net in active:
         return set()
-    seen.add(net)
+    active.add(net)
     roots = set()
-    for driver, driver_pin in nets[net]:
+    for driver, driver_pin in design["nets"][net]:
         if driver == "PIN":
             roots.add(driver_pin)
             continue
-        master = components[driver]["master"]
+        master = design["components"][driver]["master"]
         if directions.get(master, {}).get(driver_pin) != "OUTPUT":
             continue
         for input_pin, direction in directions.get(master, {}).items():
             if direction == "INPUT" and input_pin not in ("ENA", "SE", "S"):
-                roots |= clock_roots(design, driver, input_pin, seen)
+                upstream = design["net_of"].get((driver, input_pin))
+                if upstream is not None:
+                    roots |= net_roots(design, upstream, active)
+    active.discard(net)
+    cache[net] = roots
     return roots
-
 
 def main():
     parser = argparse.ArgumentParser()
@@ -288,12 +304,23 @@ def main():
         fixed = [name for name, c in found.items() if c["status"] != "FIXED"]
         check(f"macros/{rule['master']}/fixed", not fixed, f"{len(found) - len(fixed)} of {len(found)} fixed")
 
+    # outline
+    if "aspect" in targets:
+        width, height = die[2] - die[0], die[3] - die[1]
+        check("outline/aspect", abs(width / height - targets["aspect"]) <= 0.01 * targets["aspect"],
+              f"die {width:.3f} x {height:.3f} um, width over height {width / height:.4f}, target {targets['aspect']}")
+
     # keep-out
     for rule in targets.get("keepout", []):
-        box = tuple(rule["box"])
+        centre_x = die[0] + rule["centre_fraction"][0] * (die[2] - die[0])
+        centre_y = die[1] + rule["centre_fraction"][1] * (die[3] - die[1])
+        half = rule["size_um"] / 2
+        box = (centre_x - half, centre_y - half, centre_x + half, centre_y + half)
         inside = [name for name, c in components.items() if c["x"] is not None and overlaps(footprint(c, sizes), box)]
-        check("keepout/cells", not inside, f"cells over the keep-out {box}: {len(inside)}" + (f" (first {inside[0]})" if inside else ""))
-        covered = [kind for kind, rect in design["blockages"] if rect[0] <= box[0] and rect[1] <= box[1] and rect[2] >= box[2] and rect[3] >= box[3]]
+        check("keepout/cells", not inside, f"cells over the keep-out {tuple(round(v, 3) for v in box)}: {len(inside)}" + (f" (first {inside[0]})" if inside else ""))
+        slack = 0.01
+        covered = [kind for kind, rect in design["blockages"] if rect[0] <= box[0] + slack and rect[1] <= box[1] + slack
+                   and rect[2] >= box[2] - slack and rect[3] >= box[3] - slack]
         for layer in ["PLACEMENT"] + rule["blocked_layers"]:
             check(f"keepout/{layer}", layer in covered, f"blockage on {layer} covering the keep-out")
 
@@ -301,14 +328,14 @@ def main():
     if "channel_um" in targets:
         blocks = [footprint(c, sizes) for c in components.values() if fnmatch.fnmatchcase(c["master"], targets["channel_master"])]
         gaps = []
-        for index, one in enumerate(blocks):
-            for other in blocks[index + 1:]:
-                same_row = one[1] < other[3] and other[1] < one[3]
-                if same_row:
-                    gaps.append(max(other[0] - one[2], one[0] - other[2]))
+        for one in blocks:
+            right = [other[0] - one[2] for other in blocks
+                     if other is not one and one[1] < other[3] and other[1] < one[3] and other[0] >= one[2] - 0.001]
+            if right:
+                gaps.append(min(right))
         worst = max(gaps) if gaps else None
         check("channels", worst is not None and worst <= targets["channel_um"],
-              f"widest channel between neighbours in a row {worst if worst is None else round(min(g for g in gaps if g >= 0), 2)} to {worst} um, limit {targets['channel_um']}")
+              f"channels between neighbours in a row {round(min(gaps), 3) if gaps else None} to {round(worst, 3) if gaps else None} um, limit {targets['channel_um']}")
 
     # scan flops
     scan = targets.get("scan")
@@ -324,9 +351,12 @@ def main():
     if scan and "chain_inputs" in scan:
         chains = trace_chains(design, scan)
         check("scan/chains", len(chains) == scan["chains"], f"{len(chains)} chain inputs, {scan['chains']} expected")
-        for port, flops, inversions, end in chains:
+        for port, flops, inversions, end, blocks_passed in chains:
             expected_end = port.replace("in", "out", 1)
             check(f"scan/{port}/end", end == expected_end, f"{len(flops)} flops, ends at {end}, expected {expected_end}")
+            if blocks_passed and not flops:
+                check(f"scan/{port}/block", len(blocks_passed) == 1, f"passes through {blocks_passed}, whose own check counts its flops")
+                continue
             check(f"scan/{port}/length", 0 < len(flops) <= scan["longest"], f"{len(flops)} flops, at most {scan['longest']}")
             last = flops[-1] if flops else ""
             check(f"scan/{port}/last", not any(fnmatch.fnmatchcase(last, pattern) for pattern in scan["first_stages"]),
@@ -335,7 +365,7 @@ def main():
             for flop in flops:
                 roots |= {root for root in clock_roots(design, flop, "CLK") if root not in scan.get("test_clocks", [])}
             check(f"scan/{port}/domain", len(roots) == 1, f"clocked from {sorted(roots)}")
-        stitched = sum(len(flops) for _, flops, _, _ in chains)
+        stitched = sum(len(chain[1]) for chain in chains)
         check("scan/stitched", stitched == len(flops_all := [n for n, c in components.items() if fnmatch.fnmatchcase(c["master"], scan["scan_flops"])]),
               f"{stitched} of {len(flops_all)} scan flops on a chain")
 

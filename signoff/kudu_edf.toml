@@ -50,3 +50,5 @@ load_ff = 10.0
 
 [[macro]]
 name = "kudu_port"
+lef = "build/kudu_port/kudu_port.lef"
+lib = { slow = "build/kudu_port/kudu_port_ss.lib", typical = "build/kudu_port/kudu_port_tt.lib", fast = "build/kudu_port/kudu_port_ff.lib" }

@@ -11,7 +11,7 @@ if {[info exists ::env(PORT_VIEWS)]} {
     set port_views $::env(PORT_VIEWS)
 }
 set port_lef $port_views/kudu_port.lef
-set port_lib $port_views/kudu_port.lib
+set port_lib $port_views/kudu_port_ss.lib
 set ram_lef $platform/lef/fakeram_256x64.lef
 set ram_lib $platform/lib/NLDM/fakeram_256x64.lib
 

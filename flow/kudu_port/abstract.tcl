@@ -15,5 +15,9 @@ read_constraints $build/views.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-write_timing_model -library_name kudu_port_ss $build/kudu_port.lib
-write_abstract_lef -bloat_occupied_layers $build/kudu_port.lef
+# one corner a session, since with several loaded the fast view takes the slow clock-to-output
+set view kudu_port_[string tolower $corner]
+write_timing_model -library_name $view $build/$view.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build/kudu_port.lef
+}

@@ -3,10 +3,14 @@ set build $::env(BLOCK_BUILD)
 set top kudu_port
 set constraints constraints/kudu_port.func.sdc
 
-# slow corner, rvt and lvt
+# rvt and lvt at one corner, the slow one unless a view of another is written
+set corner SS
+if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+}
 foreach group {INVBUF AO OA SIMPLE SEQ} {
     foreach vt {RVT LVT} {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
     }
 }
 
