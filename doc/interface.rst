@@ -259,7 +259,7 @@ Enable write and filing decision    The enable value before the landing edge dec
 Expiry and filing decision          A descriptor decided at the edge at which its bucket index expires is filed alone in that index, now the farthest bucket.
 Expiry and SRAM write               An entry whose SRAM write falls on the expiry edge of its bucket is counted late by the expiry.
 Expiry and chosen entry             An entry chosen for release from the expiring bucket is given up and counted once, by the expiry, even if released at that edge.
-Filing ahead of the chosen entry    From the SRAM write of an entry into an earlier bucket, the chosen entry is not released and the earlier entry is read instead.
+Filing ahead of the chosen entry    At the SRAM write of an entry into an earlier bucket than the chosen entry, the earlier entry becomes the chosen entry and is taken from the write data, so no release is lost. The entry it replaces can still be released at that edge. Otherwise it returns to its bucket and is read again.
 Filing, expiry and release          All take effect at one edge together. Filing never stalls.
 Two partitions to one output        Both are taken, earliest deadline first, one every second cycle.
 Equal deadlines                     One link to one output: transfer order. Different links: least recently granted partition first. One calendar: filing order.

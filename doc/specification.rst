@@ -202,8 +202,11 @@ slot, or the entry being filed if that is earlier. A read is issued at a write
 edge only when the buffer will be free after the edge or the pacer will allow
 a release within two edges, and the data lands at the next write edge. The
 buffered entry is given up, and found again by the search, when the output is
-disabled, when its bucket expires, or when an entry is filed into an earlier
-bucket. Without the last rule an entry fetched early would leave ahead of an
+disabled or when its bucket expires. An entry filed into an earlier bucket
+than the one the buffer will hold after its write edge is loaded from the
+write data at that edge, and the entry it displaces is read again in the same
+dequeue slot, so no release slot is lost. The held entry can still be released
+at that edge. Without this rule an entry fetched early would leave ahead of an
 earlier deadline that arrived after it.
 
 The pacer holds a 13-bit signed pace in sixteenths of a cycle, 0 after reset.

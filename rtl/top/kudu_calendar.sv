@@ -55,6 +55,11 @@ module kudu_calendar
   logic                        buffer_next_valid;
   logic                        claim_valid;
   logic [4:0]                  claim_bucket;
+  logic [2:0]                  claim_slot;
+  logic                        take_filed;
+  logic                        refill;
+  logic [4:0]                  reread_bucket;
+  logic [2:0]                  reread_slot;
   logic                        claim_drop;
   logic                        land_refused;
   logic                        read_request;
@@ -175,8 +180,13 @@ module kudu_calendar
     .issue_edge(write_edge),
     .issue_allowed(issue_allowed),
     .claim_drop(claim_drop),
+    .refill(refill),
+    .reread_bucket(reread_bucket),
+    .reread_slot(reread_slot),
+    .take_filed(take_filed),
     .claim_valid(claim_valid),
     .claim_bucket(claim_bucket),
+    .claim_slot(claim_slot),
     .read_request(read_request),
     .read_address(read_address)
   );
@@ -190,13 +200,21 @@ module kudu_calendar
     .current_bucket(current_bucket),
     .expire(expire),
     .filed_valid(filing_valid),
+    .filed_first(take_filed),
+    .filed_bucket(filing_bucket),
+    .filed_slot(filing_slot),
     .filed_distance(filing_distance),
+    .write_data(merged_desc),
     .claim_valid(claim_valid),
     .claim_bucket(claim_bucket),
+    .claim_slot(claim_slot),
     .read_data(read_data),
     .ready(ready),
     .claim_drop(claim_drop),
     .land_refused(land_refused),
+    .refill(refill),
+    .reread_bucket(reread_bucket),
+    .reread_slot(reread_slot),
     .buffer_valid(buffer_valid),
     .buffer_bucket(buffer_bucket),
     .buffer_next_valid(buffer_next_valid),

@@ -16,8 +16,13 @@ module kudu_dequeue_select
   input  logic                        issue_edge,
   input  logic                        issue_allowed,
   input  logic                        claim_drop,
+  input  logic                        refill,
+  input  logic [4:0]                  reread_bucket,
+  input  logic [2:0]                  reread_slot,
+  output logic                        take_filed,
   output logic                        claim_valid,
   output logic [4:0]                  claim_bucket,
+  output logic [2:0]                  claim_slot,
   output logic                        read_request,
   output logic [7:0]                  read_address
 );
@@ -31,10 +36,11 @@ module kudu_dequeue_select
   logic [4:0]                  pick_bucket;
   logic [2:0]                  pick_slot;
   logic [4:0]                  pick_distance;
-  logic                        take_filed;
+  logic [4:0]                  search_bucket;
+  logic [2:0]                  search_slot;
+  logic                        search_expiring;
   logic [4:0]                  read_bucket;
   logic [2:0]                  read_slot;
-  logic                        read_expiring;
 
   function automatic logic [NUM_BUCKETS-1:0] first_one(input logic [NUM_BUCKETS-1:0] bits);
     logic [NUM_BUCKETS-1:0] prefix;
@@ -79,10 +85,14 @@ module kudu_dequeue_select
 
   assign pick_distance = pick_bucket - current_bucket;
   assign take_filed = filed_valid & (!found_q | (filed_distance < pick_distance));
-  assign read_bucket = take_filed ? filed_bucket : pick_bucket;
-  assign read_slot = take_filed ? filed_slot : pick_slot;
-  assign read_expiring = expire & (read_bucket == current_bucket);
-  assign read_request = issue_edge & issue_allowed & (found_q | filed_valid) & !read_expiring;
+  assign search_bucket = take_filed ? filed_bucket : pick_bucket;
+  assign search_slot = take_filed ? filed_slot : pick_slot;
+  assign search_expiring = expire & (search_bucket == current_bucket);
+
+  // after a refill the slot reads the entry that the filing displaced, which never expires here
+  assign read_bucket = refill ? reread_bucket : search_bucket;
+  assign read_slot = refill ? reread_slot : search_slot;
+  assign read_request = issue_edge & issue_allowed & (refill | ((found_q | filed_valid) & !search_expiring));
   assign read_address = {read_bucket, read_slot};
 
   always_ff @(posedge clk) begin
@@ -98,6 +108,7 @@ module kudu_dequeue_select
   always_ff @(posedge clk) begin
     if (read_request) begin
       claim_bucket <= read_bucket;
+      claim_slot <= read_slot;
     end
   end
 
