@@ -848,8 +848,13 @@ module kudu_tb;
     settle("workload intake");
 
     // entries read out of enabled calendars that keep a backlog
+    // A backlog of 256 entries waits 512 cycles, so budgets from 600 ticks keep every entry on time at
+    // release and each entry read out is a send.
+    budgets.delete();
+    for (int c = 0; c < 8; c++) budgets.push_back(600 + 100 * c);
+    set_budgets(classes, budgets);
     for (int o = 0; o < PORTS; o++) begin
-      set_gap(o, 64);
+      set_output(o, 0, 6, 64);
       enable_output(o, 1);
     end
     for (int p = 0; p < PORTS; p++) traffic(p, 100, all_ports, classes);
