@@ -45,8 +45,8 @@ Port               Dir  Width  Clock           Meaning
 ``axi_*``                      ``cfg_clk``     AXI4-Lite slave, 16-bit byte address, 32-bit data
 ``scan_mode``      in   1      static          Puts ``scan_clk`` onto every clock root
 ``scan_en``        in   1      ``scan_clk``    Shift enable and test enable of every clock gate
-``scan_in``        in   80     ``scan_clk``    Scan chain inputs
-``scan_out``       out  80     ``scan_clk``    Scan chain outputs
+``scan_in``        in   84     ``scan_clk``    Scan chain inputs
+``scan_out``       out  84     ``scan_clk``    Scan chain outputs
 =================  ===  =====  ==============  ============================================
 
 The AXI4-Lite signals are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``,
@@ -330,8 +330,8 @@ Test mode
 
 Scan shift runs with ``scan_mode`` and ``scan_en`` high. ``scan_mode`` puts
 ``scan_clk`` onto the roots of ``core_clk``, ``cfg_clk`` and every
-``pipe_clk_N``, and ``scan_en`` opens every clock gate. Chain 8p + c of the 80
+``pipe_clk_N``, and ``scan_en`` opens every clock gate. Chain 8p + c of the 84
 is chain c of partition p (p and c 0 to 7), with chains 0 to 5 of a partition
-on ``core_clk`` and 6 and 7 on ``pipe_clk``. Chains 64 to 79 hold the top's
-own flops. No chain holds more than 1,000 flops, and each build's scan
+on ``core_clk`` and 6 and 7 on ``pipe_clk``. Chains 64 to 82 hold the top's
+``core_clk`` flops and chain 83 its ``cfg_clk`` flops. No chain holds more than 1,000 flops, and each build's scan
 insertion report gives the lengths.

@@ -482,13 +482,14 @@ Every flop except the reset synchronizers' is a scan flop (``SDFH``). Chains
 stay within one clock domain, hold at most 1,000 flops and never end on a
 synchronizer's first stage. Clock gates take ``scan_en`` on their test enable.
 
-=======================  =====  ===============  ==========
-Chains                   Count  Flops, estimate  Per chain
-=======================  =====  ===============  ==========
-partition ``core_clk``   6      about 5,100      about 850
-partition ``pipe_clk``   2      about 800        about 400
-top (64 to 79)           16     about 13,000     about 820
-=======================  =====  ===============  ==========
+==========================  =====  ===============  ===========
+Chains                      Count  Flops            Per chain
+==========================  =====  ===============  ===========
+partition ``core_clk``      6      about 5,100      about 850
+partition ``pipe_clk``      2      about 800        about 400
+top ``core_clk`` (64-82)    19     15,166           at most 799
+top ``cfg_clk`` (83)        1      105              105
+==========================  =====  ===============  ===========
 
 The top's estimate counts 8,320 crosspoint flops (64 x 2 x 65), 1,792 bucket
 state flops (8 x 32 x 7), 1,040 egress flops, 768 counter flops, the release

@@ -68,8 +68,8 @@ module kudu_tb;
   logic [1:0] axi_rresp;
   logic scan_mode;
   logic scan_en;
-  logic [79:0] scan_in;
-  logic [79:0] scan_out;
+  logic [kudu_pkg::TOP_SCAN_CHAINS-1:0] scan_in;
+  logic [kudu_pkg::TOP_SCAN_CHAINS-1:0] scan_out;
 
   int cycle;
   int errors;

@@ -29,8 +29,8 @@ set tap TAPCELL_ASAP7_75t_R
 
 # scan
 # Reset synchronizers stay plain flops. Chains 0 to 63 are the partitions' own and pass straight through,
-# so only 64 to 79 are stitched here.
+# so only 64 to 83 are stitched here.
 set scan_exclude {u_reset_pipe.u_sync.* u_cfg_reset_sync.*}
-set scan_chains {core_clk {64 65 66 67 68 69 70 71 72 73 74 75 76 77 78} cfg_clk {79}}
+set scan_chains {core_clk {64 65 66 67 68 69 70 71 72 73 74 75 76 77 78 79 80 81 82} cfg_clk {83}}
 
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFASRHQNx1_* ICG*DC_*}

@@ -11,7 +11,7 @@ package kudu_pkg;
   localparam int BUCKET_SLOTS = 8;
   localparam int MAX_BUCKET_SHIFT = 10;
   localparam int PORT_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 80;
+  localparam int TOP_SCAN_CHAINS = 84;
 
   // descriptor fields
   localparam int DEADLINE_MSB = 63;
