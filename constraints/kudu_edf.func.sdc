@@ -71,7 +71,7 @@ for {set port 0} {$port < 8} {incr port} {
 # Chain p*8+c is chain c of partition p, whose chains 6 and 7 run on its pipe clock. Functional mode leaves
 # the chains idle behind scan_en, but their ends keep the time bus and egress budgets so that no chain
 # endpoint goes untimed.
-for {set chain 0} {$chain < 80} {incr chain} {
+for {set chain 0} {$chain < 84} {incr chain} {
     set side $core_side
     if {$chain < 64 && $chain % 8 >= 6} {
         set side [at_mean_arrival pipe_clk_[expr {$chain / 8}]]
@@ -94,12 +94,11 @@ set resets [get_ports {core_rst_n cfg_rst_n pipe_rst_n_*}]
 set_max_delay 800 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# pipe and core crossings
-# The intake pointers, the storage they guard, the reset handshake and the wake of each partition must
-# settle within one core period, so that a synchronizer never samples two pointer steps at once.
+# pipe to core crossings
+# The wake of each partition is the only pipe_clk signal that the top synchronizes. It must settle
+# within one core period. The intake crossings lie inside the partition and are bounded by its own
+# constraints, and no core_clk path of the top ends on pipe_clk.
 for {set port 0} {$port < 8} {incr port} {
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks pipe_clk_$port] -to [get_clocks core_clk]
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pipe_clk_$port]
     set_false_path -hold -from [get_clocks pipe_clk_$port] -to [get_clocks core_clk]
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pipe_clk_$port]
 }
