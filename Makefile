@@ -48,15 +48,21 @@ ci: tools-check
 	$(MAKE) place-kudu_port
 	$(MAKE) equivalence-kudu_port
 	$(SIGNOFF) run signoff/kudu_port.toml --early build/kudu_port/place.def --out build/ci/early_kudu_port
-	$(MAKE) synth-kudu_edf
-	$(SIGNOFF) run signoff/kudu_edf.toml --early build/kudu_edf/synth.v --out build/ci/early_kudu_edf
-	$(MAKE) layout-check-kudu_port layout-check-fails
+	$(MAKE) place-kudu_edf
+	$(SIGNOFF) run signoff/kudu_edf.toml --early build/kudu_edf/place.def --out build/ci/early_kudu_edf
+	$(MAKE) layout-check-kudu_port layout-check-kudu_edf layout-check-fails
 
 # floorplan and scan targets of the placed partition, and the same check seen to fail on wrong targets
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PORT_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef
 
-.PHONY: layout-check-kudu_port layout-check-fails
+TOP_LEFS := $(PORT_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef build/kudu_port/kudu_port.lef
+
+.PHONY: layout-check-kudu_port layout-check-kudu_edf layout-check-fails
+layout-check-kudu_edf: build/kudu_edf/place.odb
+	$(PYTHON) scripts/check_layout.py --def build/kudu_edf/place.def --targets scripts/targets/kudu_edf.toml \
+		--lef $(TOP_LEFS) --settings flow/kudu_edf/place.tcl
+
 layout-check-kudu_port: build/kudu_port/place.odb
 	$(PYTHON) scripts/check_layout.py --def build/kudu_port/place.def --targets scripts/targets/kudu_port.toml \
 		--lef $(PORT_LEFS) --settings flow/kudu_port/place.tcl

@@ -17,7 +17,7 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - Overflow
      - DRC
      - Area or cells
-   * - :doc:`stage_depth`
+   * - `stage_depth <stage_depth.rst>`_
      - kudu_port
      - synthesis, depths 5 to 8
      - -13 at depth 8
@@ -26,7 +26,7 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - n/a
      - n/a
      - 10,120 to 12,613 cells
-   * - :doc:`kudu_edf_trial_route`
+   * - `kudu_edf_trial_route <kudu_edf_trial_route.rst>`_
      - kudu_edf
      - global route (trial)
      - 0 (trial SDC)
@@ -35,3 +35,21 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - 0 (1,823 after the first pass)
      - not run
      - 71,353 cells, die 449.3 x 224.6 um
+   * - `dequeue_rate <dequeue_rate.rst>`_
+     - kudu_edf
+     - RTL testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - dequeues 379 to 500 per 1,000 cycles
+   * - `kudu_edf_place <kudu_edf_place.rst>`_
+     - kudu_edf
+     - global placement
+     - +43.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 73,475 cells, die 453.6 x 226.8 um
