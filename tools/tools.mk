@@ -2,7 +2,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 POPPY ?= poppy
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -20,11 +20,11 @@ block_clocks = $(if $(filter kudu_edf,$(1)),core_clk cfg_clk $(foreach n,0 1 2 3
 block_libs = $(ASAP7_SS_LIBS) $(if $(filter kudu_edf,$(1)),$(SRAM_LIB))
 
 # content stamps
-# A stamp is rewritten only when the hash of its inputs or the tool's version changes, so a stage reruns
-# on new content and never on a new date alone.
+# A stamp is rewritten only when the hash of its inputs, the tool's version or the thread count changes,
+# so a stage reruns on new content and never on a new date alone.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ $(2); sha256sum $(1); } > $@.new
+	@{ $(2); echo "threads $(FLOW_THREADS)"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
