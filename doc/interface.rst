@@ -241,7 +241,7 @@ Register           Behaviour
 =================  ==============================================================
 budget             Stored as written. The design does not check the software rules.
 control            Bit 0 enables the output. From the edge after the write lands, a disabled output reads and releases nothing, and the entry chosen for release goes back to its bucket. It still takes what the partitions send, returns their credits and drops it with a count. Filed entries expire with their buckets, and release resumes once the output is enabled again.
-``bucket_shift``   A value above 10 stores 10. A write while the output is disabled and its calendar empty applies at once. Otherwise the value is pending, a later write replaces it, and it applies at the first edge at which both hold. A read returns the value in use.
+``bucket_shift``   A value above 10 stores 10. A written value is pending from the edge at which the write lands, and a later write replaces it. It applies at the first later edge at which the output is disabled and its calendar empty, so a write to an idle output applies one core edge after it lands. A read returns the value in use.
 ``release_gap``    Values below 32 act as 32.
 counters           32 bits, stopping at ``0xFFFFFFFF``. A write of 0 clears and other values are ignored. After a clear an output counter holds the events from the core edge on K+2 on, and the staging drop counter those from the core edge after it. An event is dated at the filing decision edge for a drop at filing, at the expiry edge, at the release edge for a late drop at release, and at E3 for a staging drop. The late drop counter can gain several counts at one edge.
 status             Bit 0 is set while no entry is filed and no filing is in flight, bit 1 while a ``bucket_shift`` write is pending. Bits 12:4 give the number of filed entries (0 to 256), one chosen for release included.

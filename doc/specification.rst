@@ -230,7 +230,7 @@ Port                                       Dir  Width  Clock           Notes
 ``clk_free``                               in   1                      Ungated column branch: crosspoints, credits, egress register
 ``clk_cal``                                in   1                      Regional-gated calendar clock: merge, calendar, pacer, settings
 ``reset``                                  in   1      ``clk_free``    Same edge as the partitions' ``core_reset_q``
-``time_now[15:0]``                         in   16     ``clk_free``    Third time pipe stage
+``time_next[15:0]``                        in   16     ``clk_free``    Column time pipe stage
 ``output_index[2:0]``                      in   3      static          Tied at the top to the output number
 ``link_valid[7:0]``, ``link_desc[7:0]``    in   520    ``clk_free``    Every partition's ``xbar_valid`` and ``xbar_desc``
 ``credit[7:0]``                            out  8      ``clk_free``    Flops, bit p to ``u_port_p.xbar_credit[o]``
@@ -263,8 +263,11 @@ partitions c and c+4 and slices 2c and 2c+1, and returns read data at the core
 edge on K+3.
 
 The time pipe has three stages: the west register, a column register driving
-the partitions' ``time_now`` pins, and the partition's own register. The slices
-get a matching third stage at the top.
+the partitions' ``time_now`` pins, and the partition's own register. Each slice
+registers the column stage itself, as each partition does. The current bucket
+is found one edge ahead, from the column time and the next ``bucket_shift``, in
+flops on ``clk_free`` together with the time register and the expiry flag, so a
+calendar that was gated resumes at the right bucket.
 
 The core reset synchronizer rises at core edge R, the partitions'
 ``core_reset`` pins at R+1, and ``core_reset_q`` and the slices' reset together

@@ -2,9 +2,10 @@ module kudu_calendar
   import kudu_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  clk_free,
   input  logic                  reset,
   input  logic                  advance,
-  input  logic [TIME_WIDTH-1:0] time_now,
+  input  logic [TIME_WIDTH-1:0] time_next,
   input  logic                  merged_valid,
   input  logic [DESC_WIDTH-1:0] merged_desc,
   input  logic                  cfg_valid,
@@ -20,6 +21,9 @@ module kudu_calendar
 
   logic                        enabled;
   logic [3:0]                  bucket_shift;
+  logic [3:0]                  shift_next;
+  logic [TIME_WIDTH-1:0]       time_now;
+  logic [4:0]                  next_now;
   logic [11:0]                 release_gap;
   logic                        config_busy;
   logic [4:0]                  current_now;
@@ -86,14 +90,18 @@ module kudu_calendar
     end
   end
 
-  // the current bucket is taken from the time at every edge, so a calendar that was gated while
-  // empty resumes at the right bucket. time moves by one tick a cycle at most, so one bucket expires
+  // time and current bucket
+  // these run on the free clock, one edge ahead from the next time and the next shift, to keep the
+  // shifter and the compare off the dequeue search. the calendar is empty whenever its clock is
+  // gated, so no expiry is lost then. time moves by one tick a cycle at most, so one bucket expires
   // at an edge at most.
-  assign current_now = 5'(time_now >> bucket_shift);
-  assign expire = current_now != current_bucket;
+  assign next_now = 5'(time_next >> shift_next);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
+    time_now <= time_next;
+    current_now <= next_now;
     current_bucket <= current_now;
+    expire <= next_now != current_now;
   end
 
   // enqueue checks on the merged descriptor
@@ -176,7 +184,6 @@ module kudu_calendar
     .filed_valid(filing_valid),
     .filed_bucket(filing_bucket),
     .filed_slot(filing_slot),
-    .filed_distance(filing_distance),
     .issue_edge(write_edge),
     .issue_allowed(issue_allowed),
     .claim_drop(claim_drop),
@@ -284,6 +291,7 @@ module kudu_calendar
     .filed_count(filed_total),
     .enabled(enabled),
     .bucket_shift(bucket_shift),
+    .shift_next(shift_next),
     .release_gap(release_gap),
     .busy(config_busy)
   );

@@ -12,7 +12,6 @@ module kudu_dequeue_select
   input  logic                        filed_valid,
   input  logic [4:0]                  filed_bucket,
   input  logic [2:0]                  filed_slot,
-  input  logic [4:0]                  filed_distance,
   input  logic                        issue_edge,
   input  logic                        issue_allowed,
   input  logic                        claim_drop,
@@ -33,41 +32,53 @@ module kudu_dequeue_select
   logic [NUM_BUCKETS-1:0]      pick;
   logic [NUM_BUCKETS-1:0]      pick_q;
   logic                        found_q;
+  logic [NUM_BUCKETS-1:0]      expiring;
+  logic [NUM_BUCKETS-1:0]      ahead;
+  logic [NUM_BUCKETS-1:0]      passed;
+  logic [NUM_BUCKETS-1:0]      passed_q;
   logic [4:0]                  pick_bucket;
   logic [2:0]                  pick_slot;
-  logic [4:0]                  pick_distance;
   logic [4:0]                  search_bucket;
   logic [2:0]                  search_slot;
   logic                        search_expiring;
   logic [4:0]                  read_bucket;
   logic [2:0]                  read_slot;
 
-  function automatic logic [NUM_BUCKETS-1:0] first_one(input logic [NUM_BUCKETS-1:0] bits);
+  // bit i is set when any bit at or below i is set
+  function automatic logic [NUM_BUCKETS-1:0] prefix_or(input logic [NUM_BUCKETS-1:0] bits);
     logic [NUM_BUCKETS-1:0] prefix;
     prefix = bits;
     for (int step = 1; step < NUM_BUCKETS; step = step * 2) begin
       prefix = prefix | (prefix << step);
     end
-    return bits & ~(prefix << 1);
+    return prefix;
   endfunction
 
   // entries of each bucket already held by the release buffer or by the read in progress
   for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_claimed
     assign claimed[b] = 2'(buffer_valid & (buffer_bucket == 5'(b))) + 2'(claim_valid & (claim_bucket == 5'(b)));
-    assign available[b] = (count[b] > {2'd0, claimed[b]}) & !(expire & (current_bucket == 5'(b)));
+    assign expiring[b] = expire & (current_bucket == 5'(b));
+    assign available[b] = (count[b] > {2'd0, claimed[b]}) & !expiring[b];
   end
 
   // first stage: earliest bucket with an unclaimed entry, at or after the current bucket
-  assign upper = available & ({NUM_BUCKETS{1'b1}} << current_bucket);
-  assign pick = (|upper) ? first_one(upper) : first_one(available);
+  assign ahead = {NUM_BUCKETS{1'b1}} << current_bucket;
+  assign upper = available & ahead;
+  assign pick = (|upper) ? (upper & ~(prefix_or(upper) << 1)) : (available & ~(prefix_or(available) << 1));
+
+  // the buckets that the search passed over before its pick, counted from the bucket that is current
+  // after this edge. a filing into one of them is earlier than the pick.
+  assign passed = ((|upper) ? (ahead & ~prefix_or(upper)) : (ahead | ~prefix_or(available))) & ~expiring;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       found_q <= 1'b0;
       pick_q <= '0;
+      passed_q <= '0;
     end else begin
       found_q <= |available;
       pick_q <= pick;
+      passed_q <= passed;
     end
   end
 
@@ -83,8 +94,7 @@ module kudu_dequeue_select
     end
   end
 
-  assign pick_distance = pick_bucket - current_bucket;
-  assign take_filed = filed_valid & (!found_q | (filed_distance < pick_distance));
+  assign take_filed = filed_valid & (!found_q | passed_q[filed_bucket]);
   assign search_bucket = take_filed ? filed_bucket : pick_bucket;
   assign search_slot = take_filed ? filed_slot : pick_slot;
   assign search_expiring = expire & (search_bucket == current_bucket);

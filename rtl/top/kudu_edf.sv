@@ -103,7 +103,6 @@ module kudu_edf
   logic [7:0][7:0]       slice_credit;
   logic [7:0][7:0]       port_credit;
   logic [3:0][15:0]      column_time;
-  logic [7:0][15:0]      slice_time;
   logic [7:0]            port_busy;
   logic [7:0]            port_wake;
   logic [7:0]            cal_busy;
@@ -216,8 +215,7 @@ module kudu_edf
   kudu_time_pipe u_time_pipe (
     .clk(core_root),
     .time_in(time_now),
-    .column_time(column_time),
-    .slice_time(slice_time)
+    .column_time(column_time)
   );
 
   kudu_gate_control u_gate_control (
@@ -490,7 +488,7 @@ module kudu_edf
     .clk_free(core_root),
     .clk_cal(cal_clk[0]),
     .reset(reset_top[0]),
-    .time_now(slice_time[0]),
+    .time_next(column_time[0]),
     .output_index(3'd0),
     .link_valid(xbar_valid),
     .link_desc(xbar_desc),
@@ -510,7 +508,7 @@ module kudu_edf
     .clk_free(core_root),
     .clk_cal(cal_clk[1]),
     .reset(reset_top[0]),
-    .time_now(slice_time[1]),
+    .time_next(column_time[0]),
     .output_index(3'd1),
     .link_valid(xbar_valid),
     .link_desc(xbar_desc),
@@ -530,7 +528,7 @@ module kudu_edf
     .clk_free(core_root),
     .clk_cal(cal_clk[2]),
     .reset(reset_top[1]),
-    .time_now(slice_time[2]),
+    .time_next(column_time[1]),
     .output_index(3'd2),
     .link_valid(xbar_valid),
     .link_desc(xbar_desc),
@@ -550,7 +548,7 @@ module kudu_edf
     .clk_free(core_root),
     .clk_cal(cal_clk[3]),
     .reset(reset_top[1]),
-    .time_now(slice_time[3]),
+    .time_next(column_time[1]),
     .output_index(3'd3),
     .link_valid(xbar_valid),
     .link_desc(xbar_desc),
@@ -570,7 +568,7 @@ module kudu_edf
     .clk_free(core_root),
     .clk_cal(cal_clk[4]),
     .reset(reset_top[2]),
-    .time_now(slice_time[4]),
+    .time_next(column_time[2]),
     .output_index(3'd4),
     .link_valid(xbar_valid),
     .link_desc(xbar_desc),
@@ -590,7 +588,7 @@ module kudu_edf
     .clk_free(core_root),
     .clk_cal(cal_clk[5]),
     .reset(reset_top[2]),
-    .time_now(slice_time[5]),
+    .time_next(column_time[2]),
     .output_index(3'd5),
     .link_valid(xbar_valid),
     .link_desc(xbar_desc),
@@ -610,7 +608,7 @@ module kudu_edf
     .clk_free(core_root),
     .clk_cal(cal_clk[6]),
     .reset(reset_top[3]),
-    .time_now(slice_time[6]),
+    .time_next(column_time[3]),
     .output_index(3'd6),
     .link_valid(xbar_valid),
     .link_desc(xbar_desc),
@@ -630,7 +628,7 @@ module kudu_edf
     .clk_free(core_root),
     .clk_cal(cal_clk[7]),
     .reset(reset_top[3]),
-    .time_now(slice_time[7]),
+    .time_next(column_time[3]),
     .output_index(3'd7),
     .link_valid(xbar_valid),
     .link_desc(xbar_desc),

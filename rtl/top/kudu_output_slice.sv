@@ -4,7 +4,7 @@ module kudu_output_slice
   input  logic                                 clk_free,
   input  logic                                 clk_cal,
   input  logic                                 reset,
-  input  logic [TIME_WIDTH-1:0]                time_now,
+  input  logic [TIME_WIDTH-1:0]                time_next,
   input  logic [2:0]                           output_index,
   input  logic [NUM_PORTS-1:0]                 link_valid,
   input  logic [NUM_PORTS-1:0][DESC_WIDTH-1:0] link_desc,
@@ -79,9 +79,10 @@ module kudu_output_slice
 
   kudu_calendar u_calendar (
     .clk(clk_cal),
+    .clk_free(clk_free),
     .reset(reset),
     .advance(cal_busy),
-    .time_now(time_now),
+    .time_next(time_next),
     .merged_valid(merged_valid),
     .merged_desc(merged_desc),
     .cfg_valid(cfg_valid),

@@ -15,6 +15,7 @@ module kudu_slice_config
   input  logic [8:0]  filed_count,
   output logic        enabled,
   output logic [3:0]  bucket_shift,
+  output logic [3:0]  shift_next,
   output logic [11:0] release_gap,
   output logic        busy
 );
@@ -35,6 +36,7 @@ module kudu_slice_config
   logic [3:0]  shift_written;
   logic        shift_idle;
   logic        shift_pending;
+  logic        shift_apply;
   logic [3:0]  pending_shift;
   logic [3:0]  late_step;
   logic        overflow_step;
@@ -67,23 +69,23 @@ module kudu_slice_config
   end
 
   // a new bucket_shift would move every filed entry to another bucket, so it waits until the output
-  // is disabled and its calendar is empty.
+  // is disabled and its calendar is empty. every write goes through the pending value, even to an
+  // idle output, to keep the write data off the calendar's next-bucket path.
+  assign shift_apply = shift_pending & shift_idle;
+  assign shift_next = shift_apply ? pending_shift : bucket_shift;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       bucket_shift <= '0;
       shift_pending <= 1'b0;
       pending_shift <= '0;
     end else if (write_strobe && cfg_addr == ADDR_BUCKET_SHIFT) begin
-      if (shift_idle) begin
-        bucket_shift <= shift_written;
-        shift_pending <= 1'b0;
-      end else begin
-        pending_shift <= shift_written;
-        shift_pending <= 1'b1;
-      end
-    end else if (shift_pending && shift_idle) begin
-      bucket_shift <= pending_shift;
-      shift_pending <= 1'b0;
+      bucket_shift <= shift_next;
+      shift_pending <= 1'b1;
+      pending_shift <= shift_written;
+    end else begin
+      bucket_shift <= shift_next;
+      shift_pending <= shift_pending & !shift_idle;
     end
   end
 
