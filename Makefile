@@ -34,23 +34,33 @@ bench: build/bench/obj/Vkudu_tb
 	@status=0; for run in $(BENCH_RUNS); do \
 		args=$$(echo $$run | tr ',' ' '); \
 		build/bench/obj/Vkudu_tb $$args +period_ns=1.0667 > build/bench/$$run.log 2>&1; \
-		last=$$(tail -1 build/bench/$$run.log); \
+		last=$$(grep -v '^- ' build/bench/$$run.log | tail -1); \
 		printf '%-40s %s\n' "$$run" "$$last"; \
 		grep -h '^FIGURE' build/bench/$$run.log || true; \
 		[ "$$last" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
-# CI: sign-off groups that need only sources, the partition's flow through global placement,
-# equivalence of its placed netlist, early sign-off of both levels and the layout targets
+# CI: the sign-off groups that need only sources at both levels, beside the partition's flow through
+# global placement, the equivalence of its placed netlist, the top's placement, early sign-off of both
+# levels and the layout targets
+CI_CORES ?= 6
+.PHONY: ci ci-function ci-function-kudu_edf ci-function-kudu_port ci-layout
 ci: tools-check
-	$(SIGNOFF) run signoff/kudu_edf.toml --only lock,design,bench --out build/ci/kudu_edf
-	$(SIGNOFF) run signoff/kudu_port.toml --only lock,design,bench --out build/ci/kudu_port
-	$(MAKE) place-kudu_port
-	$(MAKE) equivalence-kudu_port
-	$(SIGNOFF) run signoff/kudu_port.toml --early build/kudu_port/place.def --out build/ci/early_kudu_port
-	$(MAKE) place-kudu_edf
-	$(SIGNOFF) run signoff/kudu_edf.toml --early build/kudu_edf/place.def --out build/ci/early_kudu_edf
-	$(MAKE) layout-check-kudu_port layout-check-kudu_edf layout-check-fails
+	$(MAKE) --no-print-directory -j 3 ci-function-kudu_edf ci-function-kudu_port ci-layout
+
+ci-function-kudu_edf:
+	$(SIGNOFF) run signoff/kudu_edf.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/ci/kudu_edf
+
+ci-function-kudu_port:
+	$(SIGNOFF) run signoff/kudu_port.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/ci/kudu_port
+
+ci-layout:
+	$(MAKE) --no-print-directory place-kudu_port
+	$(MAKE) --no-print-directory equivalence-kudu_port
+	$(SIGNOFF) run signoff/kudu_port.toml --early build/kudu_port/place.def -j 2 --out build/ci/early_kudu_port
+	$(MAKE) --no-print-directory place-kudu_edf
+	$(SIGNOFF) run signoff/kudu_edf.toml --early build/kudu_edf/place.def -j 2 --out build/ci/early_kudu_edf
+	$(MAKE) --no-print-directory layout-check-kudu_port layout-check-kudu_edf layout-check-fails
 
 # floorplan and scan targets of the placed partition, and the same check seen to fail on wrong targets
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
