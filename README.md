@@ -15,21 +15,29 @@ GDS and the whole sign-off runs come next.
 
 ## Targets and results
 
-Figures come from the runs named in [runs/](runs/index.rst), on the RTL of the commit given there.
+Figures come from the runs named in [runs/](runs/index.rst), on the RTL of the commit given in each row.
 
 | Target | Specified | Measured | Run | Status |
 |---|---|---|---|---|
 | Partition cells | about 22,000 | 12,613 after synthesis (STAGE_DEPTH 8) | runs/stage_depth.rst | recorded |
-| Top cells | 38,000 ceiling | 72,906 after synthesis, of which about 15,500 inverters | runs/stage_depth.rst | open |
-| Partition setup, placed (SS, OCV 5%) | WNS no worse than -53 ps core, -64 ps pipe | +36.9 ps core, +301 ps pipe, ideal clocks | partition placement, commit 8a6f238 | met at placement |
+| Top cells | at most 57,000 counted (38,000 planned) | 73,238 | runs/top_size.rst | open, in signoff/pending |
+| Partition setup at placement (SS, 5% OCV) | WNS no worse than -53 ps core, -64 ps pipe | +20.8 ps core, +302.9 ps pipe, ideal clocks | partition placement at commit ef5762b | met |
+| Top setup at placement | WNS no worse than -53 ps | +43.5 ps at 6bb1a0e; -128.1 ps at d4be99a on one egress output bit, slices +38.6 ps | runs/kudu_edf_place.rst | open |
 | Partition utilization | 58% | 57.5% after placement | scripts/check_layout.py | met |
-| Top band routing | no overflow | 0 after global route, die 449.3 x 224.6 um | runs/kudu_edf_trial_route.rst | met (trial) |
-| Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | see the testbench runs | +test=workload | open |
+| Top outline, keep-out, channels, macros, pins, chains | specification | all pass at 6bb1a0e (84 chains, at most 799 flops) | runs/kudu_edf_place.rst | met |
+| Top band routing | no overflow | 0 after a trial global route | runs/kudu_edf_trial_route.rst | met (trial) |
+| Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000 | +test=workload, runs/dequeue_rate.rst | met |
+| Testbench on RTL, both levels | every run passes | 10 of 10 runs, sign-off bench check passes at both levels | commit ac7898a | met |
+| Mutants caught | 85% of 30, 70% of 20 control | 70% and 75% (top), 73% (partition) | commit ac7898a | open, in signoff/pending |
 | core_clk insertion and skew | 595 ps, 100 ps | not built yet | | open |
 | pipe_clk insertion and skew | 350 ps, 80 ps | not built yet | | open |
 | Clock gating | 90% of core_clk flops | not measured yet | | open |
 | SLVT share | at most 32% | 0% (LVT and RVT only) | synthesis | met |
 | Static IR drop | 0.5% partition, 1.5% top | not run | | open |
+
+The top's grid carries an M8 and M9 supply mesh above the M6 and M7 straps of the plan, because a trial
+analysis with M6 and M7 alone dropped 6 to 12% with estimated partition powers. Signal routing stays on M1 to
+M7. Figures of that trial are estimates.
 
 ## Using it
 
