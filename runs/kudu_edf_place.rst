@@ -38,3 +38,8 @@ port to port.
 
 The top holds 73,475 cells after synthesis. Not checked in this run: clock trees, hold, routing and the fast
 corner.
+
+After the slice change of commit d4be99a every slice endpoint had at least +38.6 ps, but the top's east-edge
+egress registers are not held beside their pins: one bit of ``egr_desc_0`` read -128.1 ps in a placement at 8
+threads, and the CI run of commit 2644339 at 4 threads read -67.8 ps with a TNS of -320.8 ps. The next step is to
+place the egress registers beside the east pins in the top's floorplan script.

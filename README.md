@@ -22,7 +22,7 @@ Figures come from the runs named in [runs/](runs/index.rst), on the RTL of the c
 | Partition cells | about 22,000 | 12,613 after synthesis (STAGE_DEPTH 8) | runs/stage_depth.rst | recorded |
 | Top cells | at most 57,000 counted (38,000 planned) | 73,238 | runs/top_size.rst | open, in signoff/pending |
 | Partition setup at placement (SS, 5% OCV) | WNS no worse than -53 ps core, -64 ps pipe | +20.8 ps core, +302.9 ps pipe, ideal clocks | partition placement at commit ef5762b | met |
-| Top setup at placement | WNS no worse than -53 ps | +43.5 ps at 6bb1a0e; -128.1 ps at d4be99a on one egress output bit, slices +38.6 ps | runs/kudu_edf_place.rst | open |
+| Top setup at placement | WNS no worse than -53 ps | -67.8 ps, TNS -320.8 ps in the CI run of commit 2644339 (4 threads); +43.5 ps at 6bb1a0e | runs/kudu_edf_place.rst | open |
 | Partition utilization | 58% | 57.5% after placement | scripts/check_layout.py | met |
 | Top outline, keep-out, channels, macros, pins, chains | specification | all pass at 6bb1a0e (84 chains, at most 799 flops) | runs/kudu_edf_place.rst | met |
 | Top band routing | no overflow | 0 after a trial global route | runs/kudu_edf_trial_route.rst | met (trial) |
