@@ -74,10 +74,36 @@ build/%/place.odb: build/%/place.stamp
 	$(call run_layout,$*,place)
 	@cat $(@D)/place_slack.rpt
 
+build/%/cts.stamp: build/%/place.odb tools-always
+	$(call content_stamp,$< flow/lib.tcl flow/$*/setup.tcl flow/$*/cts.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
+
+build/%/cts.odb: build/%/cts.stamp
+	$(call run_layout,$*,cts)
+	@cat $(@D)/cts_slack.rpt
+
+build/%/route.stamp: build/%/cts.odb tools-always
+	$(call content_stamp,$< flow/lib.tcl flow/$*/setup.tcl flow/$*/route.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
+
+build/%/route.odb: build/%/route.stamp
+	$(call run_layout,$*,route)
+	@cat $(@D)/groute_slack.rpt
+
+build/%/final.stamp: build/%/route.odb tools-always
+	$(call content_stamp,$< flow/lib.tcl flow/$*/setup.tcl flow/$*/final.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
+
+build/%/final.odb: build/%/final.stamp
+	$(call run_layout,$*,final)
+	@cat $(@D)/final_slack.rpt
+
 .PRECIOUS: build/%/floorplan.stamp build/%/floorplan.odb build/%/place.stamp build/%/place.odb
+.PRECIOUS: build/%/cts.stamp build/%/cts.odb build/%/route.stamp build/%/route.odb build/%/final.stamp build/%/final.odb
 
 # partition views for the top
-build/kudu_port/abstract.stamp: build/kudu_port/place.odb tools-always
+# The views come from the routed partition. CI places the top on views of the placed partition, with
+# PORT_VIEW_STAGE=place, because it routes nothing.
+PORT_VIEW_STAGE ?= final
+
+build/kudu_port/abstract.stamp: build/kudu_port/$(PORT_VIEW_STAGE).odb tools-always
 	$(call content_stamp,$< flow/lib.tcl flow/kudu_port/setup.tcl flow/kudu_port/abstract.tcl constraints/kudu_port.func.sdc,$(LAYPNR) -version)
 
 PORT_VIEWS := build/kudu_port/kudu_port.lef $(foreach corner,ss tt ff,build/kudu_port/kudu_port_$(corner).lib)
@@ -85,7 +111,7 @@ PORT_VIEWS := build/kudu_port/kudu_port.lef $(foreach corner,ss tt ff,build/kudu
 # one session for each corner's view
 define run_view
 	@echo "abstract of kudu_port at $(1)"
-	@CORNER=$(1) BLOCK_BUILD=$(@D) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/kudu_port/abstract.tcl \
+	@CORNER=$(1) VIEW_STAGE=$(PORT_VIEW_STAGE) BLOCK_BUILD=$(@D) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/kudu_port/abstract.tcl \
 		> $(@D)/abstract_$(1).log 2>&1 || { grep -h "FLOW-FAIL\|ERROR\|Error" $(@D)/abstract_$(1).log | head -20; exit 1; }
 endef
 
@@ -112,7 +138,8 @@ define run_eqcheck
 endef
 
 # stage targets
-.PHONY: synth-kudu_port floorplan-kudu_port place-kudu_port abstract-kudu_port equivalence-kudu_port
+.PHONY: synth-kudu_port floorplan-kudu_port place-kudu_port cts-kudu_port route-kudu_port final-kudu_port
+.PHONY: abstract-kudu_port equivalence-kudu_port
 .PHONY: synth-kudu_edf floorplan-kudu_edf place-kudu_edf
 synth-kudu_port: build/kudu_port/synth.v
 floorplan-kudu_port: build/kudu_port/floorplan.odb
@@ -120,6 +147,9 @@ place-kudu_port: build/kudu_port/place.odb
 abstract-kudu_port: $(PORT_VIEWS)
 equivalence-kudu_port: build/kudu_port/eqcheck/in/ref.v
 	$(call run_eqcheck,kudu_port)
+cts-kudu_port: build/kudu_port/cts.odb
+route-kudu_port: build/kudu_port/route.odb
+final-kudu_port: build/kudu_port/final.odb
 synth-kudu_edf: build/kudu_edf/synth.v
 floorplan-kudu_edf: build/kudu_edf/floorplan.odb
 place-kudu_edf: build/kudu_edf/place.odb
