@@ -58,7 +58,7 @@ ci-layout:
 	$(MAKE) --no-print-directory place-kudu_port
 	$(MAKE) --no-print-directory equivalence-kudu_port
 	$(SIGNOFF) run signoff/kudu_port.toml --early build/kudu_port/place.def -j 2 --out build/ci/early_kudu_port
-	$(MAKE) --no-print-directory place-kudu_edf
+	$(MAKE) --no-print-directory place-kudu_edf PORT_VIEW_STAGE=place
 	$(SIGNOFF) run signoff/kudu_edf.toml --early build/kudu_edf/place.def -j 2 --out build/ci/early_kudu_edf
 	$(MAKE) --no-print-directory layout-check-kudu_port layout-check-kudu_edf layout-check-fails
 

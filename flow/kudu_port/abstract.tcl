@@ -1,7 +1,11 @@
 source flow/lib.tcl
 source flow/kudu_port/setup.tcl
 
-read_db $build/place.odb
+set stage final
+if {[info exists ::env(VIEW_STAGE)]} {
+    set stage $::env(VIEW_STAGE)
+}
+read_db $build/$stage.odb
 
 # The view is written from the constraints without their driving cells. With them, every arc of the
 # view would hold the input driver's delay once more, and the top times its own drivers.
@@ -13,7 +17,12 @@ puts $channel [join $lines "\n"]
 close $channel
 read_constraints $build/views.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "place"} {
+    estimate_parasitics -placement
+} else {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
 
 # one corner a session, since with several loaded the fast view takes the slow clock-to-output
 set view kudu_port_[string tolower $corner]

@@ -4,13 +4,26 @@ set top kudu_port
 set constraints constraints/kudu_port.func.sdc
 
 # rvt and lvt at one corner, the slow one unless a view of another is written
+# Stages after the clock tree set corners to SS and FF before this file, for hold repair at FF.
 set corner SS
 if {[info exists ::env(CORNER)]} {
     set corner $::env(CORNER)
 }
-foreach group {INVBUF AO OA SIMPLE SEQ} {
-    foreach vt {RVT LVT} {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+if {![info exists corners]} {
+    set corners [list $corner]
+}
+if {[llength $corners] > 1} {
+    define_corners {*}[string tolower $corners]
+}
+foreach each $corners {
+    set options {}
+    if {[llength $corners] > 1} {
+        set options [list -corner [string tolower $each]]
+    }
+    foreach group {INVBUF AO OA SIMPLE SEQ} {
+        foreach vt {RVT LVT} {
+            read_liberty {*}$options [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${each}_nldm_*.lib*] 0]
+        }
     }
 }
 
