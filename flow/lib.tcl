@@ -52,9 +52,27 @@ proc check_constrained {report} {
     set channel [open $report]
     set lines [lsearch -all -inline -regexp [split [read $channel] "\n"] {\S}]
     close $channel
-    if {[llength $lines]} {
-        fail "constraints leave gaps, see $report: [lindex $lines 0]"
+
+    # An input port that nothing reads is listed as an endpoint once its delay has a reference pin,
+    # though no path ends there.
+    set gaps {}
+    foreach line $lines {
+        if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $line]} continue
+        if {[unread_input [string trim $line]]} continue
+        lappend gaps $line
     }
+    if {[llength $gaps]} {
+        fail "constraints leave gaps, see $report: [lindex $gaps 0]"
+    }
+}
+
+proc unread_input {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+        return 0
+    }
+    set net [$bterm getNet]
+    expr {$net eq "NULL" || [llength [$net getITerms]] == 0}
 }
 
 # block size

@@ -86,3 +86,33 @@ load_ff = 10.0
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+# the deadline field of an ingress descriptor is written by the deadline unit
+[[allow]]
+what = "unread_input"
+names = ["ing_desc[48]", "ing_desc[49]", "ing_desc[50]", "ing_desc[51]", "ing_desc[52]", "ing_desc[53]", "ing_desc[54]", "ing_desc[55]", "ing_desc[56]", "ing_desc[57]", "ing_desc[58]", "ing_desc[59]", "ing_desc[60]", "ing_desc[61]", "ing_desc[62]", "ing_desc[63]"]
+reason = "bits 63:48 of an ingress descriptor carry no information; the deadline unit writes the deadline there"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the RTL ties scan_out low"
+
+# intake crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_intake.read_gray", "u_intake.write_gray", "u_intake.u_reset.core_reset_held", "u_intake.u_reset.read_acked", "u_intake.u_reset.request"]
+reason = "Gray pointers and the two-sided reset handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["pipe_rst_n"]
+to = ["u_intake.u_reset.u_pipe_reset.u_sync.stage"]
+reason = "asynchronous pipe reset, asserted and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_intake.entries"]
+to = ["u_deadline.class_desc", "u_deadline.class_select"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"

@@ -15,6 +15,7 @@ close $channel
 set channel [open $build/views.sdc w]
 puts $channel [join $lines "\n"]
 close $channel
+set ::clock_tree_built [expr {$stage ne "place"}]
 read_constraints $build/views.sdc
 source $platform/setRC.tcl
 if {$stage eq "place"} {

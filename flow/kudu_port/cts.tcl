@@ -14,6 +14,11 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 40
+
+# Port budgets count from the mean clock arrival at the registers, which exists only now, so the
+# constraints are read again with the tree built.
+set ::clock_tree_built 1
+read_constraints $constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $build/cts_skew_built.rpt

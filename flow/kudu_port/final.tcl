@@ -2,7 +2,8 @@ set corners {SS FF}
 source flow/lib.tcl
 source flow/kudu_port/setup.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
+set ::clock_tree_built 1
 read_constraints $constraints
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
@@ -28,6 +29,14 @@ if {$opens} {
 }
 drt::check_drc -output_file $build/final_drc.rpt
 
+# The database, DEF and GDS are written ahead of extraction, which drops the router's patches.
+save_stage $build final
+write_verilog -remove_cells [list $tap] $build/final.v
+
+# layout of the block with its cells
+set gds_files [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds]
+write_gds -tech $platform/KLayout/asap7.lyt -cells $gds_files $build/final.gds
+
 # timing on extracted wires, each corner
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_clock_slack {core_clk pipe_clk} $build/final_slack.rpt
@@ -37,9 +46,3 @@ report_clock_skew > $build/final_skew.rpt
 report_clock_latency > $build/final_latency.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_electrical.rpt
 
-save_stage $build final
-write_verilog -remove_cells [list $tap] $build/final.v
-
-# layout of the block with its cells
-set gds_files [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds]
-write_gds -tech $platform/KLayout/asap7.lyt -cells $gds_files $build/final.gds

@@ -3,6 +3,7 @@ source flow/lib.tcl
 source flow/kudu_port/setup.tcl
 
 read_db $build/cts.odb
+set ::clock_tree_built 1
 read_constraints $constraints
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
