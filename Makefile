@@ -8,6 +8,7 @@ BENCH_THREADS ?= 4
 include tools/tools.mk
 include tools/kudu_edf.mk
 include flow/pictures.mk
+include tools/checks.mk
 
 KUDU_ALL_RTL := rtl/common/kudu_pkg.sv $(filter-out rtl/common/kudu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
 	$(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -89,3 +90,14 @@ signoff:
 
 clean:
 	rm -rf build/*
+
+# bump feed points of the top's drop analysis
+# The floorplan stage writes them from the M9 straps under each bump, and the sign-off configuration
+# includes the committed copy, which must match the layout that is built.
+.PHONY: bumps-kudu_edf check-bumps-kudu_edf
+bumps-kudu_edf: build/kudu_edf/floorplan.odb
+	cp build/kudu_edf/bumps.toml signoff/kudu_edf.bumps.toml
+
+check-bumps-kudu_edf: build/kudu_edf/floorplan.odb
+	@cmp -s build/kudu_edf/bumps.toml signoff/kudu_edf.bumps.toml \
+		|| { echo "signoff/kudu_edf.bumps.toml differs from the floorplan's feed points: run make bumps-kudu_edf"; exit 1; }
