@@ -10,6 +10,21 @@ build/kudu_edf/floorplan.stamp: build/kudu_edf/synth.v $(KUDU_PORT_VIEWS) tools-
 build/kudu_edf/place.stamp: build/kudu_edf/floorplan.odb tools-always
 	$(call content_stamp,$< $(KUDU_EDF_FLOW) flow/kudu_edf/place.tcl,$(LAYPNR) -version)
 
+# After the tree, stages also read the partition's fast view, and the final stage its layout.
+KUDU_PORT_FAST := build/kudu_port/kudu_port_ff.lib
+
+build/kudu_edf/cts.stamp: build/kudu_edf/place.odb $(KUDU_PORT_FAST) tools-always
+	$(call content_stamp,$< $(KUDU_PORT_FAST) $(KUDU_EDF_FLOW) flow/kudu_edf/trunk_plan.tcl flow/kudu_edf/cts.tcl,$(LAYPNR) -version)
+
+build/kudu_edf/route.stamp: build/kudu_edf/cts.odb tools-always
+	$(call content_stamp,$< $(KUDU_EDF_FLOW) flow/kudu_edf/route.tcl,$(LAYPNR) -version)
+
+build/kudu_edf/eco.stamp: build/kudu_edf/route.odb tools-always
+	$(call content_stamp,$< $(KUDU_EDF_FLOW) flow/kudu_edf/eco.tcl constraints/kudu_edf.shift.sdc,$(LAYPNR) -version)
+
+build/kudu_edf/final.stamp: build/kudu_edf/eco.odb build/kudu_port/final.gds tools-always
+	$(call content_stamp,$< build/kudu_port/final.gds $(KUDU_EDF_FLOW) flow/kudu_edf/final.tcl,$(LAYPNR) -version)
+
 build/kudu_edf/groute.stamp: build/kudu_edf/place.odb tools-always
 	$(call content_stamp,$< $(KUDU_EDF_FLOW) flow/kudu_edf/groute.tcl,$(LAYPNR) -version)
 
@@ -19,5 +34,28 @@ build/kudu_edf/groute.odb: build/kudu_edf/groute.stamp
 
 .PRECIOUS: build/kudu_edf/groute.stamp build/kudu_edf/groute.odb
 
-.PHONY: groute-kudu_edf
+.PHONY: groute-kudu_edf cts-kudu_edf route-kudu_edf final-kudu_edf
 groute-kudu_edf: build/kudu_edf/groute.odb
+cts-kudu_edf: build/kudu_edf/cts.odb
+route-kudu_edf: build/kudu_edf/route.odb
+final-kudu_edf: build/kudu_edf/final.odb
+
+# hand-off views of the top, one session for each corner's timing view
+build/kudu_edf/abstract.stamp: build/kudu_edf/final.odb tools-always
+	$(call content_stamp,$< $(KUDU_EDF_FLOW) flow/kudu_edf/abstract.tcl,$(LAYPNR) -version)
+
+EDF_VIEWS := build/kudu_edf/kudu_edf.lef $(foreach corner,ss tt ff,build/kudu_edf/kudu_edf_$(corner).lib)
+
+define run_edf_view
+	@echo "abstract of kudu_edf at $(1)"
+	@CORNER=$(1) BLOCK_BUILD=$(@D) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/kudu_edf/abstract.tcl \
+		> $(@D)/abstract_$(1).log 2>&1 || { grep -h "FLOW-FAIL\|ERROR\|Error" $(@D)/abstract_$(1).log | head -20; exit 1; }
+endef
+
+$(EDF_VIEWS) &: build/kudu_edf/abstract.stamp
+	$(call run_edf_view,FF)
+	$(call run_edf_view,TT)
+	$(call run_edf_view,SS)
+
+.PHONY: abstract-kudu_edf
+abstract-kudu_edf: $(EDF_VIEWS)
