@@ -84,9 +84,32 @@ layout-check-fails: build/kudu_port/place.odb
 		echo "the layout check passed wrong targets"; exit 1; \
 	else grep -c '^FAIL' build/kudu_port/layout_check_fails.log | sed 's/$$/ failures on wrong targets, as expected/'; fi
 
+# sign-off of every level, from the checkout to GDS, with the project's own checks after the command's
+# runs; every step runs, and the target fails if any failed
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := scan-shift-kudu_port scan-shift-kudu_edf four-state-kudu_port four-state-kudu_edf
+
 signoff:
-	$(SIGNOFF) run signoff/kudu_port.toml
-	$(SIGNOFF) run signoff/kudu_edf.toml
+	$(MAKE) --no-print-directory final-kudu_port abstract-kudu_port final-kudu_edf
+	@status=0; \
+	$(SIGNOFF) run signoff/kudu_port.toml -j $(SIGNOFF_JOBS) --out build/signoff/kudu_port || status=1; \
+	$(SIGNOFF) run signoff/kudu_edf.toml -j $(SIGNOFF_JOBS) --out build/signoff/kudu_edf || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of
+# both modes
+views: $(PORT_VIEWS) $(EDF_VIEWS) build/kudu_port/final.odb build/kudu_edf/final.odb
+	@for level in kudu_port kudu_edf; do \
+		mkdir -p build/views/$$level; \
+		cp build/$$level/final.gds build/views/$$level/$$level.gds; \
+		cp build/$$level/final.v build/views/$$level/$$level.v; \
+		cp build/$$level/final.spef build/views/$$level/$$level.spef; \
+		cp build/$$level/$$level.lef build/$$level/$${level}_ss.lib build/$$level/$${level}_tt.lib \
+			build/$$level/$${level}_ff.lib build/views/$$level/; \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views/$$level/; \
+	done
+	@ls build/views/*
 
 clean:
 	rm -rf build/*

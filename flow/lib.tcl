@@ -281,15 +281,25 @@ proc serpentine {insts} {
     return $ordered
 }
 
-# A hardened block's output counts as a crossing, since its clock can't be traced from here.
+# A hardened block's output counts as a crossing, since its clock can't be traced from here. Inverters and
+# buffers between the two flops are followed, since synthesis often puts one there.
 proc first_sync_stage {inst domains} {
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} { return 0 }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[[$driver getMaster] isBlock]} { return 1 }
-        if {[dict exists $domains $driver] && [dict get $domains $driver] ne [dict get $domains $inst]} { return 1 }
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [$driver getMaster]
+            if {[$master isBlock]} { return 1 }
+            if {[dict exists $domains $driver]} {
+                return [expr {[dict get $domains $driver] ne [dict get $domains $inst]}]
+            }
+            if {[regexp {^(INV|BUF)} [$master getName]]} {
+                set next [[$driver findITerm A] getNet]
+            }
+        }
+        set net $next
     }
     return 0
 }

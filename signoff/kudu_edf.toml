@@ -1,4 +1,4 @@
-include = "signoff/kudu_edf.limits.toml"
+include = ["signoff/kudu_edf.limits.toml", "signoff/kudu_edf.bumps.toml"]
 design = "designs/kudu_edf.json"
 
 [files]
@@ -51,4 +51,11 @@ load_ff = 10.0
 [[macro]]
 name = "kudu_port"
 lef = "build/kudu_port/kudu_port.lef"
+gds = "build/kudu_port/final.gds"
 lib = { slow = "build/kudu_port/kudu_port_ss.lib", typical = "build/kudu_port/kudu_port_tt.lib", fast = "build/kudu_port/kudu_port_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the RTL passes the partitions' chains through and ties the top's own scan_out low"

@@ -51,6 +51,10 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# The filing decision behind the merge register (late, horizon and full checks into the SRAM enable) is
+# the longest path of the slice, and placement alone leaves it about 70 ps short with ideal clocks.
+repair_timing -setup -setup_margin 10
+
 detailed_placement
 check_placement -verbose
 check_macros {R0 MX MY}

@@ -11,18 +11,31 @@ if {[info exists ::env(PORT_VIEWS)]} {
     set port_views $::env(PORT_VIEWS)
 }
 set port_lef $port_views/kudu_port.lef
-set port_lib $port_views/kudu_port_ss.lib
 set ram_lef $platform/lef/fakeram_256x64.lef
 set ram_lib $platform/lib/NLDM/fakeram_256x64.lib
 
-# slow corner, rvt and lvt
-foreach group {INVBUF AO OA SIMPLE SEQ} {
-    foreach vt {RVT LVT} {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
-    }
+# rvt and lvt at the slow corner
+# Stages after the clock tree set corners to SS and FF before this file, for hold repair at FF. The SRAM
+# has a typical view only, which stands in at both corners.
+if {![info exists corners]} {
+    set corners SS
 }
-read_liberty $ram_lib
-read_liberty $port_lib
+if {[llength $corners] > 1} {
+    define_corners {*}[string tolower $corners]
+}
+foreach each $corners {
+    set options {}
+    if {[llength $corners] > 1} {
+        set options [list -corner [string tolower $each]]
+    }
+    foreach group {INVBUF AO OA SIMPLE SEQ} {
+        foreach vt {RVT LVT} {
+            read_liberty {*}$options [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${each}_nldm_*.lib*] 0]
+        }
+    }
+    read_liberty {*}$options $ram_lib
+    read_liberty {*}$options $port_views/kudu_port_[string tolower $each].lib
+}
 
 set site asap7sc7p5t
 set tap TAPCELL_ASAP7_75t_R

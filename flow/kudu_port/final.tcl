@@ -39,6 +39,7 @@ write_gds -tech $platform/KLayout/asap7.lyt -cells $gds_files $build/final.gds
 
 # timing on extracted wires, each corner
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
 report_clock_slack {core_clk pipe_clk} $build/final_slack.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $build/final_paths.rpt
 report_checks -path_delay min -group_path_count 5 -corner ff > $build/final_hold.rpt
