@@ -9,6 +9,7 @@ include tools/tools.mk
 include tools/kudu_edf.mk
 include flow/pictures.mk
 include tools/checks.mk
+include tools/targets.mk
 
 KUDU_ALL_RTL := rtl/common/kudu_pkg.sv $(filter-out rtl/common/kudu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
 	$(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -87,7 +88,7 @@ layout-check-fails: build/kudu_port/place.odb
 # sign-off of every level, from the checkout to GDS, with the project's own checks after the command's
 # runs; every step runs, and the target fails if any failed
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS := scan-shift-kudu_port scan-shift-kudu_edf four-state-kudu_port four-state-kudu_edf
+OWN_CHECKS := scan-shift-kudu_port scan-shift-kudu_edf four-state-kudu_port four-state-kudu_edf targets
 
 signoff:
 	$(MAKE) --no-print-directory final-kudu_port abstract-kudu_port final-kudu_edf
