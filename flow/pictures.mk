@@ -1,4 +1,4 @@
-# layout pictures of the placed levels
+# layout pictures of the placed and routed levels
 OPENROAD ?= openroad
 picture_lefs_kudu_port =
 picture_lefs_kudu_edf = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef build/kudu_port/kudu_port.lef
@@ -10,5 +10,12 @@ build/%/place.png: build/%/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl > build/$*/picture.log 2>&1
 	@test -s $@ || { tail -5 build/$*/picture.log; echo "no picture of $*"; exit 1; }
 
+build/%/final.png: build/%/final.odb flow/picture.tcl
+	@rm -f $@
+	@echo "picture of routed $*"
+	@FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=build/$*/final.def PICTURE_PNG=$@ PICTURE_LEFS="$(picture_lefs_$*)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl > build/$*/picture_final.log 2>&1
+	@test -s $@ || { tail -5 build/$*/picture_final.log; echo "no picture of $*"; exit 1; }
+
 .PHONY: pictures
-pictures: build/kudu_port/place.png build/kudu_edf/place.png
+pictures: build/kudu_port/place.png build/kudu_edf/place.png build/kudu_port/final.png build/kudu_edf/final.png

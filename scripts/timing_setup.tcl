@@ -146,6 +146,9 @@ proc read_flat {corner mode} {
     check_parasitics
     set ::clock_tree_built 1
     read_constraints constraints/$top.$mode.sdc
+    if {[file exists constraints/$top.$mode.flat.sdc]} {
+        read_constraints constraints/$top.$mode.flat.sdc
+    }
     set_propagated_clock [all_clocks]
     read_parasitics $top_spef $partition_spef
 }
