@@ -13,8 +13,8 @@ build/kudu_edf/place.stamp: build/kudu_edf/floorplan.odb tools-always
 # After the tree, stages also read the partition's fast view, and the final stage its layout.
 KUDU_PORT_FAST := build/kudu_port/kudu_port_ff.lib
 
-build/kudu_edf/cts.stamp: build/kudu_edf/place.odb $(KUDU_PORT_FAST) tools-always
-	$(call content_stamp,$< $(KUDU_PORT_FAST) $(KUDU_EDF_FLOW) flow/kudu_edf/trunk_plan.tcl flow/kudu_edf/cts.tcl,$(LAYPNR) -version)
+build/kudu_edf/cts.stamp: build/kudu_edf/place.odb $(KUDU_PORT_VIEWS) $(KUDU_PORT_FAST) tools-always
+	$(call content_stamp,$< $(KUDU_PORT_VIEWS) $(KUDU_PORT_FAST) $(KUDU_EDF_FLOW) flow/kudu_edf/trunk_plan.tcl flow/kudu_edf/cts.tcl,$(LAYPNR) -version)
 
 build/kudu_edf/route.stamp: build/kudu_edf/cts.odb tools-always
 	$(call content_stamp,$< $(KUDU_EDF_FLOW) flow/kudu_edf/route.tcl,$(LAYPNR) -version)
@@ -59,3 +59,21 @@ $(EDF_VIEWS) &: build/kudu_edf/abstract.stamp
 
 .PHONY: abstract-kudu_edf
 abstract-kudu_edf: $(EDF_VIEWS)
+
+# trunk plan against the built trunk, one session for each corner; TRUNK_STAGE=route once routed
+TRUNK_STAGE ?= final
+
+define run_trunk_report
+	@echo "trunk of kudu_edf at $(1) on $(TRUNK_STAGE)"
+	@CORNER=$(1) STAGE=$(TRUNK_STAGE) BLOCK_BUILD=$(@D) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/kudu_edf/trunk_report.tcl \
+		> $(@D)/trunk_$(TRUNK_STAGE)_$(1).log 2>&1 || { grep -h "FLOW-FAIL\|ERROR\|Error" $(@D)/trunk_$(TRUNK_STAGE)_$(1).log | head -20; exit 1; }
+endef
+
+TRUNK_REPORTS = $(foreach corner,ss ff,build/kudu_edf/trunk_$(TRUNK_STAGE)_$(corner).rpt)
+
+$(TRUNK_REPORTS) &: build/kudu_edf/$(TRUNK_STAGE).odb flow/kudu_edf/trunk_report.tcl flow/kudu_edf/trunk_plan.tcl $(KUDU_EDF_FLOW) $(KUDU_PORT_FAST)
+	$(call run_trunk_report,SS)
+	$(call run_trunk_report,FF)
+
+.PHONY: trunk-kudu_edf
+trunk-kudu_edf: $(TRUNK_REPORTS)
