@@ -7,6 +7,9 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # cfg_clk is core_clk divided by two outside the block, with rising edges aligned, so the two are timed
 # as one synchronous pair.
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 [get_ports cfg_clk]
+# The divider is outside the block, where no path from core_clk can be traced once clocks are
+# propagated (STA-1062). Its edges meet core_clk's at the ports, so its source latency is 0.
+set_clock_latency -source 0 [get_clocks cfg_clk]
 set_clock_uncertainty -setup 64 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 

@@ -175,7 +175,7 @@ set pin_step 2.0
 for {set port 0} {$port < 8} {incr port} {
     set box [[$block findInst u_port_$port] getBBox]
     set edge [expr {$port < 4 ? "top" : "bottom"}]
-    set pins [concat ing_valid_$port ing_ready_$port [bus ing_desc_$port 64] pipe_clk_$port pipe_rst_n_$port \
+    set pins [concat ing_valid_$port ing_ready_$port [bus ing_desc_$port 64] pipe_rst_n_$port \
         [bus scan_in 8 [expr {8 * $port}]] [bus scan_out 8 [expr {8 * $port}]]]
     set_io_pin_constraint -pin_names $pins -region [format "%s:%.2f-%.2f" $edge \
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
@@ -193,6 +193,18 @@ foreach port [get_ports axi_*] {
 }
 set_io_pin_constraint -pin_names $west_pins -region left:$band_pins
 place_pin -pin_name core_clk -layer M4 -location [list 0 [dict get $trunk_sites entry y]] -force_to_die_boundary
+
+# pipe clocks
+# Each pipe_clk port stands on the die edge straight out from its partition's pipe_clk pin, and its scan
+# mux is fixed between the two in the outer margin, so the pipe clock makes no detour on its way in.
+for {set port 0} {$port < 8} {incr port} {
+    set pin [[$block findInst u_port_$port] findITerm pipe_clk]
+    set x [ord::dbu_to_microns [[$pin getBBox] xCenter]]
+    set edge_y [expr {$port < 4 ? $die_height : 0}]
+    set mux_y [expr {$port < 4 ? $die_height - $outer_margin / 2 : $outer_margin / 2}]
+    place_pin -pin_name pipe_clk_$port -layer M5 -location [list $x $edge_y] -force_to_die_boundary
+    place_at_site [$block findInst u_pipe_mux_$port.u_mux] $x $mux_y
+}
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5}
 
 # taps

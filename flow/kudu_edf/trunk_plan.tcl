@@ -2,6 +2,34 @@
 # Needs the floorplan's die_width, centre_y, band_low, band_high, column_x, port_width and keepout. Sites
 # are centres in um. Horizontal runs are on M6 and vertical ones on M7, above the keep-out's M1 to M4.
 
+# floorplan read back
+# Later stages take the plan's inputs from the database. The keep-out is the one obstruction on M1.
+if {![info exists column_x]} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set die_width [ord::dbu_to_microns [$die getDX]]
+    set centre_y [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+    set column_x {}
+    for {set column 0} {$column < 4} {incr column} {
+        lappend column_x [ord::dbu_to_microns [[[$block findInst u_port_$column] getBBox] xMin]]
+    }
+    set port_width [ord::dbu_to_microns [[[$block findInst u_port_0] getBBox] getDX]]
+    set band_high [ord::dbu_to_microns [[[$block findInst u_port_0] getBBox] yMin]]
+    set band_low [ord::dbu_to_microns [[[$block findInst u_port_4] getBBox] yMax]]
+    set keepouts {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "M1"} {
+            lappend keepouts [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+        }
+    }
+    if {[llength $keepouts] != 1} {
+        fail "found [llength $keepouts] keep-outs on M1, not one"
+    }
+    set keepout [lindex $keepouts 0]
+    set keepout_x [expr {([lindex $keepout 0] + [lindex $keepout 2]) / 2}]
+}
+
 proc site {x y} {
     dict create x $x y $y
 }
@@ -112,31 +140,69 @@ for {set column 0} {$column < 4} {incr column} {
     }
 }
 
-proc report_trunk_plan {} {
+proc run_length {name} {
+    global trunk_runs
+    set points [dict get $trunk_runs $name]
+    set length 0.0
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
+# runs from the entry to a regional gate
+proc gate_path {gate} {
+    regexp {_([0-7])$} $gate -> index
+    set column [expr {[string match port_* $gate] ? $index % 4 : $index / 2}]
+    list feed root_[expr {$column < 2 ? "west" : "east"}] leg_$column $gate
+}
+
+proc report_trunk_plan {{channel stdout}} {
     global trunk_sites gate_sites trunk_runs
     foreach {kind sites} [list buffer $trunk_sites gate $gate_sites] {
         dict for {name where} $sites {
-            puts [format "trunk: %-6s %-12s %8.3f %8.3f" $kind $name [dict get $where x] [dict get $where y]]
+            puts $channel [format "trunk: %-6s %-12s %8.3f %8.3f" $kind $name [dict get $where x] [dict get $where y]]
         }
     }
     dict for {name points} $trunk_runs {
-        set length 0.0
-        foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
-            set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
-        }
-        puts [format "trunk: run    %-12s %8.3f um" $name $length]
+        puts $channel [format "trunk: run    %-12s %8.3f um" $name [run_length $name]]
     }
 }
 
 # gates found by query
-# The regional gates are the clock gates on the net that the core_clk scan mux drives. A partition gate
-# drives the core_clk pin of its partition, a calendar gate the clock of its slice's SRAM. Local gates
-# that synthesis put on the same net drive neither.
+# The regional gates are the clock gates that the core_clk scan mux reaches, directly or through the
+# trunk's buffers. A partition gate drives the core_clk pin of its partition, a calendar gate the clock
+# of its slice's SRAM, both maybe through buffers of a tree. Local gates that synthesis put on the same
+# net drive neither.
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getNet] }
     }
     return NULL
+}
+
+proc is_clock_buffer {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# input pins that a net reaches through buffers and inverters
+proc clock_loads {net} {
+    set loads {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_clock_buffer $inst]} {
+                set next [output_net $inst]
+                if {$next ne "NULL"} { lappend nets $next }
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    return $loads
 }
 
 proc regional_gates {} {
@@ -150,11 +216,11 @@ proc regional_gates {} {
     }
     set mux [lindex $loads 0]
     set gates [dict create]
-    foreach iterm [[output_net $mux] getITerms] {
+    foreach iterm [clock_loads [output_net $mux]] {
         set inst [$iterm getInst]
         if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} continue
         set kind ""
-        foreach load [[output_net $inst] getITerms] {
+        foreach load [clock_loads [output_net $inst]] {
             set name [[$load getInst] getName]
             if {[regexp {^u_port_([0-7])$} $name -> port] && [[$load getMTerm] getName] eq "core_clk"} {
                 set kind port_$port
@@ -224,4 +290,88 @@ proc reserve_trunk {} {
         }
     }
     report_trunk_plan
+}
+
+# arrivals
+# Midway between early and late at a scene, as the port budgets take them.
+proc clock_arrival {pin clock scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || ![string is double -strict $early]} {
+        fail "no arrival of $clock at [get_full_name $pin] in $scene"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc is_register {inst} {
+    regexp {^S?DFF|^SDF} [[$inst getMaster] getName]
+}
+
+# register clock pins that a net reaches through buffers and gates
+proc registers_below {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_clock_buffer $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+                lappend nets [output_net $inst]
+            } elseif {[is_register $inst]} {
+                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+# A partition's own tree, from its timing view: the mean of the early and late clock tree paths of a
+# rising edge at the given slew.
+proc internal_latency {view pin slew} {
+    set channel [open $view]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        fail "$view has no pin $pin"
+    }
+    set body [string range $text $start [string first "pin(" $text [expr {$start + 4}]]]
+    set total 0.0
+    foreach kind {min max} {
+        set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}]
+        if {![regexp $pattern $body -> template values]} {
+            fail "$view gives $pin no ${kind}_clock_tree_path"
+        }
+        set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]+)"\)}]
+        if {![regexp $pattern $text -> index]} {
+            fail "$view has no template $template"
+        }
+        set slews [split $index ,]
+        set delays [split $values ,]
+        set last [expr {[llength $slews] - 1}]
+        set at 0
+        while {$at < $last - 1 && $slew > [lindex $slews [expr {$at + 1}]]} {
+            incr at
+        }
+        lassign [lrange $slews $at [expr {$at + 1}]] s0 s1
+        lassign [lrange $delays $at [expr {$at + 1}]] d0 d1
+        set total [expr {$total + $d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
+    }
+    expr {$total / 2}
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}
+}
+
+# No cell may stand in the keep-out.
+proc check_keepout {} {
+    global keepout
+    lassign [lmap value $keepout {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            fail "[$inst getName] stands in the process monitor keep-out"
+        }
+    }
 }

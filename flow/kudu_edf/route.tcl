@@ -1,0 +1,31 @@
+set corners {SS FF}
+source flow/lib.tcl
+source flow/kudu_edf/setup.tcl
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_constraints $constraints
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+# The trunk and the tree's upper levels stay on M6 and M7, as the clock stage laid them out.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set clocks [concat core_clk cfg_clk [lmap port {0 1 2 3 4 5 6 7} {string cat pipe_clk_ $port}]]
+
+# global route and repair on its wires
+global_route -congestion_report_file $build/route_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+report_clock_slack $clocks $build/groute_slack.rpt
+
+# detailed route and repair on extracted wires
+detailed_route -output_drc $build/route_drc.rpt
+repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 5 \
+    -route_args [list -output_drc $build/route_drc.rpt]
+check_supplies {VDD VSS}
+save_stage $build route
