@@ -24,5 +24,5 @@ gui::show {
     gui::set_display_controls "Misc/Instances/Names" visible true
     gui::set_display_controls "Misc/Detailed view" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -width 800 $::env(PICTURE_PNG)
+    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 } false
