@@ -53,6 +53,7 @@
       "+test=pacing",
       "+test=idle_gates",
       "+test=registers",
+      "+test=send_order",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -11,6 +11,7 @@ module kudu_tb;
   localparam int READY_FALL = 11;
   localparam int READY_RISE = 17;
   localparam int AXI_QUIET = 8;
+  localparam int WRITE_LANDS = 8;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -231,6 +232,8 @@ module kudu_tb;
   // ingress traffic settings
   int offer_percent [PORTS];
   int link_spacing [PORTS];
+  bit link_in_turn [PORTS];
+  int link_turn [PORTS];
   int link_quota [PORTS];
   int link_ports [PORTS][$];
   int link_classes [PORTS][$];
@@ -270,8 +273,14 @@ module kudu_tb;
         end else if (link_quota[p] != 0 && link_ports[p].size() > 0 && idle_count[p] >= link_spacing[p] &&
                      int'(next_random() % 100) < offer_percent[p]) begin
           ing_valid[p] <= 1'b1;
-          ing_desc[p] <= make_descriptor(p, link_ports[p][next_random() % link_ports[p].size()],
-                                         link_classes[p][next_random() % link_classes[p].size()]);
+          if (link_in_turn[p]) begin
+            ing_desc[p] <= make_descriptor(p, link_ports[p][link_turn[p] % link_ports[p].size()],
+                                           link_classes[p][next_random() % link_classes[p].size()]);
+            link_turn[p]++;
+          end else begin
+            ing_desc[p] <= make_descriptor(p, link_ports[p][next_random() % link_ports[p].size()],
+                                           link_classes[p][next_random() % link_classes[p].size()]);
+          end
           if (link_quota[p] > 0) link_quota[p]--;
           idle_count[p] = 0;
         end else begin
@@ -457,8 +466,10 @@ module kudu_tb;
   int axi_answer;
   bit axi_abandon;
 
+  // record tells the model of the write at its handshake, since the write lands before the response
+  // may be taken
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           output logic [1:0] response);
+                           output logic [1:0] response, input bit record = 0);
     int waited;
     response = 2'bxx;
     @(negedge cfg_clk);
@@ -484,6 +495,7 @@ module kudu_tb;
       fail($sformatf("write to %h not taken", address));
       return;
     end
+    if (record) model.write(address, data, axi_handshake, axi_handshake + WRITE_LANDS);
     waited = 0;
     forever begin
       axi_bready <= (next_random() % 4) != 0;
@@ -548,18 +560,16 @@ module kudu_tb;
 
   task automatic write_register(input logic [15:0] address, input logic [31:0] data);
     logic [1:0] response;
-    axi_write(address, data, 4'hF, response);
+    axi_write(address, data, 4'hF, response, 1);
     if (response !== OKAY) fail($sformatf("write of %h to %h answered %b", data, address, response));
-    else model.write(address, data, axi_handshake, axi_answer);
   endtask
 
   task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                               input logic [1:0] expected);
     logic [1:0] response;
-    axi_write(address, data, strobe, response);
+    axi_write(address, data, strobe, response, expected === OKAY);
     if (response !== expected)
       fail($sformatf("write of %h to %h with strobe %b answered %b, expected %b", data, address, strobe, response, expected));
-    else if (response === OKAY) model.write(address, data, axi_handshake, axi_answer);
   endtask
 
   task automatic read_register(input logic [15:0] address, output logic [31:0] data);
@@ -631,12 +641,13 @@ module kudu_tb;
   endtask
 
   function automatic void traffic(input int partition, input int percent, input int ports[$], input int classes[$],
-                                  input int quota = -1, input int spacing = 0);
+                                  input int quota = -1, input int spacing = 0, input bit in_turn = 0);
     link_ports[partition] = ports;
     link_classes[partition] = classes;
     offer_percent[partition] = percent;
     link_quota[partition] = quota;
     link_spacing[partition] = spacing;
+    link_in_turn[partition] = in_turn;
   endfunction
 
   function automatic void stop_traffic();
@@ -902,8 +913,13 @@ module kudu_tb;
     end
     for (int p = 0; p < PORTS; p++) begin
       read_expect(staging_address(p), 0);
-      read_expect(budget_address(p, (p * 5) % 32), 0);
+      for (int c = 0; c < NUM_CLASSES; c++) read_expect(budget_address(p, c), 0);
     end
+
+    // each budget keeps its own value while the others of its column are written
+    for (int c = 0; c < NUM_CLASSES; c++) write_register(budget_address(2, c), 32'h0F00 + 77 * c);
+    write_register(budget_address(6, 0), 32'h1234);
+    for (int c = 0; c < NUM_CLASSES; c++) read_expect(budget_address(2, c), 32'h0F00 + 77 * c);
 
     // budgets keep bits 15:0
     for (int p = 0; p < PORTS; p++) begin
@@ -1026,6 +1042,35 @@ module kudu_tb;
     end
     wait_cycles(600);
     settle("registers traffic");
+    // counters holding counts ignore every non-zero write and clear on zero
+    for (int o = 0; o < PORTS; o++) set_output(o, 0, 0, 32);
+    for (int p = 0; p < PORTS; p++) begin
+      set_budget(p, 6, 0);
+      set_budget(p, 7, 40);
+      traffic(p, 100, '{p}, '{6}, 80);
+    end
+    wait_quotas();
+    wait_cycles(100);
+    for (int o = 0; o < PORTS; o++) enable_output(o, 1);
+    time_step = 1;
+    for (int p = 0; p < PORTS; p++) traffic(p, 100, '{p}, '{6, 7}, 12, 4);
+    wait_quotas();
+    wait_cycles(100);
+    time_step = 0;
+    begin
+      logic [31:0] counts [4][8];
+      for (int c = 0; c < 4; c++) begin
+        for (int i = 0; i < 8; i++) begin
+          read_register(counter_address(c, i), counts[c][i]);
+          if (counts[c][i] == 0) fail($sformatf("counter at %h holds no count before the write check", counter_address(c, i)));
+        end
+        for (int k = 0; k < 32; k++) write_register(counter_address(c, k % 8), 32'h1 << k);
+        for (int i = 0; i < 8; i++) read_expect(counter_address(c, i), counts[c][i]);
+      end
+    end
+    settle("counter writes");
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 8; i++) read_expect(counter_address(c, i), 0);
   endtask
 
   // resets
@@ -1196,6 +1241,23 @@ module kudu_tb;
     else if (data !== 32'd0) fail($sformatf("budget written across a register file reset reads %h", data));
     for (int p = 0; p < PORTS; p++) read_expect(budget_address(p, 2), 400);
     for (int o = 0; o < PORTS; o++) read_expect(output_address(o, REG_CONTROL), 1);
+    // core reset with every calendar filled across the wrap of its bucket index, the last request on
+    // each column a budget write and a read response waiting for rready
+    set_budgets('{5}, '{110});
+    for (int o = 0; o < PORTS; o++) set_output(o, 1, 2, 4095);
+    advance_to_bucket(2, 25);
+    fill_calendars(5);
+    for (int c = 0; c < 4; c++) write_register(budget_address(c, 9 + c), 32'h100 + c);
+    read_held_across_core_reset(budget_address(7, 5), 110);
+    check_reset_values();
+    for (int c = 0; c < 4; c++) begin
+      read_expect(budget_address(c, 9 + c), 0);
+      read_expect(budget_address(c + 4, 9 + c), 0);
+    end
+    for (int o = 0; o < PORTS; o++) set_output(o, 1, 2, 32);
+    time_step = 1;
+    wait_cycles(200);
+    settle("core reset with filed entries");
   endtask
 
   // calendar
@@ -1251,6 +1313,12 @@ module kudu_tb;
     if (data[12:4] != 8) fail($sformatf("a full bucket holds %0d entries", data[12:4]));
     read_expect(output_address(5, REG_OVERFLOW), 3);
     settle("calendar directed");
+    // bucket order across every bucket index. the fill moves time by about 24 buckets, so the releases
+    // start near bucket 1 and then near bucket 5, and every bucket from 4 on is passed by the search
+    // from below once
+    set_budgets('{5}, '{110});
+    drain_in_order("bucket order", 10);
+    drain_in_order("bucket order, second round", 14);
   endtask
 
   // incast
@@ -1263,7 +1331,8 @@ module kudu_tb;
     set_output(1, 1, 5, 32);
     time_step = 1;
     for (int p = 1; p < PORTS; p++) traffic(p, 100, '{0}, '{0, 1});
-    traffic(0, 100, '{0, 1}, '{0, 1, 2});
+    // the bystander's own offers come every other transfer, so only the incast can hold it back
+    traffic(0, 100, '{0, 1}, '{0, 1, 2}, -1, 0, 1);
     wait_cycles(20);
     admit_measure[0] = 1;
     wait_cycles(3000);
@@ -1284,6 +1353,16 @@ module kudu_tb;
     $display("incast: inversion on output 0 reached %0d ticks, bound %0d", model.inversion[0],
              model.budget_max[0] - model.budget_min[0] + 32);
     settle("incast");
+    // merge order between two saturating links, and the send rotation of one link
+    merge_pairs(0, 1);
+    merge_pairs(1, 1);
+    merge_pairs(0, 0);
+    merge_pairs(1, 0);
+    send_rotation();
+    merge_idle_ties(0, 0);
+    merge_idle_ties(0, 2);
+    merge_idle_ties(1, 0);
+    merge_idle_ties(1, 2);
   endtask
 
   // configuration
@@ -1424,6 +1503,8 @@ module kudu_tb;
     traffic(7, 100, '{0, 1, 2}, '{10, 11, 12});
     wait_cycles(800);
     settle("far-apart deadlines");
+    // the sampling edge of a read, against a counter step placed by time
+    read_sampling_edge();
   endtask
 
   // pacing
@@ -1472,6 +1553,9 @@ module kudu_tb;
     traffic(2, 100, '{4}, '{0}, 4);
     wait_cycles(400);
     settle("idle pacing");
+    // exact pacing under a backlog on every output
+    paced_backlog('{40, 101, 57, 75, 44, 90, 48, 122}, 0);
+    paced_backlog('{40, 101, 57, 75, 44, 90, 48, 122}, 3);
   endtask
 
   // clock gates
@@ -1554,6 +1638,600 @@ module kudu_tb;
     end
   endtask
 
+  // directed checks
+  task automatic wait_quotas();
+    int waited;
+    waited = 0;
+    while (waited < 4000) begin
+      bit busy;
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) if (link_quota[p] > 0 || directed[p].size() > 0) busy = 1;
+      if (!busy) break;
+      wait_cycles(1);
+      waited++;
+    end
+    wait_links_idle();
+  endtask
+
+  // one link per output files a descriptor every 3.6 ticks or so, so with bucket_shift 2 every bucket
+  // from a few ahead of the current one to 27 ahead holds an entry
+  task automatic fill_calendars(input int class_index);
+    time_step = 1;
+    for (int p = 0; p < PORTS; p++) traffic(p, 100, '{p}, '{class_index}, 26, 2);
+    wait_quotas();
+    time_step = 0;
+    wait_cycles(40);
+  endtask
+
+  function automatic int current_bucket(input int shift_value);
+    return int'((time_abs >> shift_value) % NUM_BUCKETS);
+  endfunction
+
+  task automatic advance_to_bucket(input int shift_value, input int bucket);
+    time_step = 1;
+    while (current_bucket(shift_value) != bucket) wait_cycles(1);
+    time_step = 0;
+  endtask
+
+  function automatic logic [15:0] counter_address(input int column, input int index);
+    case (index)
+      0: return staging_address(column);
+      1: return staging_address(column + 4);
+      2: return output_address(2 * column, REG_LATE);
+      3: return output_address(2 * column, REG_OVERFLOW);
+      4: return output_address(2 * column, REG_DISABLED);
+      5: return output_address(2 * column + 1, REG_LATE);
+      6: return output_address(2 * column + 1, REG_OVERFLOW);
+      default: return output_address(2 * column + 1, REG_DISABLED);
+    endcase
+  endfunction
+
+  // releases of two links on one output within a window, in release order
+  function automatic void window_releases(input int port, input int first_link, input int second_link, input int from,
+                                          input int to, output kudu_entry seen [$]);
+    seen.delete();
+    foreach (model.flow[first_link][port][i])
+      if (model.flow[first_link][port][i].released && model.flow[first_link][port][i].release_cycle >= from &&
+          model.flow[first_link][port][i].release_cycle <= to) seen.push_back(model.flow[first_link][port][i]);
+    foreach (model.flow[second_link][port][i])
+      if (model.flow[second_link][port][i].released && model.flow[second_link][port][i].release_cycle >= from &&
+          model.flow[second_link][port][i].release_cycle <= to) seen.push_back(model.flow[second_link][port][i]);
+    seen.sort() with (item.release_cycle);
+  endfunction
+
+  // two saturating links per output, in pairs (2k, 2k+1) or (2k+1, 2k+2). with equal deadlines the merge
+  // alternates between them, otherwise the earlier link keeps its crosspoint full and takes every grant
+  task automatic merge_pairs(input bit second, input bit equal);
+    int link_a [4];
+    int link_b [4];
+    int port [4];
+    int start;
+    int stop;
+    time_step = 0;
+    for (int k = 0; k < 4; k++) begin
+      int base;
+      int early;
+      int late;
+      link_a[k] = second ? 2 * k + 1 : 2 * k;
+      link_b[k] = second ? (2 * k + 2) % PORTS : 2 * k + 1;
+      port[k] = second ? 2 * k : (2 * k + 3) % PORTS;
+      early = second ? link_b[k] : link_a[k];
+      late = second ? link_a[k] : link_b[k];
+      // the earlier deadline sits at a different place within its 32-tick bucket for every pair
+      base = 64 + int'((longint'(8 * k + 16 * second) - time_abs) & 31);
+      set_output(port[k], 1, 5, 32);
+      set_budget(early, 8, base);
+      set_budget(late, 8, equal ? base : base + 5);
+    end
+    start = cycle;
+    for (int k = 0; k < 4; k++) begin
+      traffic(link_a[k], 100, '{port[k]}, '{8});
+      traffic(link_b[k], 100, '{port[k]}, '{8});
+    end
+    wait_cycles(450);
+    stop = cycle;
+    stop_traffic();
+    wait_links_idle();
+    wait_cycles(200);
+    for (int k = 0; k < 4; k++) begin
+      kudu_entry seen [$];
+      int run;
+      int longest;
+      int count_a;
+      int count_b;
+      window_releases(port[k], link_a[k], link_b[k], start + 150, stop, seen);
+      run = 0;
+      longest = 0;
+      count_a = 0;
+      count_b = 0;
+      foreach (seen[i]) begin
+        if (seen[i].partition == link_a[k]) count_a++;
+        else count_b++;
+        if (i > 0 && seen[i].partition == seen[i - 1].partition) run++;
+        else run = 1;
+        if (run > longest) longest = run;
+      end
+      if (trace)
+        $display("merge output %0d links %0d and %0d: %0d and %0d released, longest run %0d", port[k], link_a[k],
+                 link_b[k], count_a, count_b, longest);
+      if (seen.size() < 100) fail($sformatf("output %0d released only %0d descriptors of links %0d and %0d", port[k],
+                                            seen.size(), link_a[k], link_b[k]));
+      else if (equal && longest > 2)
+        fail($sformatf("output %0d granted link %0d %0d times in a row on equal deadlines", port[k],
+                       seen[0].partition, longest));
+      else if (!equal && (second ? count_a : count_b) != 0)
+        fail($sformatf("output %0d released %0d descriptors of link %0d while link %0d held earlier deadlines", port[k],
+                       second ? count_a : count_b, second ? link_a[k] : link_b[k], second ? link_b[k] : link_a[k]));
+    end
+    settle(equal ? "merge ties" : "merge earliest");
+  endtask
+
+  // after an idle gap, equal deadlines from two links still go to the one granted least recently. two
+  // pairs of links as in merge_pairs, each output held by two more links with earlier deadlines until
+  // both of the pair's descriptors wait in the crosspoints
+  task automatic merge_idle_ties(input bit second, input int first_pair);
+    int link_a [2];
+    int link_b [2];
+    int port [2];
+    int holder [4];
+    for (int k = 0; k < 2; k++) begin
+      int pair;
+      pair = first_pair + k;
+      link_a[k] = second ? 2 * pair + 1 : 2 * pair;
+      link_b[k] = second ? (2 * pair + 2) % PORTS : 2 * pair + 1;
+      port[k] = second ? 2 * pair : (2 * pair + 3) % PORTS;
+      set_output(port[k], 1, 5, 32);
+    end
+    begin
+      int h;
+      h = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (p != link_a[0] && p != link_b[0] && p != link_a[1] && p != link_b[1]) begin
+          holder[h] = p;
+          h++;
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      set_budget(p, STARVE_CLASS, 0);
+      set_budget(p, FILL_CLASS, 300);
+    end
+    time_step = 1;
+
+    // link a alone is granted last
+    for (int k = 0; k < 2; k++) directed[link_a[k]].push_back(make_descriptor(link_a[k], port[k], FILL_CLASS));
+    wait_cycles(80);
+    for (int h = 0; h < 4; h++) traffic(holder[h], 100, '{port[h % 2]}, '{STARVE_CLASS});
+    wait_cycles(40);
+
+    // one descriptor each from links a and b at one time, so with one deadline
+    while (time_abs % 32 != 31) wait_cycles(1);
+    time_step = 0;
+    for (int k = 0; k < 2; k++) begin
+      directed[link_a[k]].push_back(make_descriptor(link_a[k], port[k], FILL_CLASS));
+      directed[link_b[k]].push_back(make_descriptor(link_b[k], port[k], FILL_CLASS));
+    end
+    for (int k = 0; k < 2; k++) while (directed[link_a[k]].size() > 0 || directed[link_b[k]].size() > 0) wait_cycles(1);
+    wait_cycles(16);
+    time_step = 1;
+    wait_cycles(8);
+    for (int h = 0; h < 4; h++) link_quota[holder[h]] = 0;
+    wait_cycles(100);
+    for (int k = 0; k < 2; k++) begin
+      kudu_entry from_a;
+      kudu_entry from_b;
+      from_a = model.flow[link_a[k]][port[k]][model.flow[link_a[k]][port[k]].size() - 1];
+      from_b = model.flow[link_b[k]][port[k]][model.flow[link_b[k]][port[k]].size() - 1];
+      if (!from_a.released || !from_b.released)
+        fail($sformatf("output %0d kept a tied descriptor of link %0d or %0d", port[k], link_a[k], link_b[k]));
+      else if (from_a.release_cycle < from_b.release_cycle)
+        fail($sformatf("output %0d released link %0d ahead of link %0d on equal deadlines, granted it more recently",
+                       port[k], link_a[k], link_b[k]));
+    end
+    settle("merge ties after an idle gap");
+  endtask
+
+  // link 7 holds six entries for each of outputs 2 to 7 behind links with earlier deadlines. once those
+  // drain it sends in rotation, and the six outputs finish close together
+  task automatic send_rotation();
+    int finish [PORTS];
+    int earliest;
+    int latest;
+    time_step = 0;
+    for (int o = 2; o < PORTS; o++) set_output(o, 1, 5, 32);
+    for (int q = 0; q < 6; q++) set_budget(q, 9, 40);
+    set_budget(7, 9, 300);
+    for (int q = 0; q < 6; q++) traffic(q, 100, '{q + 2}, '{9});
+    wait_cycles(100);
+    for (int n = 0; n < 8; n++)
+      for (int o = 2; o < PORTS; o++) directed[7].push_back(make_descriptor(7, o, 9));
+    while (directed[7].size() > 0) wait_cycles(1);
+    wait_cycles(60);
+    stop_traffic();
+    wait_links_idle();
+    wait_cycles(400);
+    earliest = NEVER;
+    latest = -NEVER;
+    for (int o = 2; o < PORTS; o++) begin
+      finish[o] = -NEVER;
+      foreach (model.flow[7][o][i]) begin
+        if (!model.flow[7][o][i].released) fail($sformatf("output %0d never released %h", o, model.flow[7][o][i].offered));
+        else if (model.flow[7][o][i].release_cycle > finish[o]) finish[o] = model.flow[7][o][i].release_cycle;
+      end
+      if (finish[o] < earliest) earliest = finish[o];
+      if (finish[o] > latest) latest = finish[o];
+    end
+    $display("incast: link 7 drained outputs 2 to 7 within %0d cycles of each other", latest - earliest);
+    if (latest - earliest > 16) fail($sformatf("link 7 finished outputs 2 to 7 %0d cycles apart", latest - earliest));
+    settle("send rotation");
+  endtask
+
+  // each output drains its calendar in bucket order once the pacing allows
+  task automatic drain_in_order(input string label, input int fill_bucket);
+    for (int o = 0; o < PORTS; o++) set_output(o, 1, 2, 4095);
+    advance_to_bucket(2, fill_bucket);
+    fill_calendars(5);
+    if (trace) $display("%s: releases start from bucket %0d", label, current_bucket(2));
+    for (int o = 0; o < PORTS; o++) set_gap(o, 32);
+    wait_cycles(400);
+    for (int o = 0; o < PORTS; o++) begin
+      int previous;
+      previous = -NEVER;
+      foreach (model.flow[o][o][i]) begin
+        kudu_entry entry;
+        entry = model.flow[o][o][i];
+        if (!entry.released) fail($sformatf("%s: output %0d kept %h", label, o, entry.offered));
+        else if (entry.release_cycle <= previous) fail($sformatf("%s: output %0d released %h out of order", label, o,
+                                                               entry.offered));
+        else previous = entry.release_cycle;
+      end
+    end
+    settle(label);
+  endtask
+
+  // paced releases on every output while each holds a backlog, with a near deadline filed now and then
+  // ahead of the entry chosen for release
+  task automatic paced_backlog(input int gaps[$], input int rotation);
+    int first;
+    int last;
+    time_step = 0;
+    set_budgets('{10, 11}, '{400, 40});
+    for (int o = 0; o < PORTS; o++) set_output(o, 1, 5, gaps[(o + rotation) % PORTS]);
+    for (int p = 0; p < PORTS; p++) traffic(p, 100, '{p}, '{10, 10, 10, 10, 10, 10, 10, 11});
+    wait_cycles(300);
+    first = cycle;
+    wait_cycles(1200);
+    last = cycle;
+    stop_traffic();
+    for (int o = 0; o < PORTS; o++) begin
+      int gap_value;
+      int low;
+      int high;
+      int marks[$];
+      real span;
+      real expected;
+      gap_value = gaps[(o + rotation) % PORTS];
+      low = gap_value / 16;
+      high = (gap_value + 15) / 16;
+      foreach (release_marks[o][i]) if (release_marks[o][i] >= first && release_marks[o][i] <= last) marks.push_back(release_marks[o][i]);
+      if (marks.size() < 100) begin
+        fail($sformatf("output %0d released %0d times at release_gap %0d under a backlog", o, marks.size(), gap_value));
+        continue;
+      end
+      for (int i = 1; i < marks.size(); i++) begin
+        if (marks[i] - marks[i - 1] > high) begin
+          fail($sformatf("output %0d released %0d cycles after the previous at release_gap %0d under a backlog", o,
+                         marks[i] - marks[i - 1], gap_value));
+          break;
+        end
+      end
+      span = real'(marks[marks.size() - 1] - marks[0]);
+      expected = real'(marks.size() - 1) * real'(gap_value) / 16.0;
+      if (span < expected - 1.0 || span > expected + 1.0)
+        fail($sformatf("output %0d spent %0.1f cycles on %0d releases at release_gap %0d, %0.1f expected", o, span,
+                       marks.size() - 1, gap_value, expected));
+    end
+    settle("paced backlog");
+  endtask
+
+  // read a late drop counter while a bucket of that output expires. the time step is placed so that the
+  // counter changes one edge before the sampling edge (lead 1) or at it (lead 0)
+  task automatic read_at_expiry(input int port, input int lead, output logic [31:0] data);
+    int waited;
+    data = 'x;
+    @(negedge cfg_clk);
+    axi_araddr <= output_address(port, REG_LATE);
+    axi_arvalid <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #0.05;
+      waited++;
+    end while (axi_arready !== 1'b1 && waited < 2 * AXI_WAIT);
+    if (lead == 0) begin
+      @(posedge core_clk);
+      #0.05;
+    end
+    time_abs++;
+    @(posedge cfg_clk);
+    axi_handshake = cycle;
+    @(negedge cfg_clk);
+    axi_arvalid <= 1'b0;
+    waited = 0;
+    forever begin
+      axi_rready <= 1'b1;
+      @(posedge cfg_clk);
+      if (axi_rvalid === 1'b1) break;
+      if (++waited >= AXI_WAIT) begin
+        fail("read at an expiry not answered");
+        break;
+      end
+    end
+    if (axi_rresp !== OKAY) fail($sformatf("read at an expiry answered %b", axi_rresp));
+    data = axi_rdata;
+    @(negedge cfg_clk);
+    axi_rready <= 1'b0;
+  endtask
+
+  task automatic read_sampling_edge();
+    kudu_entry entry;
+    logic [31:0] data;
+    time_step = 0;
+    for (int o = 0; o < PORTS; o++) begin
+      set_output(o, 1, 0, 4095);
+      set_budget(o, 12, 30);
+      set_budget(o, 13, 2 * o);
+      set_budget(o, 14, 2 * o + 1);
+    end
+    for (int o = 0; o < PORTS; o++) directed[o].push_back(make_descriptor(o, o, 12));
+    wait_cycles(50);
+    for (int o = 0; o < PORTS; o++) begin
+      directed[o].push_back(make_descriptor(o, o, 13));
+      directed[o].push_back(make_descriptor(o, o, 14));
+    end
+    wait_cycles(30);
+    for (int o = 0; o < PORTS; o++) enable_output(o, 0);
+    wait_cycles(10);
+    for (int o = 0; o < PORTS; o++) begin
+      read_at_expiry(o, 1, data);
+      if (data !== 32'd1) fail($sformatf("late drop counter %0d read %h with its expiry before the sampling edge", o, data));
+      read_at_expiry(o, 0, data);
+      if (data !== 32'd1) fail($sformatf("late drop counter %0d read %h with its expiry at the sampling edge", o, data));
+      read_expect(output_address(o, REG_LATE), 2);
+    end
+    settle("read sampling edge");
+  endtask
+
+  // a read response held across a core reset keeps its value
+  task automatic read_held_across_core_reset(input logic [15:0] address, input logic [31:0] expected);
+    int waited;
+    @(negedge cfg_clk);
+    axi_araddr <= address;
+    axi_arvalid <= 1'b1;
+    axi_rready <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (axi_arready !== 1'b1 && waited < AXI_WAIT);
+    @(negedge cfg_clk);
+    axi_arvalid <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (axi_rvalid !== 1'b1 && waited < AXI_WAIT);
+    repeat (2) @(posedge cfg_clk);
+    core_reset(12);
+    wait_cycles(10);
+    @(negedge cfg_clk);
+    axi_rready <= 1'b1;
+    @(posedge cfg_clk);
+    if (axi_rvalid !== 1'b1 || axi_rresp !== OKAY || axi_rdata !== expected)
+      fail($sformatf("read held across a core reset gave %b %b %h, expected OKAY %h", axi_rvalid, axi_rresp, axi_rdata,
+                     expected));
+    @(negedge cfg_clk);
+    axi_rready <= 1'b0;
+  endtask
+
+  // send arbiter
+  localparam int STARVE_CLASS = 16;
+  localparam int FILL_CLASS = 17;
+  localparam int ORDER_CLASS = 18;
+  localparam int EARLIEST_MARGIN = 8;
+  localparam int TIED_SPREAD = 8;
+
+  // other links keep the merges of the given outputs busy with deadlines ahead of the link's own, so
+  // the link's first two descriptors per output wait in the crosspoints and the rest in its staging
+  // FIFOs. their budget of 0 makes them late at filing, which leaves the calendars empty
+  task automatic hold_link(input int link, input int ports[$], input int staged, output int first [PORTS],
+                           output int holders[$], input bit tied = 0);
+    int others[$];
+    int share;
+    holders.delete();
+    for (int p = 0; p < PORTS; p++) if (p != link) others.push_back(p);
+    share = others.size() / ports.size();
+    if (share > 2) share = 2;
+    foreach (ports[k]) begin
+      for (int s = 0; s < share; s++) begin
+        traffic(others[k * share + s], 100, '{ports[k]}, '{STARVE_CLASS});
+        holders.push_back(others[k * share + s]);
+      end
+    end
+    wait_cycles(40);
+
+    // tied deadlines need one time for the whole burst. time stops in the last tick of a bucket at
+    // bucket_shift 5, so what the other links file meanwhile expires at the next tick
+    if (tied) begin
+      while (time_abs % 32 != 31) wait_cycles(1);
+      time_step = 0;
+    end
+    foreach (ports[k]) first[ports[k]] = model.flow[link][ports[k]].size();
+    for (int n = 0; n < 2; n++)
+      foreach (ports[k]) directed[link].push_back(make_descriptor(link, ports[k], FILL_CLASS));
+    for (int n = 0; n < staged; n++)
+      foreach (ports[k]) directed[link].push_back(make_descriptor(link, ports[k], ORDER_CLASS + k));
+    while (directed[link].size() > 0) wait_cycles(1);
+    wait_cycles(16);
+    time_step = 1;
+    wait_cycles(8);
+  endtask
+
+  function automatic void release_holders(input int holders[$]);
+    foreach (holders[i]) link_quota[holders[i]] = 0;
+  endfunction
+
+  // last release of the staged descriptors, NEVER if one was not released
+  function automatic int last_release(input int link, input int port, input int first);
+    int latest;
+    latest = -NEVER;
+    for (int i = first; i < model.flow[link][port].size(); i++) begin
+      kudu_entry entry;
+      entry = model.flow[link][port][i];
+      if (entry.class_index == FILL_CLASS) continue;
+      if (!entry.released) return NEVER;
+      if (entry.release_cycle > latest) latest = entry.release_cycle;
+    end
+    return latest;
+  endfunction
+
+  // a link with eight descriptors staged for each of three outputs sends those of the two earlier
+  // deadlines first, one every two cycles each as the credits allow, and the latest one after them
+  task automatic earliest_first(input int early, input int middle, input int late);
+    int ports[$];
+    int first [PORTS];
+    int holders[$];
+    int finish [3];
+    ports = '{early, middle, late};
+    hold_link(0, ports, 8, first, holders);
+    release_holders(holders);
+    wait_cycles(150);
+    foreach (ports[k]) finish[k] = last_release(0, ports[k], first[ports[k]]);
+    if (trace)
+      $display("earliest first: outputs %0d %0d %0d finished at %0d %0d %0d", early, middle, late, finish[0], finish[1],
+               finish[2]);
+    if (finish[0] == NEVER || finish[1] == NEVER || finish[2] == NEVER)
+      fail($sformatf("link 0 left staged descriptors for outputs %0d, %0d and %0d unreleased", early, middle, late));
+    else if (finish[2] < finish[0] + EARLIEST_MARGIN || finish[2] <= finish[1])
+      fail($sformatf("link 0 finished output %0d at cycle %0d, with later deadlines than outputs %0d and %0d (%0d, %0d)",
+                     late, finish[2], early, middle, finish[0], finish[1]));
+  endtask
+
+  // three staged heads whose deadlines are a third of the range apart each come before one other head,
+  // so none compares earliest and the rotation picks one at a time
+  task automatic far_apart(input int a, input int b, input int c);
+    int ports[$];
+    int first [PORTS];
+    int holders[$];
+    ports = '{a, b, c};
+    foreach (ports[k]) model.lax[ports[k]] = 1;
+    hold_link(0, ports, 8, first, holders);
+    release_holders(holders);
+    wait_cycles(120);
+  endtask
+
+  // equal deadlines on three outputs are sent in rotation, so their staged descriptors finish together
+  task automatic tied_rotation(input int a, input int b, input int c);
+    int ports[$];
+    int first [PORTS];
+    int holders[$];
+    int earliest;
+    int latest;
+    ports = '{a, b, c};
+    hold_link(0, ports, 8, first, holders, 1);
+    release_holders(holders);
+    wait_cycles(150);
+    earliest = NEVER;
+    latest = -NEVER;
+    foreach (ports[k]) begin
+      int finish;
+      finish = last_release(0, ports[k], first[ports[k]]);
+      if (finish < earliest) earliest = finish;
+      if (finish > latest) latest = finish;
+    end
+    if (trace) $display("tied rotation: outputs %0d %0d %0d finished within %0d cycles", a, b, c, latest - earliest);
+    if (latest == NEVER) fail($sformatf("link 0 left staged descriptors for outputs %0d, %0d and %0d unreleased", a, b, c));
+    else if (latest - earliest > TIED_SPREAD)
+      fail($sformatf("link 0 finished outputs %0d, %0d and %0d with equal deadlines %0d cycles apart", a, b, c,
+                     latest - earliest));
+  endtask
+
+  // staging FIFOs of a held link take eight descriptors each and drop the rest with a count
+  task automatic staging_depth(input int link);
+    int ports[$];
+    int first [PORTS];
+    int holders[$];
+    logic [31:0] counted;
+    for (int o = 0; o < PORTS; o++) if (o != link) ports.push_back(o);
+    read_register(staging_address(link), counted);
+    hold_link(link, ports, STAGE_DEPTH + 2, first, holders);
+    read_expect(staging_address(link), counted + 2 * ports.size());
+    release_holders(holders);
+    wait_cycles(200);
+    foreach (ports[k]) begin
+      int released;
+      released = 0;
+      for (int i = first[ports[k]]; i < model.flow[link][ports[k]].size(); i++)
+        if (model.flow[link][ports[k]][i].class_index != FILL_CLASS && model.flow[link][ports[k]][i].released) released++;
+      if (released != STAGE_DEPTH)
+        fail($sformatf("link %0d released %0d staged descriptors for output %0d", link, released, ports[k]));
+    end
+    settle($sformatf("staging depth of link %0d", link));
+  endtask
+
+  // triples of outputs in which every output can be followed in the rotation by every other, as far
+  // as three outputs allow
+  task automatic rotation_triples(input bit tied);
+    bit covered [PORTS][PORTS];
+    for (int a = 0; a < PORTS; a++)
+      for (int b = 0; b < PORTS; b++) covered[a][b] = 0;
+    for (int a = 0; a < PORTS; a++)
+      for (int b = a + 1; b < PORTS; b++)
+        for (int c = b + 1; c < PORTS; c++)
+          if (!covered[a][b] || !covered[b][c] || !covered[c][a]) begin
+            if (tied) tied_rotation(a, b, c);
+            else far_apart(a, b, c);
+            covered[a][b] = 1;
+            covered[b][c] = 1;
+            covered[c][a] = 1;
+          end
+  endtask
+
+  task automatic run_send_order();
+    for (int o = 0; o < PORTS; o++) set_output(o, 1, 5, 32);
+    for (int p = 0; p < PORTS; p++) begin
+      set_budget(p, STARVE_CLASS, 0);
+      set_budget(p, FILL_CLASS, 850);
+    end
+    for (int k = 0; k < PORTS - 1; k++) begin
+      set_budget(0, ORDER_CLASS + k, 600);
+      set_budget(7, ORDER_CLASS + k, 600);
+    end
+    time_step = 1;
+    staging_depth(0);
+    staging_depth(7);
+
+    // every pair of outputs, the higher-numbered one earlier
+    set_budget(0, ORDER_CLASS, 400);
+    set_budget(0, ORDER_CLASS + 1, 550);
+    set_budget(0, ORDER_CLASS + 2, 700);
+    for (int low = 0; low < PORTS; low++)
+      for (int high = low + 1; high < PORTS; high++)
+        earliest_first(high, (high + 1) % PORTS == low ? (high + 2) % PORTS : (high + 1) % PORTS, low);
+    settle("earliest deadline first");
+
+    // every two outputs that can follow each other in the rotation among three, first with equal
+    // deadlines and then with deadlines a third of the range apart
+    for (int k = 0; k < 3; k++) set_budget(0, ORDER_CLASS + k, 500);
+    rotation_triples(1);
+    settle("equal deadlines in the send rotation");
+    set_budget(0, ORDER_CLASS, 0);
+    set_budget(0, ORDER_CLASS + 1, 21845);
+    set_budget(0, ORDER_CLASS + 2, 43690);
+    rotation_triples(0);
+    settle("far-apart deadlines in the send rotation");
+  endtask
+
   // reset control
   task automatic initial_reset();
     core_reset_held = 1;
@@ -1625,6 +2303,8 @@ module kudu_tb;
       offer_percent[p] = 0;
       link_spacing[p] = 0;
       link_quota[p] = 0;
+      link_in_turn[p] = 0;
+      link_turn[p] = 0;
       serial[p] = 0;
       pipe_cycle[p] = 0;
       idle_count[p] = 0;
@@ -1653,6 +2333,7 @@ module kudu_tb;
       "pacing": run_pacing();
       "idle_gates": run_idle_gates();
       "random": run_random();
+      "send_order": run_send_order();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
