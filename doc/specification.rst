@@ -284,8 +284,13 @@ Clocks, resets and modes
 ``pipe_clk_N`` reaches only the intake write side and ingress of partition N.
 The modes are ``func`` and ``shift``. Clock muxes (``kudu_clock_mux``,
 selected by ``scan_mode``) put ``scan_clk`` onto the ``core_clk`` and
-``cfg_clk`` roots and onto each ``pipe_clk`` ahead of its partition. In shift
-mode ``scan_en`` is 1 and every clock gate passes its clock.
+``cfg_clk`` roots and onto each ``pipe_clk`` ahead of its partition. A pipe
+clock mux takes ``scan_clk`` from the ``core_clk`` root after its mux, which
+carries ``scan_clk`` in shift mode, through a buffer on its column's tap. The
+pipe chains are then clocked within a few tens of ps of the core chains,
+where a wire from the ``scan_clk`` port to each die edge put them about
+630 ps later and broke hold on every crossing in shift mode. In shift mode
+``scan_en`` is 1 and every clock gate passes its clock.
 
 ASAP7 scan flops have no reset pin, so every flop takes its reset through its D
 input. ``kudu_reset_sync`` synchronizes assertion as well as release, because
@@ -356,11 +361,15 @@ negative pace, a counter step or clear pending, or a ``bucket_shift`` pending
 while the output is disabled. When it is clear, no ``clk_cal`` flop changes
 without new input.
 
-Storage with load enables sits behind local gates that synthesis infers. The
-ungated ``core_clk`` flops are the time pipe, gate enables, reset pipe,
-synchronizers, configuration bridge and credit flops, under 1,500 of about
-54,000, well inside the 90% target. The gating report of the synthesized
-design gives the measured share.
+Storage with load enables sits behind local gates that synthesis infers. On
+the ungated column branch synthesis infers none for the crosspoints, so each
+crosspoint entry has its own ``kudu_clock_gate`` on its load enable (the
+push for the second entry, a push into an empty crosspoint or a pop for the
+head). These 128 gates hang on a buffer of their own on the column tap, so
+that their registers end with the free tree. The ungated ``core_clk`` flops
+are the time pipe, gate enables, reset pipe, synchronizers, configuration
+bridge and credit flops, under 1,500 of about 54,000, well inside the 90%
+target, which the gating script measures on the final netlists.
 
 
 Floorplan

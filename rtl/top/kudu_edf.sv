@@ -127,6 +127,8 @@ module kudu_edf
   logic [7:0][63:0]      egress_desc;
 
   // scan clock muxes
+  // The pipe clock muxes take scan_clk from the core root, which carries it in shift mode, so that the
+  // pipe chains are clocked from the trunk's column taps at the same time as the core chains.
   kudu_clock_mux u_core_mux (
     .clk0(core_clk),
     .clk1(scan_clk),
@@ -143,56 +145,56 @@ module kudu_edf
 
   kudu_clock_mux u_pipe_mux_0 (
     .clk0(pipe_clk_0),
-    .clk1(scan_clk),
+    .clk1(core_root),
     .select(scan_mode),
     .clk(pipe_root[0])
   );
 
   kudu_clock_mux u_pipe_mux_1 (
     .clk0(pipe_clk_1),
-    .clk1(scan_clk),
+    .clk1(core_root),
     .select(scan_mode),
     .clk(pipe_root[1])
   );
 
   kudu_clock_mux u_pipe_mux_2 (
     .clk0(pipe_clk_2),
-    .clk1(scan_clk),
+    .clk1(core_root),
     .select(scan_mode),
     .clk(pipe_root[2])
   );
 
   kudu_clock_mux u_pipe_mux_3 (
     .clk0(pipe_clk_3),
-    .clk1(scan_clk),
+    .clk1(core_root),
     .select(scan_mode),
     .clk(pipe_root[3])
   );
 
   kudu_clock_mux u_pipe_mux_4 (
     .clk0(pipe_clk_4),
-    .clk1(scan_clk),
+    .clk1(core_root),
     .select(scan_mode),
     .clk(pipe_root[4])
   );
 
   kudu_clock_mux u_pipe_mux_5 (
     .clk0(pipe_clk_5),
-    .clk1(scan_clk),
+    .clk1(core_root),
     .select(scan_mode),
     .clk(pipe_root[5])
   );
 
   kudu_clock_mux u_pipe_mux_6 (
     .clk0(pipe_clk_6),
-    .clk1(scan_clk),
+    .clk1(core_root),
     .select(scan_mode),
     .clk(pipe_root[6])
   );
 
   kudu_clock_mux u_pipe_mux_7 (
     .clk0(pipe_clk_7),
-    .clk1(scan_clk),
+    .clk1(core_root),
     .select(scan_mode),
     .clk(pipe_root[7])
   );

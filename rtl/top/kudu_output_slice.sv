@@ -17,10 +17,7 @@ module kudu_output_slice
   output logic                                 cal_busy,
   output logic                                 egr_valid,
   output logic [DESC_WIDTH-1:0]                egr_desc,
-  // no clock gate is instantiated here, the inferred ones get their test enable in the flow
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                                 scan_en
-  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   logic [NUM_PORTS-1:0]                 head_valid;
@@ -46,6 +43,7 @@ module kudu_output_slice
       .push(push),
       .push_desc(link_desc[p]),
       .pop(credit[p]),
+      .scan_en(scan_en),
       .head_valid(head_valid[p]),
       .head_desc(head_desc[p])
     );
