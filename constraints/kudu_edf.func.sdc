@@ -4,12 +4,11 @@ set_clock_uncertainty -setup 32 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # cfg_clk
-# cfg_clk is core_clk divided by two outside the block, with rising edges aligned, so the two are timed
-# as one synchronous pair.
-create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 [get_ports cfg_clk]
-# The divider is outside the block, where no path from core_clk can be traced once clocks are
-# propagated (STA-1062). Its edges meet core_clk's at the ports, so its source latency is 0.
-set_clock_latency -source 0 [get_clocks cfg_clk]
+# cfg_clk is core_clk divided by two outside the block, with rising edges aligned at the ports. It is
+# defined at its port with twice the period and the same first edge, which times the two as one
+# synchronous pair. A generated clock would have no path from core_clk to trace once clocks are
+# propagated.
+create_clock -name cfg_clk -period 2133.4 [get_ports cfg_clk]
 set_clock_uncertainty -setup 64 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
@@ -34,6 +33,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # on their functional inputs
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+
+# The pipe clock muxes take the core root as their scan input. scan_mode holds them on the pipe clocks,
+# but the timer carries core_clk on through the and-or cell's idle input to every pipe register, so that
+# arc is cut in functional mode.
+set_disable_timing -from B1 -to Y [get_cells {u_pipe_mux_*.u_mux}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

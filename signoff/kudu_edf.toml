@@ -1,6 +1,9 @@
 include = ["signoff/kudu_edf.limits.toml", "signoff/kudu_edf.bumps.toml"]
 design = "designs/kudu_edf.json"
 
+# cfg_clk is core_clk divided by two outside the block, with rising edges aligned at the ports
+related_clocks = [["core_clk", "cfg_clk"]]
+
 [files]
 synth = "build/kudu_edf/synth.v"
 def = "build/kudu_edf/final.def"
@@ -59,3 +62,43 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the RTL passes the partitions' chains through and ties the top's own scan_out low"
+
+# registers are 32-bit words
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the register file decodes word addresses and ignores address bits 1:0, as doc/interface.rst states"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_*.wake"]
+reason = "each partition's wake, a pipe_clk flop, through a two-flop synchronizer on core_clk beside its regional gate"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_pipe.u_sync.u_sync.stage"]
+reason = "asynchronous core reset, asserted and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.u_sync.stage"]
+reason = "asynchronous register-file reset, asserted and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["pipe_rst_n_*"]
+to = ["u_port_*.pipe_rst_n"]
+reason = "each pipe reset goes straight to its partition, whose own reset synchronizer takes it; the partition's sign-off checks that synchronizer as a reset crossing"
+
+[[coverage.exclude]]
+module = "kudu_slice_config"
+text = ["default: cfg_rdata <= '0;"]
+reason = "The register file answers slice word address 7 with SLVERR and never forwards it, so a slice only ever reads addresses 0 to 6."
+
+[[coverage.exclude]]
+module = "kudu_port_config"
+text = ["end else if (drop_count_address) begin"]
+reason = "The register file forwards partition word addresses 0 to 32 only, and slice requests on the same column carry 0 to 7, so a partition's request address never lies between 33 and 63."

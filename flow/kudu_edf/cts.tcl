@@ -214,12 +214,27 @@ foreach slice {0 1 2 3 4 5 6 7} {
 # sizes the local gates up instead, which kept their clock slew under 75 ps at SS. The partition gates
 # drive one pin each.
 set gate_fanout 8
+
+# A gate whose few loads lie far apart, as the egress registers at the east edge do from a gate beside
+# their free tree, gets a tree too, or its wire breaks the clock slew limit.
+set gate_span 15.0
+proc load_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    expr {[ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+        + [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]}
+}
 set leaf_nets [concat [dict values $free_nets] [dict values $branch_nets]]
 set port_gates [lmap port {0 1 2 3 4 5 6 7} {dict get $gates port_$port}]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || $inst in $port_gates} continue
     set net [output_net $inst]
-    if {[llength [$net getITerms]] > $gate_fanout + 1} {
+    if {[llength [$net getITerms]] > $gate_fanout + 1 || [load_span $net] > $gate_span} {
         lappend leaf_nets $net
     }
 }

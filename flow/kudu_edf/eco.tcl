@@ -14,6 +14,9 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 # The trunk and the tree's upper levels stay on M6 and M7, as the clock stage laid them out.
 set_routing_layers -signal M2-M7 -clock M6-M7
+# scan_en is freed as well, so that its buffer tree is repaired for slew after the hold buffers of the
+# earlier stages loaded it.
+unset_case_analysis [get_ports scan_en]
 repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 5 \
     -route_args [list -output_drc $build/eco_drc.rpt]
 report_checks -path_delay min -group_path_count 5 -corner ff > $build/eco_hold.rpt

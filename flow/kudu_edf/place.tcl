@@ -48,6 +48,7 @@ foreach port $chain_ports {
 # scan_en is held by case analysis, which repair passes over, so it is freed for its buffer tree
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

@@ -13,7 +13,9 @@ read_constraints constraints/kudu_port.shift.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M5 -clock M2-M5
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 5 \
+# The margin covers the partition's core and pipe clock pins arriving up to 15 ps apart at the top in
+# shift mode, which flat timing showed on the intake synchronizers.
+repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 20 \
     -route_args [list -output_drc $build/eco_drc.rpt]
 report_checks -path_delay min -group_path_count 5 -corner ff > $build/eco_hold.rpt
 check_supplies {VDD VSS}
