@@ -29,10 +29,12 @@ module kudu_tb;
   // clocks
   real core_period;
   real pipe_period;
-  logic core_clk;
-  logic cfg_clk;
-  logic scan_clk;
-  logic [PORTS-1:0] pipe_clk;
+  // Clocks start low even from a random start state. A clock that started high would fall at time 0
+  // and wake the traffic processes early, which shifts every later random draw.
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic [PORTS-1:0] pipe_clk = '0;
 
   // resets
   logic core_rst_n;
