@@ -14,11 +14,10 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 # The trunk and the tree's upper levels stay on M6 and M7, as the clock stage laid them out.
 set_routing_layers -signal M2-M7 -clock M6-M7
-# scan_en is freed as well, so that its buffer tree is repaired for slew after the hold buffers of the
-# earlier stages loaded it.
-unset_case_analysis [get_ports scan_en]
+# Only hold is repaired here. Slew and length repair in this session would see only the shift mode's
+# slack, and its buffers cost up to 140 ps on the egress paths in functional mode.
 repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 5 \
-    -route_args [list -output_drc $build/eco_drc.rpt]
+    -skip_design -route_args [list -output_drc $build/eco_drc.rpt]
 report_checks -path_delay min -group_path_count 5 -corner ff > $build/eco_hold.rpt
 check_supplies {VDD VSS}
 save_stage $build eco

@@ -14,6 +14,12 @@ set clocks [concat core_clk cfg_clk [lmap port {0 1 2 3 4 5 6 7} {string cat pip
 # global route and repair on its wires
 global_route -congestion_report_file $build/route_congestion.rpt
 estimate_parasitics -global_routing
+
+# scan_en is held by case analysis, which repair passes over, so it is freed for the slew repair of its
+# tree, which the hold buffers of the clock stage loaded.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
