@@ -53,3 +53,21 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - not run
      - not run
      - 73,475 cells, die 453.6 x 226.8 um
+   * - `kudu_port_first_pass <kudu_port_first_pass.rst>`_
+     - kudu_port
+     - GDS and whole sign-off (second try)
+     - +72.7 (sign-off, SS)
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 3,302 um2, 12,604 logic cells
+   * - `kudu_edf_first_pass <kudu_edf_first_pass.rst>`_
+     - kudu_edf
+     - GDS and whole sign-off
+     - +31.6 (sign-off, SS)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 14,270 um2, 66,410 logic cells

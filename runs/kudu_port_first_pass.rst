@@ -41,7 +41,21 @@ static IR drop                0.22%           0.22%
 lines, branches covered       98.9%, 98.5%    98.9%, 98.5%
 ============================  ==============  ==============
 
-The excerpt of the second run is in ``runs/excerpts/kudu_port_signoff.txt``. 24 checks pass. Still
-failing are gatesim (the workload from all ones and the incast run from every random start fail in the
-testbench, on the RTL too, so the cause is not the netlist), the mutant score (20 of 30 against 26) and the
-record of the run, which the final run writes.
+The second run passed 24 checks. Still failing were gatesim (the workload from all ones and the incast
+run from every random start failed in the testbench, on the RTL too, so the cause was not the netlist),
+the mutant score (20 of 30 against 26) and the record of the run.
+
+The gatesim failures were the testbench's. A testbench clock that started high fell at time 0 and woke
+the traffic processes early, so a random start ran other traffic, and two checks held only for some
+traffic: the model learned of a register write when its response was taken, after the write had landed,
+and the incast bystander drew its output at random and overfilled its own staging FIFO. The model now
+learns of a write at its handshake, the bystander alternates its outputs, the clocks start low, and new
+directed tests took the mutant score to 29 of 30.
+
+Third run
+---------
+
+The third run, on the layout of commit 1121a86 (the shift ECO now keeps 20 ps of hold in hand) and the
+testbench of commit 8bd5d0f, gives **SIGNOFF PASS** (``runs/excerpts/kudu_port_signoff.txt``, figures in
+``runs/signoff.csv``): setup +71.7 ps at SS, hold +12.8 ps at FF, core_clk latency 158 ps and skew 44 ps,
+IR drop 0.23%, 3.19 mW, lines 98.9%, branches 98.5%, mutants 29 of 30 and 18 of 20.

@@ -7,37 +7,41 @@ earliest deadline first; a descriptor whose deadline has passed is dropped and c
 the port partition `kudu_port`, hardened and placed eight times, and the top `kudu_edf` with the crossbar, the
 merge arbiters and eight SRAM calendars.
 
-![Top floorplan: partitions north and south, SRAM calendars in the middle band, keep-out west of centre](runs/pictures/kudu_edf_floorplan.png)
+![Routed top: partitions north and south, SRAM calendars and slice logic in the middle band](runs/pictures/kudu_edf_routed.png)
 
-The design is **not signed off**. This checkout holds the trial netlist: the specification, the RTL of both
-levels, the testbench, constraints by mode, and both levels placed on designed floorplans. Routing, clock trees,
-GDS and the whole sign-off runs come next.
+The design is **not signed off**. Both levels have reached GDS and whole runs of the `signoff` command. The
+partition gives SIGNOFF PASS. The top's first run left misses that the flow now repairs, and the cell count
+stays over its ceiling (signoff/pending). Figures come from the runs named in
+[runs/](runs/index.rst) and, unless a row says otherwise, from the layouts of commit 1121a86 and later
+(flow and RTL as of commit 8bd0f3d).
 
 ## Targets and results
 
-Figures come from the runs named in [runs/](runs/index.rst), on the RTL of the commit given in each row.
-
 | Target | Specified | Measured | Run | Status |
 |---|---|---|---|---|
-| Partition cells | about 22,000 | 12,613 after synthesis (STAGE_DEPTH 8) | runs/stage_depth.rst | recorded |
-| Top cells | at most 57,000 counted (38,000 planned) | 73,238 | runs/top_size.rst | open, in signoff/pending |
-| Partition setup at placement (SS, 5% OCV) | WNS no worse than -53 ps core, -64 ps pipe | +20.8 ps core, +302.9 ps pipe, ideal clocks | partition placement at commit ef5762b | met |
-| Top setup at placement | WNS no worse than -53 ps | -67.8 ps, TNS -320.8 ps in the CI run of commit 2644339 (4 threads); +43.5 ps at 6bb1a0e | runs/kudu_edf_place.rst | open |
-| Partition utilization | 58% | 57.5% after placement | scripts/check_layout.py | met |
-| Top outline, keep-out, channels, macros, pins, chains | specification | all pass at 6bb1a0e (84 chains, at most 799 flops) | runs/kudu_edf_place.rst | met |
-| Top band routing | no overflow | 0 after a trial global route | runs/kudu_edf_trial_route.rst | met (trial) |
-| Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000 | +test=workload, runs/dequeue_rate.rst | met |
-| Testbench on RTL, both levels | every run passes | 10 of 10 runs, sign-off bench check passes at both levels | commit ac7898a | met |
-| Mutants caught | 85% of 30, 70% of 20 control | 70% and 75% (top), 73% (partition) | commit ac7898a | open, in signoff/pending |
-| core_clk insertion and skew | 595 ps, 100 ps | not built yet | | open |
-| pipe_clk insertion and skew | 350 ps, 80 ps | not built yet | | open |
-| Clock gating | 90% of core_clk flops | not measured yet | | open |
-| SLVT share | at most 32% | 0% (LVT and RVT only) | synthesis | met |
-| Static IR drop | 0.5% partition, 1.5% top | not run | | open |
+| Sign-off, kudu_port | SIGNOFF PASS | SIGNOFF PASS, 26 checks (layout of 1121a86, testbench of 82379bb) | runs/kudu_port_first_pass.rst, runs/signoff.csv | met |
+| Sign-off, kudu_edf | SIGNOFF PASS | 21 checks passed in the first run | runs/kudu_edf_first_pass.rst | open |
+| Partition cells | about 22,000 | 12,604 logic cells (STAGE_DEPTH 8) | sign-off size | recorded |
+| Top cells | at most 57,000 counted (38,000 planned) | 66,410 | first top sign-off | open, in signoff/pending |
+| Setup and hold, partition (SS, FF, 5% OCV) | no negative slack | +71.7 ps setup, +12.8 ps hold | partition sign-off | met |
+| Setup and hold, top | no negative slack | +31.6 ps setup, +9.6 ps hold (first run) | first top sign-off | met |
+| Flat timing, both modes, SS and FF | no negative slack | func met at SS and FF; shift hold -6.2 ps at FF before the partition's 20 ps ECO margin | make targets | open until rerun |
+| core_clk insertion, skew across both levels | 595 ps, 100 ps | 503 ps at SS; skew read 330 ps because core_clk was carried through the pipe muxes' idle input, now cut | make targets | open until rerun |
+| pipe_clk insertion, skew | 350 ps, 80 ps | 179 ps, 5.7 ps at SS | make targets | met |
+| Partition clock pins | within 30 ps of the plan and of each other | 258.0 to 264.8 ps against 250 (14.8 ps), 6.8 ps apart | make targets, trunk report | met |
+| Gated core_clk flops | at least 90% | 98.5% | make targets | met |
+| SLVT share | at most 32% | 0% | make targets | met |
+| Partition utilization, channels | 58%, at most 12 um | 57.5% placed, 62.4% with clock and hold buffers; channels 11.988 um | sign-off placement, scripts/check_layout.py | met |
+| Static IR drop | 0.5% partition, 1.5% top | 0.23%, 0.68% | sign-off ir | met |
+| Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000 | +test=workload | met |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 29/30 and 18/20, top 29/30 and 16/20 | signoff --only mutants | met |
+| Coverage | 90% of lines and branches | partition 98.9% and 98.5%, top 99.4% and 98.7% | sign-off coverage | met |
+| Scan shift, four-state reset | every chain, no unknown control output | 8 and 84 chains pass; 4 and 25 outputs known | make scan-shift-*, four-state-* | met |
 
-The top's grid carries an M8 and M9 supply mesh above the M6 and M7 straps of the plan, because a trial
-analysis with M6 and M7 alone dropped 6 to 12% with estimated partition powers. Signal routing stays on M1 to
-M7. Figures of that trial are estimates.
+The top's grid carries an M8 and M9 supply mesh above the M6 and M7 straps of the plan, and is fed at bump
+points on M9 (`signoff/kudu_edf.bumps.toml`, 40 um checkerboard), because a trial with M6 and M7 alone dropped
+6 to 12%. Signal routing stays on M1 to M7. The SRAM has only a typical timing model, so every figure
+through it is an estimate.
 
 ## Using it
 
@@ -51,7 +55,13 @@ their versions. `build/` is a working folder and is never committed.
 | `make ci` | sign-off groups lock, design and bench at both levels, the partition through global placement, equivalence of its placed netlist with the RTL, early sign-off of both levels, and the floorplan and scan target check |
 | `make bench` | every testbench run in Verilator |
 | `make place-kudu_port`, `make place-kudu_edf` | a level through global placement, with a database after each stage |
-| `make signoff` | the whole sign-off of both levels |
+| `make final-kudu_port`, `make final-kudu_edf` | a level through clock trees, routing, the shift-mode hold ECO, fill and GDS |
+| `make signoff` | every level from the checkout to GDS, the sign-off command on both, then the scan shift, four-state and target scripts |
+| `make views` | the hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes |
+| `make trunk-kudu_edf` | the trunk plan against the built trunk: wire of every run, arrival at every trunk buffer, regional gate and partition clock pin, at SS and FF |
+| `make targets` | clock insertion and skew across both levels, partition clock pins, gating and SLVT shares, and flat timing in both modes at SS and FF, from the sign-off runs' netlists and parasitics |
+| `make scan-shift-kudu_port`, `make scan-shift-kudu_edf`, `make four-state-kudu_port`, `make four-state-kudu_edf` | a shift through every scan chain, and a reset from X with every control output checked |
+| `make scan-shift-fails`, `make four-state-fails`, `make targets-fails`, `make layout-check-fails` | each own check on its bad inputs in tests/cases/, which must fail |
 
 ## Documents
 
