@@ -4,7 +4,8 @@ Kudu-EDF design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again after its fixes. Every row is a fault
 shown with a failing case. R1 to R13 come from the first review and S1 to S5
-from the second. Each fix is in the specification, and none relaxes a target.
+from the second. T1 to T3 came from the first full pass through layout and
+sign-off, which changed the clock structure. Each fix is in the specification, and none relaxes a target.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +145,28 @@ from the second. Each fix is in the specification, and none relaxes a target.
      - minor
      - ``cal_busy`` includes the running release gap.
      - ``+test=pacing``, ``+test=idle_gates``
+   * - T1 crosspoints without clock gates
+     - Synthesis inferred no gate for the 8,320 crosspoint flops on the
+       ungated column branch, so 84% of ``core_clk`` flops were behind a gate
+       against the 90% target.
+     - serious
+     - Each crosspoint entry has its own gate on its load enable, hung on a
+       buffer of its own on the column tap so that its registers end with the
+       free tree.
+     - ``make targets`` (gating 98.5%), ``+test=send_order``, mutants
+   * - T2 pipe chains late in shift mode
+     - The pipe clock muxes took ``scan_clk`` from its port on the west edge,
+       so the pipe registers were clocked about 630 ps after the core
+       registers in shift mode, and every intake crossing missed hold there
+       in flat timing (-541 ps at SS).
+     - serious
+     - The pipe clock muxes take ``scan_clk`` from the core root, which
+       carries it in shift mode, through a buffer on the column tap.
+     - ``make targets`` (flat timing, shift mode), ``make scan-shift-kudu_edf``
+   * - T3 functional clock through an idle mux input
+     - With the core root on the pipe muxes' scan input, the timer carried
+       ``core_clk`` to every pipe register in functional mode, past the
+       constant select.
+     - minor
+     - The functional constraints cut that arc, with a written reason.
+     - ``make targets`` (core_clk registers per partition)
