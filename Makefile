@@ -51,10 +51,10 @@ ci: tools-check
 	$(MAKE) --no-print-directory -j 3 ci-function-kudu_edf ci-function-kudu_port ci-layout
 
 ci-function-kudu_edf:
-	$(SIGNOFF) run signoff/kudu_edf.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/ci/kudu_edf
+	$(SIGNOFF) run signoff/kudu_edf.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/ci/kudu_edf
 
 ci-function-kudu_port:
-	$(SIGNOFF) run signoff/kudu_port.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/ci/kudu_port
+	$(SIGNOFF) run signoff/kudu_port.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/ci/kudu_port
 
 ci-layout:
 	$(MAKE) --no-print-directory place-kudu_port

@@ -15,6 +15,14 @@ stays over its ceiling (signoff/pending). Figures come from the runs named in
 [runs/](runs/index.rst) and, unless a row says otherwise, from the layouts of commit 1121a86 and later
 (flow and RTL as of commit 8bd0f3d).
 
+## RTL freeze
+
+RTL freeze is proposed at commit 2d18178, the last change to rtl/. From there the testbench reaches 98.9% of
+lines and 98.5% of branches in the partition and 99.4% and 98.7% at the top, with two exclusions whose
+reasons stand in signoff/kudu_edf.toml, and coverage runs in CI beside the mutants. The gaps left are the
+partition's configuration decode of word addresses 33 to 63, which the top never sends, and a counter's
+saturation, which takes 2^32 counted drops.
+
 ## Targets and results
 
 | Target | Specified | Measured | Run | Status |
@@ -52,7 +60,7 @@ their versions. `build/` is a working folder and is never committed.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command of CI: it runs `make ci` |
-| `make ci` | sign-off groups lock, design and bench at both levels, the partition through global placement, equivalence of its placed netlist with the RTL, early sign-off of both levels, and the floorplan and scan target check |
+| `make ci` | sign-off groups lock, design, bench, mutants and coverage at both levels, the partition through global placement, equivalence of its placed netlist with the RTL, early sign-off of both levels, and the floorplan and scan target check |
 | `make bench` | every testbench run in Verilator |
 | `make place-kudu_port`, `make place-kudu_edf` | a level through global placement, with a database after each stage |
 | `make final-kudu_port`, `make final-kudu_edf` | a level through clock trees, routing, the shift-mode hold ECO, fill and GDS |
