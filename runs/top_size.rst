@@ -31,7 +31,10 @@ the merge selects.
    * - free polarity with aggressive mapping
      - 70,519
      - no gain
+   * - local clock gates on the crosspoint entries (commit 2d18178, for the gating target)
+     - 66,410 logic cells in the sign-off count, 67,037 synthesized
+     - the 8,320 enable muxes of the crosspoint entries go
 
-The miss stays open. The next attempt is in the RTL: wide data registers (crosspoints, merge and release
+The miss stays open at 66,410, 17% over. The next attempt is in the RTL: wide data registers (crosspoints, merge and release
 registers, egress) that store the complement of their input, so that the inversion is shared at the input net
 instead of repeated behind each flop.
