@@ -33,10 +33,10 @@ saturation, which takes 2^32 counted drops.
 | Top cells | at most 57,000 counted (38,000 planned) | 66,410 | first top sign-off | open, in signoff/pending |
 | Setup and hold, partition (SS, FF, 5% OCV) | no negative slack | +71.7 ps setup, +12.8 ps hold | partition sign-off | met |
 | Setup and hold, top | no negative slack | +31.6 ps setup, +9.6 ps hold (first run) | first top sign-off | met |
-| Flat timing, both modes, SS and FF | no negative slack | func met at SS and FF; shift hold -6.2 ps at FF before the partition's 20 ps ECO margin | make targets | open until rerun |
-| core_clk insertion, skew across both levels | 595 ps, 100 ps | 503 ps at SS; skew read 330 ps because core_clk was carried through the pipe muxes' idle input, now cut | make targets | open until rerun |
-| pipe_clk insertion, skew | 350 ps, 80 ps | 179 ps, 5.7 ps at SS | make targets | met |
-| Partition clock pins | within 30 ps of the plan and of each other | 258.0 to 264.8 ps against 250 (14.8 ps), 6.8 ps apart | make targets, trunk report | met |
+| Flat timing, both modes, SS and FF | no negative slack | functional mode met (setup +6.1 ps, hold +11.2 ps); shift-mode hold -22.3 ps at SS, -21.0 ps at FF on the intake synchronizers | make targets, runs/excerpts/targets.txt | open, in signoff/pending |
+| core_clk insertion, skew across both levels | 595 ps, 100 ps | 572.8 ps; skew 178.3 ps at SS (crosspoint and egress registers late once routed) | make targets | insertion met, skew open, in signoff/pending |
+| pipe_clk insertion, skew | 350 ps, 80 ps | 179.0 ps, 5.7 ps at SS | make targets | met |
+| Partition clock pins | within 30 ps of the plan and of each other | 255.3 to 261.1 ps against 250 at SS, 5.8 ps apart | runs/trunk_plan.rst, make targets | met |
 | Gated core_clk flops | at least 90% | 98.5% | make targets | met |
 | SLVT share | at most 32% | 0% | make targets | met |
 | Partition utilization, channels | 58%, at most 12 um | 57.5% placed, 62.4% with clock and hold buffers; channels 11.988 um | sign-off placement, scripts/check_layout.py | met |
