@@ -12,8 +12,8 @@ merge arbiters and eight SRAM calendars.
 The design is **not signed off**. Both levels have reached GDS and whole runs of the `signoff` command. The
 partition gives SIGNOFF PASS. The top's first run left misses that the flow now repairs, and the cell count
 stays over its ceiling (signoff/pending). Figures come from the runs named in
-[runs/](runs/index.rst) and, unless a row says otherwise, from the layouts of commit 1121a86 and later
-(flow and RTL as of commit 8bd0f3d).
+[runs/](runs/index.rst) and, unless a row says otherwise, from the RTL of commit 2d18178, the partition's
+layout of commit 1121a86 and the top's layout of commit e2bfc42, which later commits leave as they are.
 
 ## RTL freeze
 
