@@ -71,3 +71,12 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - 0
      - 0
      - 14,270 um2, 66,410 logic cells
+   * - `kudu_edf_first_pass <kudu_edf_first_pass.rst>`_, second run
+     - kudu_edf
+     - GDS and whole sign-off
+     - +8.1 (sign-off, SS)
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 15,538 um2, 66,855 logic cells

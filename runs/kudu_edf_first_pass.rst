@@ -52,3 +52,25 @@ Two misses were the script's and the constraints' view of the new pipe clock mux
 through their idle input to every pipe register, which read as 330 ps of core_clk skew, and flat hold in
 shift mode was -6.2 ps at FF on the intake synchronizers. The functional constraints now cut that arc,
 and the partition's shift ECO keeps 20 ps of hold in hand.
+
+Second run
+----------
+
+The layout of commit e2bfc42 (ports buffered, the scan-enable tree repaired at global route, gates with far
+loads given trees, the shift ECO repairing hold alone) went through the whole sign-off again, with
+``--record`` (``runs/excerpts/kudu_edf_signoff.txt``, figures in ``runs/signoff.csv``). 27 checks pass,
+among them electrical, sdc, crossings, structure, levels (the partition's run passes on the same GDS),
+DRC, gate simulation, coverage (100% of lines, 99.6% of branches) and mutants (28 of 30, 16 of 20).
+Setup is +8.1 ps at SS and hold +11.2 ps at FF, power 77.7 mW and IR drop 0.68%.
+
+Open are ``size`` (66,855 logic cells, pending) and a new miss in ``clocks``::
+
+    fail port_skew/func/SS/core_clk: 0.10297 ns (at most 0.053335), egress_desc[222]$_DFFE_PP_/CLK at 0.5312, mean 0.4282; 78 of 563 port registers over
+
+The egress registers' local gates, whose loads lie far from them, now get trees of their own, which cured
+their clock slew (126 ps at TT before). The tree builder does not balance those trees against the free
+tree that the gates hang on, so the egress registers end about 100 ps late, and the crosspoint registers
+behind their tap buffers up to 140 ps late once routed (core_clk skew across both levels 178.3 ps in
+``make targets``). The next clock stage has to balance each listed gate tree against its parent, for
+instance by putting the egress gates beside their registers and by measuring the crosspoint trees after
+global route. The miss stands in signoff/pending until then.

@@ -1,4 +1,20 @@
 name,figure,value
+kudu_edf,bench_admits_per_kcycle,1000
+kudu_edf,bench_dequeues_per_kcycle,500
+kudu_edf,bench_enqueues_per_kcycle,500
+kudu_edf,cell_area_um2,15538
+kudu_edf,core_area_um2,102192
+kudu_edf,die_area_um2,102876
+kudu_edf,excepted_endpoints,56
+kudu_edf,exceptions,11
+kudu_edf,hold_slack_ns,0.011178
+kudu_edf,max_delays_ns,1.8
+kudu_edf,period_ns,1.0667
+kudu_edf,power_mw,77.7468
+kudu_edf,setup_slack_ns,0.008105
+kudu_edf,synth_cells,67021
+kudu_edf,timed_endpoints,68960
+kudu_edf,wire_length_um,958769
 kudu_port,bench_admits_per_kcycle,1000
 kudu_port,bench_dequeues_per_kcycle,500
 kudu_port,bench_enqueues_per_kcycle,500

@@ -10,15 +10,16 @@ merge arbiters and eight SRAM calendars.
 ![Routed top: partitions north and south, SRAM calendars and slice logic in the middle band](runs/pictures/kudu_edf_routed.png)
 
 The design is **not signed off**. Both levels have reached GDS and whole runs of the `signoff` command. The
-partition gives SIGNOFF PASS. The top's first run left misses that the flow now repairs, and the cell count
-stays over its ceiling (signoff/pending). Figures come from the runs named in
+partition gives SIGNOFF PASS. The top passes 27 checks and fails on the skew of its egress registers, its
+cell count stays over the ceiling, and two of the own targets (core_clk skew across both levels and flat
+shift-mode hold) are missed; all four stand in signoff/pending with their causes. Figures come from the runs named in
 [runs/](runs/index.rst) and, unless a row says otherwise, from the RTL of commit 2d18178, the partition's
 layout of commit 1121a86 and the top's layout of commit e2bfc42, which later commits leave as they are.
 
 ## RTL freeze
 
 RTL freeze is proposed at commit 2d18178, the last change to rtl/. From there the testbench reaches 98.9% of
-lines and 98.5% of branches in the partition and 99.4% and 98.7% at the top, with two exclusions whose
+lines and 98.5% of branches in the partition and 100% and 99.6% at the top, with two exclusions whose
 reasons stand in signoff/kudu_edf.toml, and coverage runs in CI beside the mutants. The gaps left are the
 partition's configuration decode of word addresses 33 to 63, which the top never sends, and a counter's
 saturation, which takes 2^32 counted drops.
@@ -28,11 +29,11 @@ saturation, which takes 2^32 counted drops.
 | Target | Specified | Measured | Run | Status |
 |---|---|---|---|---|
 | Sign-off, kudu_port | SIGNOFF PASS | SIGNOFF PASS, 26 checks (layout of 1121a86, testbench of 82379bb) | runs/kudu_port_first_pass.rst, runs/signoff.csv | met |
-| Sign-off, kudu_edf | SIGNOFF PASS | 21 checks passed in the first run | runs/kudu_edf_first_pass.rst | open |
+| Sign-off, kudu_edf | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; clocks (egress port skew 103 ps against 53.3) fails and size is pending | runs/kudu_edf_first_pass.rst, runs/excerpts/kudu_edf_signoff.txt | open, in signoff/pending |
 | Partition cells | about 22,000 | 12,604 logic cells (STAGE_DEPTH 8) | sign-off size | recorded |
-| Top cells | at most 57,000 counted (38,000 planned) | 66,410 | first top sign-off | open, in signoff/pending |
+| Top cells | at most 57,000 counted (38,000 planned) | 66,855 | top sign-off size | open, in signoff/pending |
 | Setup and hold, partition (SS, FF, 5% OCV) | no negative slack | +71.7 ps setup, +12.8 ps hold | partition sign-off | met |
-| Setup and hold, top | no negative slack | +31.6 ps setup, +9.6 ps hold (first run) | first top sign-off | met |
+| Setup and hold, top | no negative slack | +8.1 ps setup at SS, +11.2 ps hold at FF | top sign-off | met |
 | Flat timing, both modes, SS and FF | no negative slack | functional mode met (setup +6.1 ps, hold +11.2 ps); shift-mode hold -22.3 ps at SS, -21.0 ps at FF on the intake synchronizers | make targets, runs/excerpts/targets.txt | open, in signoff/pending |
 | core_clk insertion, skew across both levels | 595 ps, 100 ps | 572.8 ps; skew 178.3 ps at SS (crosspoint and egress registers late once routed) | make targets | insertion met, skew open, in signoff/pending |
 | pipe_clk insertion, skew | 350 ps, 80 ps | 179.0 ps, 5.7 ps at SS | make targets | met |
@@ -42,8 +43,8 @@ saturation, which takes 2^32 counted drops.
 | Partition utilization, channels | 58%, at most 12 um | 57.5% placed, 62.4% with clock and hold buffers; channels 11.988 um | sign-off placement, scripts/check_layout.py | met |
 | Static IR drop | 0.5% partition, 1.5% top | 0.23%, 0.68% | sign-off ir | met |
 | Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000 | +test=workload | met |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 29/30 and 18/20, top 29/30 and 16/20 | signoff --only mutants | met |
-| Coverage | 90% of lines and branches | partition 98.9% and 98.5%, top 99.4% and 98.7% | sign-off coverage | met |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 29/30 and 18/20, top 28/30 and 16/20 | sign-off mutants | met |
+| Coverage | 90% of lines and branches | partition 98.9% and 98.5%, top 100% and 99.6% | sign-off coverage | met |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 and 84 chains pass; 4 and 25 outputs known | make scan-shift-*, four-state-* | met |
 
 The top's grid carries an M8 and M9 supply mesh above the M6 and M7 straps of the plan, and is fed at bump
