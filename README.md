@@ -52,6 +52,20 @@ points on M9 (`signoff/kudu_edf.bumps.toml`, 40 um checkerboard), because a tria
 6 to 12%. Signal routing stays on M1 to M7. The SRAM has only a typical timing model, so every figure
 through it is an estimate.
 
+## Open items and known weaknesses
+
+- The top's clock stage does not yet balance the trees of listed local gates against their parent tree:
+  egress registers end up to 103 ps after the mean (sign-off port skew) and crosspoint registers up to
+  140 ps after the partitions' (core_clk skew 178.3 ps across both levels).
+- Flat shift-mode hold misses by 22 ps on every partition's intake synchronizers, where the top reaches
+  the pipe clock pin later than the core clock pin in shift mode.
+- The top's cell count is 17% over its ceiling after four attempts (runs/top_size.rst).
+- The supply is fed at bump points on M9 over an M8 and M9 mesh, not on the M7 straps of the plan.
+- The scan shift check's rules for a chain ending on a synchronizer's first stage and for the 1,000-flop
+  limit have no bad input yet, and the four-state check's list of control outputs is written by hand.
+- The last clean-checkout CI run (commit 946f0d7, 26 minutes with three cores for each sign-off group)
+  predates coverage in CI.
+
 ## Using it
 
 Tools the project needs: the `signoff` command (the sign-off of both levels), Verilator, OpenROAD and Yosys, and
