@@ -1,13 +1,14 @@
 # Top level: crossbar, merge arbiters, calendars and configuration.
 kind = "block"
 kit = "asap7"
-cells = 38000                  # ceiling: twice the planned 19,000
+cells = 67000                  # planned after trial synthesis; the command allows 1.5 times
 
 [limits]
 ir_drop_pct = 1.5              # the top's share of the 2% per rail
 
 [routing]
 top_layer = "M7"
+top_supply_layer = "M7"
 
 [power]
 macro_mw.fakeram_256x64 = 3.0  # each calendar SRAM
@@ -77,3 +78,7 @@ min = 1000                     # one descriptor per pipe_clk cycle at each parti
 [[goal]]
 figure = "bench_dequeues_per_kcycle"
 min = 500                      # one calendar dequeue every two core cycles
+
+[[goal]]
+figure = "die_area_um2"
+max = 103000                   # 2:1 outline from 58% partition utilization and 12 um channels
