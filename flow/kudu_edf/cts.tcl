@@ -105,10 +105,14 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # crosspoint gates and pipe clock muxes
-# The local gates of the crosspoint entries hang on the column clock like the regional gates, from a
-# buffer of their own on the tap, so that their registers end with the free tree's and not a gate level
-# later. The pipe clock muxes take scan_clk from the core root for shift mode, and each column's two
-# get a buffer of their own on the tap too, which keeps their wires to the die edge off the free tree.
+# The local gates of the crosspoint entries get a buffer of their own beside each tap. It is fed from
+# the branch ahead of the tap, one trunk level early, because below it the builder spreads 32 or more
+# gates over the column and each gate has its own tree of 64 registers: fed from the tap, those
+# registers ended 35 to 40 ps after the free tree's once routed. The pipe clock muxes take scan_clk
+# from the core root for shift mode. Each gets a buffer of its own beside its column's tap, fed from
+# the branch as the crosspoint gates are, which drives the 110 um to the die edge alone on the
+# trunk's wide wires. With a built tree there, fed from the tap, the pipe clock pins came 65 to 100 ps
+# after the core clock pins in shift mode, and without the tree still 44 ps after them at SS.
 proc nearest_column {iterm} {
     global tap_x
     set x [ord::dbu_to_microns [[[$iterm getInst] getBBox] xCenter]]
@@ -121,14 +125,21 @@ proc nearest_column {iterm} {
     return $nearest
 }
 
-proc tap_branch {column name offset} {
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+}
+
+proc tap_branch {column name offset feed_net {cell BUFx12f_ASAP7_75t_L}} {
     global trunk trunk_sites
-    set tap_net [[[dict get $trunk tap_$column] findITerm Y] getNet]
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_${name}_$column]
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cell] clock_$name]
     place_at_site $inst [dict get $trunk_sites free_$column x] [expr {[dict get $trunk_sites free_$column y] + $offset}]
     $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $tap_net
-    set net [odb::dbNet_create [ord::get_db_block] core_clk_${name}_$column]
+    [$inst findITerm A] connect $feed_net
+    set net [odb::dbNet_create [ord::get_db_block] core_clk_$name]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     return $net
@@ -142,16 +153,25 @@ foreach iterm $sinks {
     if {[string match ICG* $master] && [string match u_slice_*.g_crosspoint* [$inst getName]]} {
         set kind gates
         set offset -2.16
-    } elseif {[string match u_pipe_mux_*.u_mux [$inst getName]]} {
-        set kind pipe
-        set offset 1.62
+        set feed branch_[expr {[nearest_column $iterm] < 2 ? "west" : "east"}]
+    } elseif {[regexp {^u_pipe_mux_([0-7])\.u_mux$} [$inst getName]  -> port]} {
+        set column [expr {$port % 4}]
+        set offset [expr {$port < 4 ? 1.62 : 1.89}]
+        set feed_net [[[dict get $trunk branch_[expr {$column < 2 ? "west" : "east"}]] findITerm Y] getNet]
+        set net [tap_branch $column pipe_$port $offset $feed_net BUFx16f_ASAP7_75t_L]
+        set inst [driver $net]
+        move_load $iterm $net
+        lappend trunk_insts $inst
+        lappend trunk_nets $net
+        continue
     } else {
         lappend ungated $iterm
         continue
     }
     set column [nearest_column $iterm]
     if {![dict exists $branch_nets $kind,$column]} {
-        dict set branch_nets $kind,$column [tap_branch $column $kind $offset]
+        set feed_net [[[dict get $trunk $feed] findITerm Y] getNet]
+        dict set branch_nets $kind,$column [tap_branch $column ${kind}_$column $offset $feed_net]
     }
     move_load $iterm [dict get $branch_nets $kind,$column]
 }
@@ -240,9 +260,31 @@ foreach inst [$block getInsts] {
 }
 set cfg_mux [[lindex [[[$block findBTerm cfg_clk] getNet] getITerms] 0] getInst]
 lappend leaf_nets [output_net $cfg_mux]
+
+# The trees are built from the leaves up, one call for each depth of listed gates below a net, so that
+# a tree knows the delay of the gates and trees below its sinks and balances them against its
+# registers. Built in one call, the column trees ended their gated registers up to 130 ps late.
+proc gate_depth {net} {
+    global leaf_nets
+    set depth 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        set below [output_net [$iterm getInst]]
+        if {$below in $leaf_nets} {
+            set depth [expr {max($depth, 1 + [gate_depth $below])}]
+        }
+    }
+    return $depth
+}
+set by_depth [dict create]
+foreach net $leaf_nets {
+    dict lappend by_depth [gate_depth $net] $net
+}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] -buf_list $clock_buffers \
-    -root_buf BUFx12f_ASAP7_75t_L -max_skew 40
+foreach depth [lsort -integer [dict keys $by_depth]] {
+    clock_tree_synthesis -clk_nets [lmap net [dict get $by_depth $depth] {$net getName}] -buf_list $clock_buffers \
+        -root_buf BUFx12f_ASAP7_75t_L -max_skew 40
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -270,14 +312,6 @@ proc leaf_nets_below {net} {
         }
     }
     return $leaves
-}
-
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
 }
 
 proc driver_distance {net x y} {
@@ -333,22 +367,28 @@ for {set column 0} {$column < 4} {incr column} {
 for {set slice 0} {$slice < 8} {incr slice} {
     dict set tree_roots calendar_$slice [dict get $gates calendar_$slice]
 }
+foreach {key net} $branch_nets {
+    lassign [split $key ,] kind column
+    if {$kind eq "gates"} {
+        dict set tree_roots gates_$column [driver $net]
+    }
+}
 
 proc tree_mean {root clock} {
     mean [lmap pin [registers_below [output_net $root]] {clock_arrival $pin $clock ss}]
 }
 
 # The delay buffers stand at the far end of the root's wire, beside the tree's first buffer, so that
-# the root cell drives the wire. Each adds 20 to 30 ps at SS. The first round adds half the buffers
-# that a step of 20 ps asks for, and later rounds go by the step measured. Buffers are added while a
-# tree ends three quarters of a step or more before its target.
+# the root cell drives the wire. Each adds 25 to 30 ps at SS. The first round adds half the buffers
+# that a step of 30 ps asks for, and later rounds go by the step measured. Buffers are added while a
+# tree ends half a step or more before its target.
 proc delay_tree {root clock target} {
     global delay_cell
-    set step 20.0
+    set step 30.0
     set added 0
     for {set round 0} {$round < 6} {incr round} {
         set before [tree_mean $root $clock]
-        set count [expr {int(($target - $before) / $step + 0.25)}]
+        set count [expr {int(round(($target - $before) / $step))}]
         if {$count < 1} break
         if {$round == 0} {
             set count [expr {max(1, $count / 2)}]
@@ -491,10 +531,20 @@ puts $channel [join $lines "\n"]
 close $channel
 puts [join $lines "\n"]
 
+source flow/kudu_edf/clock_report.tcl
+report_core_clock $build/cts_core_clock.rpt "core_clk after the clock stage, placement estimates" {ss ss ff ff}
+
 # The tool's own figures count the regional gates as sinks, whose early clock is by design.
 foreach scene {ss ff} {
     report_clock_latency -scenes $scene -include_internal_latency >> $build/cts_clocks.rpt
     report_clock_skew -scenes $scene >> $build/cts_clocks.rpt
 }
+
+# The functional constraints' cut through the pipe clock muxes would stay, so it is undone first.
+unset_disable_timing -from B1 -to Y [get_cells {u_pipe_mux_*.u_mux}]
+read_constraints constraints/kudu_edf.shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_shift_pins $build/cts_shift_pins.rpt "scan_clk at the partition clock pins after the clock stage, placement estimates" {ss ss ff ff}
 
 save_stage $build cts

@@ -14,6 +14,9 @@ set clocks [concat core_clk cfg_clk [lmap port {0 1 2 3 4 5 6 7} {string cat pip
 # global route and repair on its wires
 global_route -congestion_report_file $build/route_congestion.rpt
 estimate_parasitics -global_routing
+source flow/kudu_edf/trunk_plan.tcl
+source flow/kudu_edf/clock_report.tcl
+report_core_clock $build/groute_core_clock.rpt "core_clk at global route" {ss ss ff ff}
 
 # scan_en is held by case analysis, which repair passes over, so it is freed for the slew repair of its
 # tree, which the hold buffers of the clock stage loaded.
