@@ -12,9 +12,20 @@ registers, and this document how the design achieves it.
 ==============  =============  ============================  ========  ====================
 Level           Module         Instances                     Layers    Planned cells
 ==============  =============  ============================  ========  ====================
-Port partition  ``kudu_port``  ``u_port_0`` to ``u_port_7``  M1 to M5  22,000 each
-Top             ``kudu_edf``   one                           M1 to M7  about 25,000, plus 8 partitions and 8 SRAMs
+Port partition  ``kudu_port``  ``u_port_0`` to ``u_port_7``  M1 to M5  13,000 each
+Top             ``kudu_edf``   one                           M1 to M7  67,000, plus 8 partitions and 8 SRAMs
 ==============  =============  ============================  ========  ====================
+
+The planned counts were corrected at RTL freeze (commit 2d18178) to the
+synthesized sizes of the frozen RTL, from first estimates of 22,000 cells per
+partition and 19,000 at the top, about 195,000 in all. The partition maps to fewer cells than
+estimated because inferred clock gates replace the load-enable multiplexers of
+its intake FIFO, staging FIFOs and budget table, while the top maps to more
+because of the 8,320 flops of its crosspoint entries, an inverter behind
+nearly every flop (the kit's scan flop has only an inverted output) and about
+9,000 AND-OR gates in the crosspoint heads and merge selects. With 12,613
+cells per partition and 67,021 at the top in the last sign-off synthesis, the
+design holds 167,925 cells against the 195,000 first estimated.
 
 The partition is never given a parameter where it is instantiated.
 
@@ -87,7 +98,7 @@ A descriptor is dropped and counted when its staging FIFO holds
 deadline unit therefore never stalls, and one congested output never blocks
 the others. Each staging FIFO keeps its head in a register of its own for the
 send arbiter. Trial synthesis set ``STAGE_DEPTH`` to 8, the depth nearest the
-planned 22,000 cells.
+first estimate of 22,000 cells.
 
 ============  ==================================
 Depth         Cells without clock gating
@@ -286,11 +297,19 @@ The modes are ``func`` and ``shift``. Clock muxes (``kudu_clock_mux``,
 selected by ``scan_mode``) put ``scan_clk`` onto the ``core_clk`` and
 ``cfg_clk`` roots and onto each ``pipe_clk`` ahead of its partition. A pipe
 clock mux takes ``scan_clk`` from the ``core_clk`` root after its mux, which
-carries ``scan_clk`` in shift mode, through a buffer on its column's tap. The
-pipe chains are then clocked within a few tens of ps of the core chains,
-where a wire from the ``scan_clk`` port to each die edge put them about
-630 ps later and broke hold on every crossing in shift mode. In shift mode
-``scan_en`` is 1 and every clock gate passes its clock.
+carries ``scan_clk`` in shift mode, through a buffer of its own fed from the
+trunk branch ahead of its column's tap. A wire from the ``scan_clk`` port to
+each die edge put the pipe chains about 630 ps after the core chains and broke
+hold on every crossing in shift mode. In shift mode ``scan_en`` is 1 and every
+clock gate passes its clock.
+
+In shift mode the top must deliver ``scan_clk`` at a partition's
+``pipe_clk`` pin 0 to 40 ps after its ``core_clk`` pin, at SS and at FF. The
+partition's shift-mode hold is repaired at both ends of this window with
+20 ps of margin, so flat shift timing passes for any difference from -20 to
+60 ps. The window's lower end is where the two pins are reached together, and
+the pipe mux and the wire to the die edge keep the pipe pin from being
+reached earlier.
 
 ASAP7 scan flops have no reset pin, so every flop takes its reset through its D
 input. ``kudu_reset_sync`` synchronizes assertion as well as release, because
