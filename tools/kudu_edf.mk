@@ -77,3 +77,20 @@ $(TRUNK_REPORTS) &: build/kudu_edf/$(TRUNK_STAGE).odb flow/kudu_edf/trunk_report
 
 .PHONY: trunk-kudu_edf
 trunk-kudu_edf: $(TRUNK_REPORTS)
+
+# core_clk arrivals by tree and gate kind, and scan_clk at the partition pins, from the routed top, one
+# session for each corner
+define run_clock_report
+	@echo "clocks of kudu_edf at $(1) on $(TRUNK_STAGE)"
+	@CORNER=$(1) STAGE=$(TRUNK_STAGE) BLOCK_BUILD=$(@D) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/kudu_edf/clocks.tcl \
+		> $(@D)/clocks_$(TRUNK_STAGE)_$(1).log 2>&1 || { grep -h "FLOW-FAIL\|ERROR\|Error" $(@D)/clocks_$(TRUNK_STAGE)_$(1).log | head -20; exit 1; }
+endef
+
+CLOCK_REPORTS = $(foreach corner,ss ff,build/kudu_edf/clocks_$(TRUNK_STAGE)_$(corner).rpt)
+
+$(CLOCK_REPORTS) &: build/kudu_edf/$(TRUNK_STAGE).odb flow/kudu_edf/clocks.tcl flow/kudu_edf/clock_report.tcl flow/kudu_edf/trunk_plan.tcl $(KUDU_EDF_FLOW) $(KUDU_PORT_FAST)
+	$(call run_clock_report,SS)
+	$(call run_clock_report,FF)
+
+.PHONY: clocks-kudu_edf
+clocks-kudu_edf: $(CLOCK_REPORTS)
