@@ -10,6 +10,7 @@ include tools/kudu_edf.mk
 include flow/pictures.mk
 include tools/checks.mk
 include tools/targets.mk
+include tools/views.mk
 
 KUDU_ALL_RTL := rtl/common/kudu_pkg.sv $(filter-out rtl/common/kudu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
 	$(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/top/*.sv))

@@ -69,28 +69,54 @@ lassign [spread $all] count low high
 set core_insertion $high
 set core_skew [expr {$high - $low}]
 
-# Each pipe clock must reach the registers of one partition copy and nothing else.
+# Each pipe clock must reach the registers of its own partition copy and nothing else, through its own
+# scan mux.
 set pipe_results {}
-foreach clock [lsort [lmap clock [get_clocks pipe_clk_*] {get_name $clock}]] {
-    set levels [measure $clock $channel]
-    if {[dict size $levels] != 1 || [lindex [dict keys $levels] 0] ni $copies} {
-        fail "$clock reaches registers of [dict keys $levels], not of one partition"
+foreach copy $copies {
+    if {![regexp {_([0-9]+)$} $copy -> port]} {
+        fail "partition copy $copy has no port number"
     }
-    set times [lindex [dict values $levels] 0]
-    row [lindex [dict keys $levels] 0] $clock $times
+    set clock pipe_clk_$port
+    if {![llength [get_clocks -quiet $clock]]} {
+        fail "$copy has no $clock"
+    }
+    set levels [measure $clock $channel]
+    if {[dict keys $levels] ne [list $copy]} {
+        fail "$clock reaches registers of [dict keys $levels], not of $copy alone"
+    }
+    foreach pin [list u_pipe_mux_$port.u_mux/Y $copy/pipe_clk] {
+        set carried [lsort [lmap each [get_property [get_pins $pin] clocks] {get_name $each}]]
+        if {$carried ne [list $clock]} {
+            fail "$pin carries [expr {[llength $carried] ? $carried : "no clock"}], not $clock alone"
+        }
+    }
+    lassign [clock_arrival [get_pins u_pipe_mux_$port.u_mux/Y]] early late
+    puts [format "%-12s %-10s %8s %9.1f %9.1f %9s  %s" top $clock - $early $late - u_pipe_mux_$port.u_mux/Y]
+    set times [dict get $levels $copy]
+    row $copy $clock $times
     lassign [spread $times] count low high
-    lappend pipe_results $clock $high [expr {$high - $low}]
+    lappend pipe_results $clock $copy $high [expr {$high - $low}]
 }
-if {[llength $pipe_results] != 3 * [llength $copies]} {
-    fail "[llength $copies] partitions but [expr {[llength $pipe_results] / 3}] pipe clocks"
+if {[llength [get_clocks pipe_clk_*]] != [llength $copies]} {
+    fail "[llength $copies] partitions but [llength [get_clocks pipe_clk_*]] pipe clocks"
 }
 close $channel
 
 judge "core_clk insertion" $core_insertion [target clock.core_insertion_ps]
 judge "core_clk skew" $core_skew [target clock.core_skew_ps]
-foreach {clock insertion skew} $pipe_results {
-    judge "$clock insertion" $insertion [target clock.pipe_insertion_ps]
-    judge "$clock skew" $skew [target clock.pipe_skew_ps]
+foreach {clock copy insertion skew} $pipe_results {
+    set insertion_limit [target clock.pipe_insertion_ps]
+    set skew_limit [target clock.pipe_skew_ps]
+    if {!$judged} {
+        set verdict REPORTED
+    } elseif {$insertion <= $insertion_limit && $skew <= $skew_limit} {
+        set verdict PASS
+    } else {
+        set verdict FAIL
+        incr misses
+    }
+    puts [format "%s %s to %s insertion %.1f ps, at most %.1f ps, skew %.1f ps, at most %.1f ps (%s)" \
+        $verdict $clock $copy $insertion $insertion_limit $skew $skew_limit $corner]
 }
 if {$misses} {
     exit 1
