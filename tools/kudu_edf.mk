@@ -61,19 +61,42 @@ $(EDF_VIEWS) &: build/kudu_edf/abstract.stamp
 abstract-kudu_edf: $(EDF_VIEWS)
 
 # trunk plan against the built trunk, one session for each corner; TRUNK_STAGE=route once routed
+# Each session also counts the gated share of core_clk flops, on a netlist that it writes from the same
+# database, with the partition's routed netlist. Both corners run before the target fails, and a failed
+# report is kept for reading but dated back, so that the next run makes it again.
 TRUNK_STAGE ?= final
+TRUNK_OUT ?= build/kudu_edf
+TRUNK_TARGETS ?= scripts/targets/levels.toml
+TRUNK_PORT_NETLIST := build/kudu_port/final.v
 
-define run_trunk_report
-	@echo "trunk of kudu_edf at $(1) on $(TRUNK_STAGE)"
-	@CORNER=$(1) STAGE=$(TRUNK_STAGE) BLOCK_BUILD=$(@D) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/kudu_edf/trunk_report.tcl \
-		> $(@D)/trunk_$(TRUNK_STAGE)_$(1).log 2>&1 || { grep -h "FLOW-FAIL\|ERROR\|Error" $(@D)/trunk_$(TRUNK_STAGE)_$(1).log | head -20; exit 1; }
+define trunk_session
+	CORNER=$(1) STAGE=$(TRUNK_STAGE) BLOCK_BUILD=build/kudu_edf TRUNK_OUT=$(2) TARGETS=$(3) PIN_PLAN_PS="$(PIN_PLAN_PS)" \
+	PYTHON="$(PYTHON)" PORT_NETLIST=$(TRUNK_PORT_NETLIST) GATING_LIBERTY="$(TARGET_LIBERTY)" \
+	$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/kudu_edf/trunk_report.tcl > $(2)/trunk_$(TRUNK_STAGE)_$(1).log 2>&1
 endef
 
-TRUNK_REPORTS = $(foreach corner,ss ff,build/kudu_edf/trunk_$(TRUNK_STAGE)_$(corner).rpt)
+define run_trunk_report
+	@mkdir -p $(TRUNK_OUT); status=0; for corner in SS FF; do \
+		echo "trunk of kudu_edf at $$corner on $(TRUNK_STAGE)"; \
+		$(call trunk_session,$$corner,$(TRUNK_OUT),$(TRUNK_TARGETS)) || status=1; \
+		grep -hE "^(PASS|FAIL|REPORTED|FLOW-FAIL|ERROR|Error)" $(TRUNK_OUT)/trunk_$(TRUNK_STAGE)_$$corner.log; \
+	done; [ $$status -eq 0 ] || touch -c -d @0 $(TRUNK_REPORTS); exit $$status
+endef
 
-$(TRUNK_REPORTS) &: build/kudu_edf/$(TRUNK_STAGE).odb flow/kudu_edf/trunk_report.tcl flow/kudu_edf/trunk_plan.tcl $(KUDU_EDF_FLOW) $(KUDU_PORT_FAST)
-	$(call run_trunk_report,SS)
-	$(call run_trunk_report,FF)
+TRUNK_REPORTS = $(foreach corner,ss ff,$(TRUNK_OUT)/trunk_$(TRUNK_STAGE)_$(corner).rpt)
 
-.PHONY: trunk-kudu_edf
+$(TRUNK_REPORTS) &: build/kudu_edf/$(TRUNK_STAGE).odb flow/kudu_edf/trunk_report.tcl flow/kudu_edf/trunk_plan.tcl $(KUDU_EDF_FLOW) \
+		$(KUDU_PORT_FAST) $(TRUNK_PORT_NETLIST) scripts/gating.py $(TRUNK_TARGETS)
+	$(run_trunk_report)
+
+.PHONY: trunk-kudu_edf trunk-kudu_edf-fails
 trunk-kudu_edf: $(TRUNK_REPORTS)
+
+# the same report against tight targets, which must fail on the partition clock pins
+trunk-kudu_edf-fails: build/kudu_edf/$(TRUNK_STAGE).odb
+	@mkdir -p build/kudu_edf/trunk_fails
+	@echo "expected to fail: trunk report at SS against tests/cases/levels_tight.toml"
+	@if $(call trunk_session,SS,build/kudu_edf/trunk_fails,tests/cases/levels_tight.toml); then \
+		echo "the trunk report passed tight targets"; exit 1; \
+	else grep -hE "^FAIL partition clock pins" build/kudu_edf/trunk_fails/trunk_$(TRUNK_STAGE)_SS.log \
+		|| { tail -5 build/kudu_edf/trunk_fails/trunk_$(TRUNK_STAGE)_SS.log; echo "failed without the expected reason"; exit 1; }; fi

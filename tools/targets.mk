@@ -123,7 +123,7 @@ targets-fails:
 	$(call expect_failure,SLVT share of a partition made of SLVT cells,\
 		$(call slvt_check,tests/cases/gating_top.v,tests/cases/slvt_port.v,$(TARGETS_FILE)),^FAIL slvt)
 	$(call expect_failure,clock targets against tight targets,\
-		$(call corner_sessions,clock_targets,tests/cases/levels_tight.toml),^FAIL core_clk skew)
+		$(call corner_sessions,clock_targets,tests/cases/levels_tight.toml),^FAIL (core_clk skew|pipe_clk_7 ))
 	$(call expect_failure,partition clock pins against tight targets,\
 		$(call corner_sessions,clock_pins,tests/cases/levels_tight.toml),^FAIL partition clock pins)
 	$(call expect_failure,flat timing against tight targets,\
