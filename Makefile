@@ -116,13 +116,13 @@ views: $(PORT_VIEWS) $(EDF_VIEWS) build/kudu_port/final.odb build/kudu_edf/final
 clean:
 	rm -rf build/*
 
-# bump feed points of the top's drop analysis
-# The floorplan stage writes them from the M9 straps under each bump, and the sign-off configuration
-# includes the committed copy, which must match the layout that is built.
-.PHONY: bumps-kudu_edf check-bumps-kudu_edf
-bumps-kudu_edf: build/kudu_edf/floorplan.odb
-	cp build/kudu_edf/bumps.toml signoff/kudu_edf.bumps.toml
+# feed points of the top's drop analysis
+# The floorplan stage writes them where the chip's M8 straps cross the top's M7 straps, and the sign-off
+# configuration includes the committed copy, which must match the layout that is built.
+.PHONY: feed-points-kudu_edf check-feed-points-kudu_edf
+feed-points-kudu_edf: build/kudu_edf/floorplan.odb
+	cp build/kudu_edf/feed_points.toml signoff/kudu_edf.feed_points.toml
 
-check-bumps-kudu_edf: build/kudu_edf/floorplan.odb
-	@cmp -s build/kudu_edf/bumps.toml signoff/kudu_edf.bumps.toml \
-		|| { echo "signoff/kudu_edf.bumps.toml differs from the floorplan's feed points: run make bumps-kudu_edf"; exit 1; }
+check-feed-points-kudu_edf: build/kudu_edf/floorplan.odb
+	@cmp -s build/kudu_edf/feed_points.toml signoff/kudu_edf.feed_points.toml \
+		|| { echo "signoff/kudu_edf.feed_points.toml differs from the floorplan's feed points: run make feed-points-kudu_edf"; exit 1; }

@@ -1,4 +1,4 @@
-include = ["signoff/kudu_edf.limits.toml", "signoff/kudu_edf.bumps.toml"]
+include = ["signoff/kudu_edf.limits.toml", "signoff/kudu_edf.feed_points.toml"]
 design = "designs/kudu_edf.json"
 
 # cfg_clk is core_clk divided by two outside the block, with rising edges aligned at the ports
