@@ -46,16 +46,19 @@ bench: build/bench/obj/Vkudu_tb
 # CI: the sign-off groups that need only sources at both levels, beside the partition's flow through
 # global placement, the equivalence of its placed netlist, the top's placement, early sign-off of both
 # levels and the layout targets
-CI_CORES ?= 6
+# The top's mutants are the longest part (about 14 minutes on six cores, beside the rest), so the top's
+# group gets the most cores and the partition's, which ended nine minutes earlier, the fewest.
+CI_EDF_CORES ?= 8
+CI_PORT_CORES ?= 3
 .PHONY: ci ci-function ci-function-kudu_edf ci-function-kudu_port ci-layout
 ci: tools-check
 	$(MAKE) --no-print-directory -j 3 ci-function-kudu_edf ci-function-kudu_port ci-layout
 
 ci-function-kudu_edf:
-	$(SIGNOFF) run signoff/kudu_edf.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/ci/kudu_edf
+	$(SIGNOFF) run signoff/kudu_edf.toml --only lock,design,bench,mutants,coverage -j $(CI_EDF_CORES) --out build/ci/kudu_edf
 
 ci-function-kudu_port:
-	$(SIGNOFF) run signoff/kudu_port.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/ci/kudu_port
+	$(SIGNOFF) run signoff/kudu_port.toml --only lock,design,bench,mutants,coverage -j $(CI_PORT_CORES) --out build/ci/kudu_port
 
 ci-layout:
 	$(MAKE) --no-print-directory place-kudu_port
