@@ -91,14 +91,17 @@ layout-check-fails: build/kudu_port/place.odb
 
 # sign-off of every level, from the checkout to GDS, with the project's own checks after the command's
 # runs; every step runs, and the target fails if any failed
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS := scan-shift-kudu_port scan-shift-kudu_edf four-state-kudu_port four-state-kudu_edf targets
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := scan-shift-kudu_port scan-shift-kudu_edf four-state-kudu_port four-state-kudu_edf targets \
+	trunk-kudu_edf clocks-kudu_edf layout-check-kudu_port layout-check-kudu_edf check-feed-points-kudu_edf
 
 signoff:
 	$(MAKE) --no-print-directory final-kudu_port abstract-kudu_port final-kudu_edf
 	@status=0; \
-	$(SIGNOFF) run signoff/kudu_port.toml -j $(SIGNOFF_JOBS) --out build/signoff/kudu_port || status=1; \
-	$(SIGNOFF) run signoff/kudu_edf.toml -j $(SIGNOFF_JOBS) --out build/signoff/kudu_edf || status=1; \
+	$(SIGNOFF) run signoff/kudu_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/kudu_port || status=1; \
+	$(SIGNOFF) run signoff/kudu_edf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/kudu_edf || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
