@@ -500,10 +500,19 @@ total                                    2%     14 mV
 =======================================  =====  ==================
 
 Each SRAM is taken at 3 mW, and the other cells' power comes from the
-workload run's activity. The top is fed on its M7 straps under
-a 40 um bump array centred on the die, 11 columns (x = 25 to 425 um) by 5 rows
-(y = 32.5 to 192.5 um). VDD and VSS alternate in a checkerboard, giving each
-rail 27 or 28 feed points. The IR run may change the pitch.
+workload run's activity. The drop is judged at the typical corner, 0.7 V and
+25 C, where the shares above are written. At the 0.63 V of the slow corner the
+same millivolts are 0.56% and 1.67% of the supply.
+
+The grid ends on M7, since the chip owns M8 and above, and the M7 straps
+(0.544 um wide, a VDD and VSS pair every 10 um, vertical) are the top's
+supply pins. The chip's M8 straps are taken to run east to west every 20 um per
+rail, VDD and VSS in turn and symmetric about the centerline, joining each M7
+strap of their rail where they cross it. Every such crossing where the M7
+strap runs whole under a 1.6 um chip strap is a feed point of the drop
+analysis, 498 per rail. The floorplan stage writes them, and the sign-off
+configuration includes the committed copy, which must equal the built one.
+With the chip's straps every 40 um the drop rose from 0.72% to 1.03%.
 
 
 Test
