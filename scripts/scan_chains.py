@@ -219,7 +219,7 @@ def main():
     parser.add_argument("--netlist", nargs="+", required=True, help="the top's netlist, then its blocks'")
     parser.add_argument("--cells", nargs="+", required=True, help="Verilog models of the library cells and macros")
     parser.add_argument("--sdc", nargs="*", default=[], help="constraints whose generated clocks share their source's domain")
-    parser.add_argument("--max-length", type=int, default=1000)
+    parser.add_argument("--max-length", type=int, default=1000, help="flops a chain may hold")
     parser.add_argument("--expect", required=True, help="index, length and parity of each chain, for the testbench")
     parser.add_argument("--report", required=True)
     parser.add_argument("--edit", help="a test case whose flip-parity lines change the written parity")
@@ -263,12 +263,17 @@ def main():
             problems.append(f"chain {index} holds no flop")
             chains.append(None)
             continue
+        # the bound of 1,000 flops is the one given in Kudu-EDF specification, Test
         if len(flops) > args.max_length:
             problems.append(f"chain {index} holds {len(flops)} flops, more than {args.max_length}")
         roots = Counter(design.clock_root(stage[2], stage[3]) for stage in flops)
         if len(roots) > 1:
             problems.append(f"chain {index} mixes clocks: {dict(roots)}")
         clock = roots.most_common(1)[0][0]
+        # A first synchronizer stage can go metastable, so its only functional load must be the second
+        # stage. As the last flop of a chain it would also drive scan_out, which has no scan-enable mux
+        # behind it and leaves the block as a timed functional path, so the unresolved value would escape
+        # the crossing.
         last = flops[-1]
         if design.first_sync_stage(last[2], last[3], design.clock_root(last[2], last[3])):
             problems.append(f"chain {index} ends on the first synchronizer stage {last[1]}")

@@ -11,13 +11,63 @@ from scan_netlist import connection, read_cell_pins, read_modules, reconnect, re
 
 def flop_at(design, top, place):
     chain, position = (int(part) for part in place.split(":"))
-    _, stages = design.trace(top, f"scan_out[{chain}]", "")
-    flops = [stage[3] for stage in reversed(stages) if stage[0] == "flop"]
-    if any("/" in stage[1] for stage in stages):
-        sys.exit(f"chain {chain} runs through a block, and only the top's own flops can be changed")
+    flops = [stage[3] for stage in chain_stages(design, top, chain) if stage[0] == "flop"]
     if not 1 <= position <= len(flops):
         sys.exit(f"chain {chain} holds {len(flops)} flops, not {position}")
     return flops[position - 1]
+
+
+def chain_stages(design, top, chain):
+    _, stages = design.trace(top, f"scan_out[{chain}]", "")
+    if any("/" in stage[1] for stage in stages):
+        sys.exit(f"chain {chain} runs through a block, and only the top's own flops can be changed")
+    return list(reversed(stages))
+
+
+def stage_pins(design, stage):
+    instance = stage[3]
+    if stage[0] == "flop":
+        return "SI", "QN"
+    outputs = [pin for pin in instance.pins if design.pin_direction(instance, pin) == "output"]
+    return "A", outputs[0]
+
+
+def move_to_end(text, design, top, source, first, last, target):
+    """Move flops first to last of the source chain, with the stages between them, to the end of the
+    target chain, ahead of the buffer that drives its scan_out."""
+    stages = chain_stages(design, top, source)
+    flops = [index for index, stage in enumerate(stages) if stage[0] == "flop"]
+    if not 1 <= first <= last <= len(flops):
+        sys.exit(f"chain {source} holds {len(flops)} flops, not {first} to {last}")
+    start, stop = flops[first - 1], flops[last - 1]
+    if stop + 1 >= len(stages):
+        sys.exit(f"flop {last} of chain {source} drives scan_out directly")
+    after = stages[stop + 1]
+    end = chain_stages(design, top, target)[-1]
+    if end[0] == "flop":
+        sys.exit(f"chain {target} ends on a flop without an output buffer")
+    if after[3] is end[3]:
+        sys.exit(f"flops {first} to {last} of chain {source} already end chain {target}")
+
+    head, tail = stages[start], stages[stop]
+    head_input, _ = stage_pins(design, head)
+    _, tail_output = stage_pins(design, tail)
+    after_input, _ = stage_pins(design, after)
+    end_input, _ = stage_pins(design, end)
+    feed = connection(text, head[3].cell, head[3].name, head_input)
+    end_feed = connection(text, end[3].cell, end[3].name, end_input)
+    segment = connection(text, tail[3].cell, tail[3].name, tail_output)
+    text = reconnect(text, after[3].cell, after[3].name, after_input, feed)
+    text = reconnect(text, head[3].cell, head[3].name, head_input, end_feed)
+    return reconnect(text, end[3].cell, end[3].name, end_input, segment)
+
+
+def first_sync_flop(design, top, chain):
+    flops = [stage for stage in chain_stages(design, top, chain) if stage[0] == "flop"]
+    for position, stage in enumerate(flops, 1):
+        if design.first_sync_stage(stage[2], stage[3], design.clock_root(stage[2], stage[3])):
+            return position, stage[3]
+    sys.exit(f"chain {chain} holds no first synchronizer stage")
 
 
 def main():
@@ -43,6 +93,22 @@ def main():
         operation, places = words[1], words[2:]
         if operation == "flip-parity":
             print(f"flip-parity {' '.join(places)} in the chain list")
+            changes += 1
+            continue
+        if operation == "end-on-sync-stage" and len(places) == 1:
+            chain = int(places[0])
+            position, flop = first_sync_flop(design, args.top, chain)
+            text = move_to_end(text, design, args.top, chain, position, position, chain)
+            print(f"end-on-sync-stage {chain}: flop {position} ({flop.name}) moved to the end of the chain")
+            changes += 1
+            continue
+        if operation == "lengthen" and len(places) == 3:
+            chain, length, donor = (int(word) for word in places)
+            held = sum(stage[0] == "flop" for stage in chain_stages(design, args.top, chain))
+            if length <= held or chain == donor:
+                sys.exit(f"{args.case}: chain {chain} already holds {held} flops")
+            text = move_to_end(text, design, args.top, donor, 1, length - held, chain)
+            print(f"lengthen {chain} from {held} to {length} flops with flops 1 to {length - held} of chain {donor}")
             changes += 1
             continue
         flops = [flop_at(design, args.top, place) for place in places]

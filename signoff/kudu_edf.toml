@@ -69,6 +69,11 @@ what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "the register file decodes word addresses and ignores address bits 1:0, as doc/interface.rst states"
 
+# intake FIFO read to calendar SRAM write without contention, the largest over every bench run
+[[goal]]
+figure = "bench_max_intake_to_calendar_cycles"
+max = 10
+
 # crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -265,6 +265,84 @@ module kudu_tb;
     return descriptor;
   endfunction
 
+  // intake to calendar latency
+  // A descriptor is measured when nothing shares its path: every earlier descriptor of its link and every
+  // earlier one for its output has been released, none follows on either before it is released, its
+  // output stays enabled and its pacing is ready. Its calendar is then empty, so egr_valid rises 4 edges
+  // after the SRAM write. With time stepping once a cycle its deadline dates E2, because deadline minus
+  // budget is the time that time_now had at E2 - 3, and E0 is two edges earlier.
+  localparam int INTAKE_TO_CALENDAR = 10;
+  localparam int EGRESS_AFTER_WRITE = 4;
+  localparam int PACING_MARGIN = 2;
+  int calendar_limit;
+  int calendar_worst;
+  int calendar_count;
+  kudu_entry link_flight [PORTS][$];
+  kudu_entry port_flight [PORTS][$];
+  kudu_entry link_latest [PORTS];
+  kudu_entry port_latest [PORTS];
+  bit path_clear [longint];
+
+  function automatic void file_transfer(kudu_entry entry);
+    int partition;
+    int destination;
+    partition = entry.partition;
+    destination = entry.port;
+    while (link_flight[partition].size() > 0 && (link_flight[partition][0].released || link_flight[partition][0].closed))
+      void'(link_flight[partition].pop_front());
+    while (port_flight[destination].size() > 0 && (port_flight[destination][0].released || port_flight[destination][0].closed))
+      void'(port_flight[destination].pop_front());
+    if (link_flight[partition].size() == 0 && port_flight[destination].size() == 0) path_clear[entry.key] = 1;
+    link_flight[partition].push_back(entry);
+    port_flight[destination].push_back(entry);
+    link_latest[partition] = entry;
+    port_latest[destination] = entry;
+  endfunction
+
+  function automatic void file_release(int port, logic [63:0] seen, int edge_index);
+    kudu_entry entry;
+    longint key;
+    longint target;
+    int budget_low;
+    int budget_high;
+    int previous;
+    int write_edge;
+    int time_edge;
+    int latency;
+    key = longint'(seen[39:0]);
+    if (!path_clear.exists(key) || !model.entries.exists(key)) return;
+    path_clear.delete(key);
+    entry = model.entries[key];
+    if (entry.closed || entry.discard_possible || entry.port != port) return;
+    if (link_latest[entry.partition] != entry || port_latest[port] != entry) return;
+    write_edge = edge_index - 1 - EGRESS_AFTER_WRITE;
+
+    // enabled throughout, pacing ready at the write, time stepping once a cycle, budget unchanged
+    if (model.enable[port].may_be(entry.accept_cycle, edge_index, 0)) return;
+    previous = release_marks[port].size() > 0 ? release_marks[port][$] : -NEVER;
+    if (write_edge - previous < model.gap_cycles_high(port, previous, edge_index) + PACING_MARGIN) return;
+    if (model.time_at(edge_index) - model.time_at(entry.accept_cycle - 4) != edge_index - entry.accept_cycle + 4)
+      return;
+    model.budget[entry.partition][entry.class_index].span(entry.accept_cycle, edge_index, budget_low, budget_high);
+    if (budget_low != budget_high) return;
+
+    target = entry.deadline - budget_low;
+    time_edge = model.edge_of_time(target, entry.accept_cycle - 4);
+    if (time_edge >= edge_index || model.time_at(time_edge) != target) begin
+      fail($sformatf("descriptor %h has deadline %h, which no edge from its transfer at cycle %0d dates", entry.offered,
+                     16'(entry.deadline), entry.accept_cycle));
+      return;
+    end
+    latency = write_edge - (time_edge + 1);
+    calendar_count++;
+    if (latency > calendar_worst) calendar_worst = latency;
+    if (trace) $display("intake to calendar %0d cycles, %h from link %0d to output %0d", latency, entry.offered,
+                        entry.partition, port);
+    if (latency > calendar_limit)
+      fail($sformatf("descriptor %h took %0d cycles from the intake FIFO to the SRAM write of output %0d, %0d allowed",
+                     entry.offered, latency, port, calendar_limit));
+  endfunction
+
   for (genvar p = 0; p < PORTS; p++) begin : link
 
     always @(negedge pipe_clk[p]) begin
@@ -343,6 +421,7 @@ module kudu_tb;
         last_entry[p] = entry;
         taken[p] = 1;
         transfers[p]++;
+        file_transfer(entry);
       end
       if (admit_measure[p]) admit_marks[p].push_back(taken[p]);
     end
@@ -364,6 +443,7 @@ module kudu_tb;
             fail($sformatf("egr_valid_%0d high in core reset", o));
           if (trace) $display("release %0d cycle %0d %h", o, cycle, egr_desc[o]);
           model.release_descriptor(o, egr_desc[o], cycle);
+          file_release(o, egr_desc[o], cycle);
           egress_last[o] = egr_desc[o];
           egress_hold[o] = !core_reset_held;
           releases[o]++;
@@ -1604,6 +1684,20 @@ module kudu_tb;
     if (next.release_cycle > entry.release_cycle + 100 + 3)
       fail($sformatf("paced release came %0d cycles after the previous", next.release_cycle - entry.release_cycle));
     settle("idle gates");
+
+    // every link to every output alone, with time stepping once a cycle so that the intake to calendar
+    // latency of each is measured, after short and long idle periods
+    for (int o = 0; o < PORTS; o++) set_output(o, 1, 4, 32);
+    time_step = 1;
+    wait_cycles(8);
+    for (int k = 0; k < PORTS; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        send(p, (p + k) % PORTS, 0, entry);
+        expect_released(entry, IDLE_LATENCY, "alone on its path");
+        wait_cycles(k % 2 == 0 ? 2 : 80);
+      end
+    end
+    settle("every link to every output");
   endtask
 
   // random settings and traffic within the software rules
@@ -2262,6 +2356,8 @@ module kudu_tb;
   endtask
 
   task automatic finish_run();
+    $display("intake to calendar: %0d descriptors measured, at most %0d cycles", calendar_count, calendar_worst);
+    if (calendar_count > 0) $display("FIGURE intake_to_calendar_cycles %0d", calendar_worst);
     $display("run %s: %0d core cycles, %0d errors", test_name, cycle, model.errors);
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -2274,6 +2370,9 @@ module kudu_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("intake_to_calendar=%d", calendar_limit)) calendar_limit = INTAKE_TO_CALENDAR;
+    calendar_worst = 0;
+    calendar_count = 0;
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
     watchdog_ns = 300000;

@@ -3,7 +3,6 @@
 module kudu_edf_reset_tb;
 
   localparam int PORTS = 8;
-  localparam int OUTPUTS = 9 + 2 * PORTS;
   localparam int RESET_CYCLES = 20;
   localparam int CHECKED_CYCLES = 400;
 
@@ -15,15 +14,8 @@ module kudu_edf_reset_tb;
   logic [PORTS-1:0] pipe_rst_n;
   logic [15:0] time_now;
 
-  logic axi_awready;
-  logic axi_wready;
-  logic axi_bvalid;
-  logic [1:0] axi_bresp;
-  logic axi_arready;
-  logic axi_rvalid;
-  logic [1:0] axi_rresp;
-  logic [PORTS-1:0] egr_valid;
-  logic [PORTS-1:0] ing_ready;
+  // control outputs, taken from the port table by the check
+  `include "control_outputs.svh"
 
   // cfg_clk runs at half the core rate and rises with every other core edge
   always begin
@@ -73,14 +65,14 @@ module kudu_edf_reset_tb;
     .ing_valid_5(1'b0),
     .ing_valid_6(1'b0),
     .ing_valid_7(1'b0),
-    .ing_ready_0(ing_ready[0]),
-    .ing_ready_1(ing_ready[1]),
-    .ing_ready_2(ing_ready[2]),
-    .ing_ready_3(ing_ready[3]),
-    .ing_ready_4(ing_ready[4]),
-    .ing_ready_5(ing_ready[5]),
-    .ing_ready_6(ing_ready[6]),
-    .ing_ready_7(ing_ready[7]),
+    .ing_ready_0(ing_ready_0),
+    .ing_ready_1(ing_ready_1),
+    .ing_ready_2(ing_ready_2),
+    .ing_ready_3(ing_ready_3),
+    .ing_ready_4(ing_ready_4),
+    .ing_ready_5(ing_ready_5),
+    .ing_ready_6(ing_ready_6),
+    .ing_ready_7(ing_ready_7),
     .ing_desc_0(64'd0),
     .ing_desc_1(64'd0),
     .ing_desc_2(64'd0),
@@ -89,14 +81,14 @@ module kudu_edf_reset_tb;
     .ing_desc_5(64'd0),
     .ing_desc_6(64'd0),
     .ing_desc_7(64'd0),
-    .egr_valid_0(egr_valid[0]),
-    .egr_valid_1(egr_valid[1]),
-    .egr_valid_2(egr_valid[2]),
-    .egr_valid_3(egr_valid[3]),
-    .egr_valid_4(egr_valid[4]),
-    .egr_valid_5(egr_valid[5]),
-    .egr_valid_6(egr_valid[6]),
-    .egr_valid_7(egr_valid[7]),
+    .egr_valid_0(egr_valid_0),
+    .egr_valid_1(egr_valid_1),
+    .egr_valid_2(egr_valid_2),
+    .egr_valid_3(egr_valid_3),
+    .egr_valid_4(egr_valid_4),
+    .egr_valid_5(egr_valid_5),
+    .egr_valid_6(egr_valid_6),
+    .egr_valid_7(egr_valid_7),
     .egr_desc_0(),
     .egr_desc_1(),
     .egr_desc_2(),
@@ -124,29 +116,6 @@ module kudu_edf_reset_tb;
     .axi_rresp(axi_rresp),
     .axi_rdata()
   );
-
-  // control outputs, bit by bit
-  logic [OUTPUTS-1:0] control;
-  string names [OUTPUTS];
-
-  assign control = {ing_ready, egr_valid, axi_rresp, axi_rvalid, axi_arready, axi_bresp, axi_bvalid, axi_wready,
-                    axi_awready};
-
-  initial begin
-    names[0] = "axi_awready";
-    names[1] = "axi_wready";
-    names[2] = "axi_bvalid";
-    names[3] = "axi_bresp[0]";
-    names[4] = "axi_bresp[1]";
-    names[5] = "axi_arready";
-    names[6] = "axi_rvalid";
-    names[7] = "axi_rresp[0]";
-    names[8] = "axi_rresp[1]";
-    for (int port = 0; port < PORTS; port++) begin
-      names[9 + port] = $sformatf("egr_valid_%0d", port);
-      names[9 + PORTS + port] = $sformatf("ing_ready_%0d", port);
-    end
-  end
 
   // the time bus runs on while every other input is idle
   always @(posedge core_clk) time_now <= time_now + 16'd1;

@@ -2,7 +2,6 @@
 
 module kudu_port_reset_tb;
 
-  localparam int OUTPUTS = 4;
   localparam int RESET_CYCLES = 20;
   localparam int CHECKED_CYCLES = 400;
 
@@ -11,10 +10,9 @@ module kudu_port_reset_tb;
   logic core_reset;
   logic pipe_rst_n;
   logic [15:0] time_now;
-  logic ing_ready;
-  logic xbar_valid;
-  logic busy;
-  logic wake;
+
+  // control outputs, taken from the port table by the check
+  `include "control_outputs.svh"
 
   always #0.53335 core_clk = ~core_clk;
 
@@ -46,12 +44,6 @@ module kudu_port_reset_tb;
     .busy(busy),
     .wake(wake)
   );
-
-  // control outputs
-  logic [OUTPUTS-1:0] control;
-  string names [OUTPUTS] = '{"wake", "busy", "xbar_valid", "ing_ready"};
-
-  assign control = {ing_ready, xbar_valid, busy, wake};
 
   // the time bus runs on while every other input is idle
   always @(posedge core_clk) time_now <= time_now + 16'd1;
