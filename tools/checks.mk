@@ -11,11 +11,18 @@ SCAN_EDF_NETLIST ?= build/kudu_edf/final.v
 RESET_PORT_NETLIST ?= build/kudu_port/synth.v
 RESET_EDF_NETLIST ?= build/kudu_edf/synth.v
 
+# port tables that name the control outputs of the four-state check
+RESET_PORT_TABLE ?= doc/specification.rst
+RESET_PORT_SECTION := Partition ports
+RESET_EDF_TABLE ?= doc/interface.rst
+RESET_EDF_SECTION := Clocks and ports
+
 SCAN_PORT_OUT ?= $(CHECKS_BUILD)/scan_kudu_port
 SCAN_EDF_OUT ?= $(CHECKS_BUILD)/scan_kudu_edf
 RESET_PORT_OUT ?= $(CHECKS_BUILD)/four_state_kudu_port
 RESET_EDF_OUT ?= $(CHECKS_BUILD)/four_state_kudu_edf
 SCAN_CHAIN_EDIT ?=
+CHECK_CONSTRAINTS ?= constraints
 
 # cell models
 # The kit ships RVT models only, so the LVT cells are generated as wrappers of them in the build folder.
@@ -40,9 +47,9 @@ endef
 # The chains are traced in the netlist first, and the testbench then shifts a random stream through
 # every chain at once and compares each scan output with the traced length and inversion.
 define scan_shift
-	$(call need_files,$(2) tb/models/fakeram_256x64.v,$(3))
+	$(call need_files,$(2) $(CHECK_CONSTRAINTS)/$(1).func.sdc tb/models/fakeram_256x64.v,$(3))
 	@echo "scan chains of $(1) in $(2)"
-	@$(CHECK_PYTHON) scripts/scan_chains.py --top $(1) --netlist $(2) --cells $(CELL_PINS) --sdc constraints/$(1).func.sdc \
+	@$(CHECK_PYTHON) scripts/scan_chains.py --top $(1) --netlist $(2) --cells $(CELL_PINS) --sdc $(CHECK_CONSTRAINTS)/$(1).func.sdc \
 		--expect $(3)/chains.txt --report $(3)/chains.tsv $(if $(SCAN_CHAIN_EDIT),--edit $(SCAN_CHAIN_EDIT))
 	@echo "scan shift of $(1)"
 	@$(GATE_SIMULATION) --top $(1)_scan_tb $(GATE_MODELS) $(2) tb/scan/scan_shift_check.sv tb/scan/$(1)_scan_tb.sv \
@@ -51,10 +58,14 @@ define scan_shift
 endef
 
 # four-state reset
+# The control outputs come from the level's port table, which must agree with the netlist's ports.
 define four_state
-	$(call need_files,$(2) tb/models/fakeram_256x64.v,$(3))
+	$(call need_files,$(2) $(4) tb/models/fakeram_256x64.v,$(3))
+	@echo "control outputs of $(1) from $(4), $(5)"
+	@$(CHECK_PYTHON) scripts/four_state_outputs.py --top $(1) --netlist $(firstword $(2)) --table $(4) --section "$(5)" \
+		--out $(3)/control_outputs.svh
 	@echo "four-state reset of $(1) in $(2)"
-	@$(GATE_SIMULATION) --top $(1)_reset_tb $(GATE_MODELS) $(2) tb/fourstate/$(1)_reset_tb.sv \
+	@$(GATE_SIMULATION) --top $(1)_reset_tb +incdir+$(3) $(GATE_MODELS) $(2) tb/fourstate/$(1)_reset_tb.sv \
 		> $(3)/four_state.log 2>&1 || { grep -h '^ERROR' $(3)/four_state.log | head -30; tail -3 $(3)/four_state.log; exit 1; }
 	@grep -h '^four-state: [0-9]* passed, 0 failed$$' $(3)/four_state.log || { echo "no result in $(3)/four_state.log"; exit 1; }
 endef
@@ -67,15 +78,15 @@ scan-shift-kudu_edf: $(LVT_CELL_MODELS)
 	$(call scan_shift,kudu_edf,$(SCAN_EDF_NETLIST) $(SCAN_PORT_NETLIST),$(SCAN_EDF_OUT))
 
 four-state-kudu_port: $(LVT_CELL_MODELS)
-	$(call four_state,kudu_port,$(RESET_PORT_NETLIST),$(RESET_PORT_OUT))
+	$(call four_state,kudu_port,$(RESET_PORT_NETLIST),$(RESET_PORT_OUT),$(RESET_PORT_TABLE),$(RESET_PORT_SECTION))
 
 four-state-kudu_edf: $(LVT_CELL_MODELS)
-	$(call four_state,kudu_edf,$(RESET_EDF_NETLIST) $(RESET_PORT_NETLIST),$(RESET_EDF_OUT))
+	$(call four_state,kudu_edf,$(RESET_EDF_NETLIST) $(RESET_PORT_NETLIST),$(RESET_EDF_OUT),$(RESET_EDF_TABLE),$(RESET_EDF_SECTION))
 
 # bad inputs
-# Each case in tests/cases/ changes a netlist (the partition's unless it names the top's level) or the traced
-# chain list, and names the lines that the failing check must print. A case that passes, or fails without
-# those lines, fails the target.
+# Each case in tests/cases/ changes a netlist (the partition's unless it names the top's level), the traced
+# chain list or the port table, and names the lines that the failing check must print. A case that passes,
+# or fails without those lines, fails the target.
 SCAN_CASES := $(sort $(wildcard tests/cases/scan_*.txt))
 FOUR_STATE_CASES := $(sort $(wildcard tests/cases/four_state_*.txt))
 
@@ -118,10 +129,11 @@ four-state-fails: $(LVT_CELL_MODELS)
 	@status=0; caught=0; for case in $(FOUR_STATE_CASES); do \
 		name=$$(basename $$case .txt); out=$(CHECKS_BUILD)/cases/$$name; mkdir -p $$out; \
 		$(CHECK_PYTHON) scripts/four_state_mutate.py --case $$case --top kudu_port --netlist $(RESET_PORT_NETLIST) \
-			--cells $(CELL_PINS) --out $$out/kudu_port.v > $$out/mutate.log 2>&1 \
+			--cells $(CELL_PINS) --out $$out/kudu_port.v --table $(RESET_PORT_TABLE) --section "$(RESET_PORT_SECTION)" \
+			--table-out $$out/ports.rst > $$out/mutate.log 2>&1 \
 			|| { echo "$$name: no netlist made"; cat $$out/mutate.log; status=1; continue; }; \
 		if $(MAKE) --no-print-directory four-state-kudu_port RESET_PORT_NETLIST=$$out/kudu_port.v \
-			RESET_PORT_OUT=$$out > $$out/check.log 2>&1; then \
+			RESET_PORT_TABLE=$$out/ports.rst RESET_PORT_OUT=$$out > $$out/check.log 2>&1; then \
 			echo "$$name: the check passed"; status=1; continue; fi; \
 		$(check_expectations); \
 	done; echo "$$caught of $(words $(FOUR_STATE_CASES)) bad inputs failed the four-state check as expected"; exit $$status
