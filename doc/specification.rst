@@ -510,7 +510,7 @@ supply pins. The chip's M8 straps are taken to run east to west every 20 um per
 rail, VDD and VSS in turn and symmetric about the centerline, joining each M7
 strap of their rail where they cross it. Every such crossing where the M7
 strap runs whole under a 1.6 um chip strap is a feed point of the drop
-analysis, 498 per rail. The floorplan stage writes them, and the sign-off
+analysis, 490 on VDD and 506 on VSS (45 and 46 straps, less five crossings where the trunk's M7 run over the middle band cuts a VDD strap). The floorplan stage writes them, and the sign-off
 configuration includes the committed copy, which must equal the built one.
 With the chip's straps every 40 um the drop rose from 0.72% to 1.03%.
 
