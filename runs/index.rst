@@ -80,3 +80,39 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - 0
      - 0
      - 15,538 um2, 66,855 logic cells
+   * - `kudu_edf_clock_balance <kudu_edf_clock_balance.rst>`_, trials A to C
+     - kudu_edf
+     - detailed route (trials)
+     - +28.8 to +36.2 (global route)
+     - 0
+     - not read
+     - 0
+     - not read
+     - skew across both levels 73.7, 52.7, 52.6 ps
+   * - `kudu_edf_grid_m7 <kudu_edf_grid_m7.rst>`_
+     - kudu_edf
+     - GDS; power, ir, grid, routing, drc
+     - +8.4 (flow, SS)
+     - 0
+     - not read
+     - 0
+     - 0
+     - IR drop 0.72% fed every 20 um, 1.03% every 40 um
+   * - `closing <closing.rst>`_, cd23b05
+     - kudu_port
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +71.6 (sign-off, SS)
+     - 0
+     - +19.0 (FF)
+     - 0
+     - 0
+     - 3,518 um2, 12,613 cells
+   * - `closing <closing.rst>`_, cd23b05
+     - kudu_edf
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +21.5 (sign-off, SS)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 15,173 um2, 67,021 cells
