@@ -384,8 +384,11 @@ Storage with load enables sits behind local gates that synthesis infers. On
 the ungated column branch synthesis infers none for the crosspoints, so each
 crosspoint entry has its own ``kudu_clock_gate`` on its load enable (the
 push for the second entry, a push into an empty crosspoint or a pop for the
-head). These 128 gates hang on a buffer of their own on the column tap, so
-that their registers end with the free tree. The ungated ``core_clk`` flops
+head). These 128 gates hang on a buffer of their own beside the column tap, fed
+from the trunk branch one level ahead of the tap, so that their registers
+end with the free tree's after the gate and its tree. The clock stage builds
+every tree from the leaves up, one gate depth at a time, so that each tree
+is balanced against the gates and trees below its sinks. The ungated ``core_clk`` flops
 are the time pipe, gate enables, reset pipe, synchronizers, configuration
 bridge and credit flops, under 1,500 of about 54,000, well inside the 90%
 target, which the gating script measures on the final netlists.
