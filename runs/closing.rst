@@ -69,6 +69,13 @@ and the final database holds 10,563 in all. Most of the rest are added at global
 repaired with ``scan_en`` free so that the scan links get theirs too, and 280 by the shift-mode ECO. Which
 share the remaining skew causes was not measured. Functional hold at the top's registers is +10.2 ps at FF with them.
 
+Release bars
+------------
+
+``signoff run signoff/kudu_port.toml --release`` on the partition of the same build gave SIGNOFF PASS
+(28 checks, the record compared with the renewed ``runs/signoff.csv``). The top's release run was not
+started in this session, because it takes about an hour.
+
 What was not run or is weak
 ---------------------------
 

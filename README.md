@@ -55,8 +55,8 @@ is in [doc/integration.rst](doc/integration.rst).
 
 ## Open items and known weaknesses
 
-- Release 1.0 (`signoff run --release` on both levels and a second clean-checkout run at the release
-  commit) has not been run.
+- Release 1.0 has not been made: the partition passes `signoff run --release` on the closing build, and the
+  top's release run and a second clean-checkout run at the release commit have not been run.
 - The intake-to-calendar latency meets 10 cycles with none to spare, and only descriptors that meet nothing
   on their link or output while time steps once a cycle are measured.
 - The calendar 5 tree ends about 20 ps after the other calendars' at every stage, which the balance can
