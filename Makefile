@@ -132,3 +132,25 @@ feed-points-kudu_edf: build/kudu_edf/floorplan.odb
 check-feed-points-kudu_edf: build/kudu_edf/floorplan.odb
 	@cmp -s build/kudu_edf/feed_points.toml signoff/kudu_edf.feed_points.toml \
 		|| { echo "signoff/kudu_edf.feed_points.toml differs from the floorplan's feed points: run make feed-points-kudu_edf"; exit 1; }
+
+# where the top's hold buffers sit, by the source and endpoint of each chain, from the sign-off netlists;
+# the report fails on a netlist without hold buffers
+HOLD_OUT ?= build/targets
+HOLD_LIBERTY = $(TARGET_LIBERTY)
+hold_report = $(PYTHON) scripts/hold_buffers.py --top $(1) --block $(2) --liberty $(HOLD_LIBERTY)
+.PHONY: hold-buffers-kudu_edf hold-buffers-fails
+hold-buffers-kudu_edf:
+	@mkdir -p $(HOLD_OUT); set -o pipefail; \
+	$(call hold_report,$(TOP_NETLIST),$(PORT_NETLIST)) | tee $(HOLD_OUT)/hold_buffers.rpt
+
+hold-buffers-fails:
+	@mkdir -p $(HOLD_OUT)
+	@$(call hold_report,tests/cases/hold_buffers_top.v,tests/cases/gating_port.v) > $(HOLD_OUT)/hold_buffers_case.log \
+		&& grep -q '^       2       1  top flop -> top flop SI$$' $(HOLD_OUT)/hold_buffers_case.log \
+		&& grep -q '^       1       1  input port d -> partition input d$$' $(HOLD_OUT)/hold_buffers_case.log \
+		&& grep -q '^       1       1  one leaf net$$' $(HOLD_OUT)/hold_buffers_case.log \
+		|| { cat $(HOLD_OUT)/hold_buffers_case.log; echo "the hold buffer report misreads the small case"; exit 1; }
+	@echo "the small case reads as written"
+	@if $(call hold_report,tests/cases/gating_top.v,tests/cases/gating_port.v) > $(HOLD_OUT)/hold_buffers_fails.log 2>&1; then \
+		cat $(HOLD_OUT)/hold_buffers_fails.log; echo "the hold buffer report passed a netlist without hold buffers"; exit 1; \
+	else grep -h '^FAIL hold buffers: no hold buffer found' $(HOLD_OUT)/hold_buffers_fails.log; fi

@@ -116,3 +116,12 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - 0
      - 0
      - 15,173 um2, 67,021 cells
+   * - `kudu_edf_hold_buffers <kudu_edf_hold_buffers.rst>`_, cd23b05
+     - kudu_edf
+     - report on the closing run's netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10,563 hold buffers, 7,811 on scan hops

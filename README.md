@@ -61,7 +61,9 @@ is in [doc/integration.rst](doc/integration.rst).
   on their link or output while time steps once a cycle are measured.
 - The calendar 5 tree ends about 20 ps after the other calendars' at every stage, which the balance can
   only delay, not hasten. It is the latest group in the core_clk skew.
-- The top keeps 10,563 hold buffers; how many of them the remaining skew causes was not measured.
+- The top keeps 10,563 hold buffers. 7,811 of them serve only the shift mode, on scan hops between flops
+  behind different clock gates, since the chains are stitched by location; stitching within each gate's
+  flops first would remove most of them (runs/kudu_edf_hold_buffers.rst). None sits on a partition output.
 - `make bench` builds the testbench as one large C++ file and takes about 40 minutes; the sign-off's own
   build of it takes about 2.
 
@@ -83,10 +85,11 @@ their versions. `build/` is a working folder and is never committed.
 | `make trunk-kudu_edf` | the trunk plan against the routed trunk: wire and arrival at every trunk buffer, tap branch, regional, crosspoint and egress gate and partition clock pin, at SS and FF, with the pin and gating verdicts on that database |
 | `make clocks-kudu_edf` | core_clk arrivals by tree and gate kind, and scan_clk at each partition's two clock pins, from the routed top |
 | `make views-check` | reads the hand-off views back against the databases and the top's timing through the partition view against flat timing |
+| `make hold-buffers-kudu_edf` | the top's hold buffers by source and endpoint, and its scan hops by where their clocks part, from the sign-off netlists |
 | `make check-feed-points-kudu_edf` | the committed feed points of the drop analysis against those the floorplan writes |
 | `make targets` | clock insertion and skew across both levels, partition clock pins, gating and SLVT shares, and flat timing in both modes at SS and FF, from the sign-off runs' netlists and parasitics |
 | `make scan-shift-kudu_port`, `make scan-shift-kudu_edf`, `make four-state-kudu_port`, `make four-state-kudu_edf` | a shift through every scan chain, and a reset from X with every control output checked |
-| `make scan-shift-fails`, `make four-state-fails`, `make targets-fails`, `make layout-check-fails`, `make views-check-fails`, `make trunk-kudu_edf-fails` | each own check on its bad inputs in tests/cases/, which must fail |
+| `make scan-shift-fails`, `make four-state-fails`, `make targets-fails`, `make layout-check-fails`, `make views-check-fails`, `make trunk-kudu_edf-fails`, `make hold-buffers-fails` | each own check on its bad inputs in tests/cases/, which must fail |
 
 ## Documents
 
