@@ -10,10 +10,12 @@ the specification the design. ``make views`` writes the hand-off views: GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both
 modes.
 
-Measured figures below come from the closing run: ``make signoff`` on a clean
-checkout of commit cd23b05, which gave SIGNOFF PASS at both levels, with the
-own checks, the trunk report and the views read-back on the same databases
-(``runs/closing.rst``).
+These notes go with release 1.0, commit 99ed414. Measured figures below come
+from its release run: ``make signoff`` on a clean checkout of that commit,
+which gave SIGNOFF PASS at both levels, with the own checks, the trunk report,
+the views read-back and ``signoff run --release`` on the same databases
+(``runs/release_1.0.rst``). They equal those of the closing run at commit
+cd23b05, whose layouts the release run rebuilt byte for byte.
 
 
 Outline and pins
@@ -343,7 +345,7 @@ out of them. The kit's scan flop (``SDFH``) has only an inverted output, which
 feeds the next scan input, so a chain of odd length delivers the complement of
 what was shifted in. Every chain of both levels shifts in simulation of the
 placed netlists (``make scan-shift-kudu_port``, ``make scan-shift-kudu_edf``).
-The closing run shifted every chain of both levels through the routed netlists.
+The release run shifted every chain of both levels through the routed netlists.
 
 Partition p's chain ports lie on its outer edge on M3: ``scan_in`` 8p to 8p+7,
 then ``scan_out`` 8p to 8p+7, from west to east at a 0.072 um pitch. The top's
@@ -356,6 +358,8 @@ the upper half of its strip and back along the lower half. Chain 83 has
 Open at hand-off
 ----------------
 
-Both levels are signed off, and no item stands open in the block's sign-off.
-The calendar SRAM has only a typical model, so figures through it are
-estimates. Release 1.0 of the block has not been made.
+Both levels are signed off and pass the release bars, and no item stands
+open in the block's sign-off. The calendar SRAM has only a typical model, so
+figures through it are estimates. The top holds 7,811 hold buffers that serve
+only the shift mode, on scan hops between flops behind different clock gates
+(``runs/kudu_edf_hold_buffers.rst``); they cost area and leakage, not timing.

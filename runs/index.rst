@@ -125,3 +125,21 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - n/a
      - n/a
      - 10,563 hold buffers, 7,811 on scan hops
+   * - `release_1.0 <release_1.0.rst>`_, 99ed414
+     - kudu_port
+     - GDS, whole sign-off and release bars, SIGNOFF PASS
+     - +71.6 (sign-off, SS)
+     - 0
+     - +19.0 (FF)
+     - 0
+     - 0
+     - 3,518 um2, 12,613 cells
+   * - `release_1.0 <release_1.0.rst>`_, 99ed414
+     - kudu_edf
+     - GDS, whole sign-off and release bars, SIGNOFF PASS
+     - +21.5 (sign-off, SS)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 15,173 um2, 67,021 cells

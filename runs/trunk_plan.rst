@@ -10,7 +10,9 @@ tap. Column 1's tap stands west of the process monitor keep-out, with no trunk b
 is 133.3 um against 116.9 um for the other three, and its routed arrival stays within 3 ps of theirs.
 
 The reports below are those of the closing run, written by ``make trunk-kudu_edf`` (one corner a session)
-on the signed-off top of a clean checkout of commit cd23b05, and copied here. Wire lengths are routed
+on the signed-off top of a clean checkout of commit cd23b05, and copied here. The release 1.0 run, on a
+clean checkout of commit 99ed414, rebuilt the same top database byte for byte and wrote the same two
+reports byte for byte (``runs/release_1.0.rst``), so they hold for the release too. Wire lengths are routed
 and parasitics extracted from the same database. Arrivals are from the ``core_clk`` port, early and late
 with the 5% derates, and ``mid`` is their mean. ``plan um`` is the planned path length from the entry,
 and ``wire um`` the routed one. A partition pin's ``registers`` column adds the partition's own tree from

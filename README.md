@@ -9,10 +9,11 @@ merge arbiters and eight SRAM calendars.
 
 ![Routed top: partitions north and south, SRAM calendars and slice logic in the middle band](runs/pictures/kudu_edf_routed.png)
 
-Both levels are **signed off**: the closing run (`make signoff` on a clean checkout of commit cd23b05, see
-[runs/closing.rst](runs/closing.rst)) gives SIGNOFF PASS for `kudu_port` and for `kudu_edf`, and every own
-check passes on the same two databases. signoff/pending is empty. Release 1.0 has not been made yet. The
-figures below come from that run unless a row names another.
+Both levels are **signed off**, and this is **release 1.0** (commit 99ed414). The release run, `make signoff`
+on a clean checkout of 99ed414 (see [runs/release_1.0.rst](runs/release_1.0.rst)), gives SIGNOFF PASS for
+`kudu_port` and for `kudu_edf`, every own check passes on the same two databases, and `signoff run --release`
+passes at both levels on that build. signoff/pending is empty. The figures below come from the release run
+unless a row names another; they equal those of the closing run (commit cd23b05) figure for figure.
 
 ## RTL freeze and size
 
@@ -27,8 +28,8 @@ only an inverted output. The specification gives the reasons in full.
 
 | Target | Specified | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off, kudu_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks | closing run, runs/excerpts/kudu_port_signoff.txt | met |
-| Sign-off, kudu_edf | SIGNOFF PASS | SIGNOFF PASS, 29 checks | closing run, runs/excerpts/kudu_edf_signoff.txt | met |
+| Sign-off, kudu_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release run, runs/excerpts/kudu_port_signoff.txt | met |
+| Sign-off, kudu_edf | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release run, runs/excerpts/kudu_edf_signoff.txt | met |
 | Cells | 13,000 per partition, 67,000 at the top (1.5 times allowed) | 12,613 and 67,021 synthesized, 167,687 in both levels | sign-off size | met |
 | Die area | at most 6,000 um2 partition, 103,000 um2 top | 5,956 um2, 102,876 um2 | sign-off placement | met |
 | Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack | partition +71.6 ps setup, +19.0 ps hold; top +21.5 ps setup, +10.2 ps hold | sign-off slack | met |
@@ -47,16 +48,22 @@ only an inverted output. The specification gives the reasons in full.
 | Mutants caught | 26 of 30, 14 of 20 control | partition 29/30 and 18/20, top 29/30 and 16/20 | sign-off mutants | met |
 | Coverage | 90% of lines and branches | partition 98.9% and 98.5%, top 100% and 99.6% | sign-off coverage | met |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 and 84 chains; 4 and 25 control outputs known | make scan-shift-*, four-state-* | met |
-| CI on a clean clone | about 20 minutes | 624 s at 9421c29 | .ci/run | met |
+| CI on a clean clone | about 20 minutes | 613 s, the landing CI of b59e653 (624 s on a clean clone of 9421c29) | .ci/run | met |
 
 The SRAM has only a typical timing model, derated by 10% at SS and FF, so every slack through it is an
 estimate, and its 3 mW per instance is assumed. The supply the chip must provide, with its feed points,
 is in [doc/integration.rst](doc/integration.rst).
 
+## Release 1.0
+
+Release 1.0 is commit 99ed414. On a clean checkout of it, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF
+PASS at both levels with every own check passing, `signoff run --release` gave SIGNOFF PASS at both levels on
+the same build, and `make views views-check` built the hand-off views and read back 29 of 29. The commits
+after it add the release's records and no file that the build reads. The record, with the verdicts, the
+report excerpts, what was run and what was not, is [runs/release_1.0.rst](runs/release_1.0.rst).
+
 ## Open items and known weaknesses
 
-- Release 1.0 has not been made: the partition passes `signoff run --release` on the closing build, and the
-  top's release run and a second clean-checkout run at the release commit have not been run.
 - The intake-to-calendar latency meets 10 cycles with none to spare, and only descriptors that meet nothing
   on their link or output while time steps once a cycle are measured.
 - The calendar 5 tree ends about 20 ps after the other calendars' at every stage, which the balance can
