@@ -116,30 +116,31 @@ feed points                    490 on VDD and 506 on VSS, listed with their
 A crossing where the M7 strap is cut (beside the trunk's reservation on the
 centre line or at the core edge) is no feed point. With the chip's straps every
 40 um instead of 20 um, the top's drop rose from 0.72% to 1.03% in a trial
-(``runs/kudu_edf_grid_m7.rst``).
+(0.80% to 1.14% of 0.63 V, ``runs/kudu_edf_grid_m7.rst``).
 
 Static drop is judged per rail at the typical corner (0.7 V) from the cell
 power of the workload run, with each SRAM taken at 3 mW. The 2% per rail is
-shared by the two levels.
+shared by the two levels. The same millivolts are also given as a share of
+the 0.63 V of the slow corner, at which the timing targets hold.
 
-=====================================  =====  ========
-Part                                   Share  At 0.7 V
-=====================================  =====  ========
-partition, M5 pins to cells            0.5%   3.5 mV
-top, feed points to partition pins     1.5%   10.5 mV
-block, feed points to cells            2%     14 mV
-=====================================  =====  ========
+=====================================  =====  ========  ===============
+Part                                   Share  At 0.7 V  Share of 0.63 V
+=====================================  =====  ========  ===============
+partition, M5 pins to cells            0.5%   3.5 mV    0.56%
+top, feed points to partition pins     1.5%   10.5 mV   1.67%
+block, feed points to cells            2%     14 mV     2.22%
+=====================================  =====  ========  ===============
 
 The block's 2% is used up from the feed points down, so nothing of it remains
 for the chip. The chip's drop down to the feed points comes from the chip's
 own budget and adds to the block's.
 
-=======================  ================  ================
-Static drop at 0.7 V     Limit             Measured
-=======================  ================  ================
-partition                0.5%, 3.5 mV      0.23%, 1.6 mV
-top                      1.5%, 10.5 mV     0.76%, 5.3 mV
-=======================  ================  ================
+=======================  ================  ================  ===============
+Static drop at 0.7 V     Limit             Measured          Share of 0.63 V
+=======================  ================  ================  ===============
+partition                0.5%, 3.5 mV      0.23%, 1.6 mV     0.26%
+top                      1.5%, 10.5 mV     0.76%, 5.3 mV     0.84%
+=======================  ================  ================  ===============
 
 The top's worst points are at the SRAMs beside the keep-out. Each rail
 carries about 111 mA.

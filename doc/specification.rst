@@ -351,6 +351,30 @@ match the partitions'. ``pipe_clk`` (350 ps, 80 ps) enters beside the partition'
 with its scan mux at the port, so its insertion is the partition's own tree
 of about 800 flops.
 
+The partition clock pins are timed twice, by the trunk report (``make
+trunk-kudu_edf``) and by the targets (``make targets``). Both time the rising
+edge of ``core_clk`` at SS at each ``u_port_N/core_clk`` pin of the top, with
+the partition read as its timing view, and take the arrival midway between
+early and late, which removes the derate. Both compare it with the 250 ps
+budget above (``PIN_PLAN_PS``), not with an arrival derived from the trunk
+plan, and hold it to the 30 ps window. They differ in their parasitics. The
+trunk report extracts the top's routed database itself, as the flow's last
+stage does, while the targets read the netlist and SPEF of the sign-off run,
+whose extraction of the exported layout also sets a resistance on every via
+cut. On release 1.0 the sign-off parasitics put the pins 1.8 to 3.6 ps later,
+gained a fraction of a picosecond at each trunk stage, and unevenly enough
+that the spread between pins is smaller.
+
+========================================  ==================  ============
+Measurement                               Farthest from plan  Between pins
+========================================  ==================  ============
+trunk report, own extraction (target)     17.7 ps             6.5 ps
+targets, sign-off parasitics              20.3 ps             5.9 ps
+========================================  ==================  ============
+
+The target is judged on the trunk report's figures. FF is reported by both
+and judged by neither.
+
 Each regional gate (``kudu_clock_gate``, test enable ``scan_en``) sees a much
 earlier clock than the leaves that launch its enable terms, so its enable is
 registered one cycle ahead beside it on the ungated ``core_clk``. An enable
@@ -494,18 +518,18 @@ M5. The top adds M6 and M7 straps over the whole die, joined to the
 partitions' pins and to M5 straps over the SRAMs, which cross the SRAMs' M4
 stripes. The levels' IR drops add, so the 2% limit per rail is divided between them.
 
-=======================================  =====  ==================
-Level                                    Share  At 0.7 V
-=======================================  =====  ==================
-partition, pins to cells                 0.5%   3.5 mV
-top, feed points to partition pins       1.5%   10.5 mV
-total                                    2%     14 mV
-=======================================  =====  ==================
+=======================================  =====  ========  ===============
+Level                                    Share  At 0.7 V  Share of 0.63 V
+=======================================  =====  ========  ===============
+partition, pins to cells                 0.5%   3.5 mV    0.56%
+top, feed points to partition pins       1.5%   10.5 mV   1.67%
+total                                    2%     14 mV     2.22%
+=======================================  =====  ========  ===============
 
 Each SRAM is taken at 3 mW, and the other cells' power comes from the
 workload run's activity. The drop is judged at the typical corner, 0.7 V and
-25 C, where the shares above are written. At the 0.63 V of the slow corner the
-same millivolts are 0.56% and 1.67% of the supply.
+25 C, where the shares are written. The last column gives the same millivolts
+as a share of the 0.63 V of the slow corner, at which the timing targets hold.
 
 The grid ends on M7, since the chip owns M8 and above, and the M7 straps
 (0.544 um wide, a VDD and VSS pair every 10 um, vertical) are the top's

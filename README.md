@@ -37,12 +37,12 @@ only an inverted output. The specification gives the reasons in full.
 | Flat timing, both modes, SS and FF | no negative slack | functional setup +19.9 ps, hold +10.3 ps at FF; shift hold +27.7 ps at SS, +10.3 ps at FF | make targets | met |
 | core_clk insertion, skew across both levels | at most 595 ps, 100 ps | 474.0 ps, 54.1 ps at SS | make targets | met |
 | pipe_clk insertion, skew, every clock | at most 350 ps, 80 ps | 178.9 to 179.1 ps, 5.7 ps at SS | make targets | met |
-| Partition clock pins | within 30 ps of the plan and of each other | 261.2 to 267.7 ps against 250 at SS, 17.7 ps from the plan, 6.5 ps apart | make trunk-kudu_edf, runs/trunk_plan.rst | met |
+| Partition clock pins | within 30 ps of the plan and of each other | 261.2 to 267.7 ps against 250 at SS, 17.7 ps from the plan, 6.5 ps apart, on the trunk report's own extraction (20.3 and 5.9 ps on the sign-off parasitics, make targets) | make trunk-kudu_edf, runs/trunk_plan.rst | met |
 | Gated core_clk flops | at least 90% | 98.5% of both levels, on the trunk report's database | make trunk-kudu_edf, make targets | met |
 | SLVT share | at most 32% | 0% | make targets | met |
 | Partition utilization, channels | 58%, at most 12 um | 57.6% placed (63.0% with clock and hold buffers), channels 11.988 um | make layout-check-kudu_port, layout-check-kudu_edf | met |
 | Supply layers | M5 partition, M7 top | grids end on M5 and M7; the top is fed at 996 points on its M7 straps | sign-off routing and grid | met |
-| Static IR drop at 0.7 V (TT) | 0.5% partition, 1.5% top | 0.23% (1.6 mV), 0.76% (5.3 mV) | sign-off ir | met |
+| Static IR drop at 0.7 V (TT) | 0.5% partition, 1.5% top (0.56% and 1.67% of 0.63 V) | 0.23% (1.6 mV, 0.26% of 0.63 V), 0.76% (5.3 mV, 0.84% of 0.63 V) | sign-off ir | met |
 | Intake FIFO to calendar write, no contention | at most 10 core cycles | 10, on 377 measured descriptors | testbench, goal bench_max_intake_to_calendar_cycles | met, no margin |
 | Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000 | +test=workload | met |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 29/30 and 18/20, top 29/30 and 16/20 | sign-off mutants | met |
