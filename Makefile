@@ -133,15 +133,30 @@ check-feed-points-kudu_edf: build/kudu_edf/floorplan.odb
 	@cmp -s build/kudu_edf/feed_points.toml signoff/kudu_edf.feed_points.toml \
 		|| { echo "signoff/kudu_edf.feed_points.toml differs from the floorplan's feed points: run make feed-points-kudu_edf"; exit 1; }
 
-# where the top's hold buffers sit, by the source and endpoint of each chain, from the sign-off netlists;
-# the report fails on a netlist without hold buffers
+# where each level's hold buffers sit, by the source and endpoint of each chain, from the sign-off netlists;
+# the report fails on a netlist without hold buffers, on an undriven net and on an unknown cell
 HOLD_OUT ?= build/targets
 HOLD_LIBERTY = $(TARGET_LIBERTY)
-hold_report = $(PYTHON) scripts/hold_buffers.py --top $(1) --block $(2) --liberty $(HOLD_LIBERTY)
-.PHONY: hold-buffers-kudu_edf hold-buffers-fails
+hold_report = $(PYTHON) scripts/hold_buffers.py --level top --netlist $(1) --block $(2) --liberty $(HOLD_LIBERTY)
+hold_port_report = $(PYTHON) scripts/hold_buffers.py --level partition --netlist $(1) --liberty $(HOLD_LIBERTY)
+HOLD_PORT_CASE := tests/cases/hold_buffers_port.v
+.PHONY: hold-buffers-kudu_edf hold-buffers-kudu_port hold-buffers-fails
 hold-buffers-kudu_edf:
 	@mkdir -p $(HOLD_OUT); set -o pipefail; \
 	$(call hold_report,$(TOP_NETLIST),$(PORT_NETLIST)) | tee $(HOLD_OUT)/hold_buffers.rpt
+
+hold-buffers-kudu_port:
+	@mkdir -p $(HOLD_OUT); set -o pipefail; \
+	$(call hold_port_report,$(PORT_NETLIST)) | tee $(HOLD_OUT)/hold_buffers_kudu_port.rpt
+
+# a bad copy of the partition case, made by a sed script, on which the report must fail for the reason given
+define hold_port_failure
+	@sed '$(2)' $(HOLD_PORT_CASE) > $(HOLD_OUT)/hold_buffers_port_$(1).v
+	@if $(call hold_port_report,$(HOLD_OUT)/hold_buffers_port_$(1).v) > $(HOLD_OUT)/hold_buffers_fails.log 2>&1; then \
+		cat $(HOLD_OUT)/hold_buffers_fails.log; echo "the hold buffer report passed a partition with $(1)"; exit 1; \
+	else grep -h '^FAIL hold buffers: .*$(3)' $(HOLD_OUT)/hold_buffers_fails.log \
+		|| { cat $(HOLD_OUT)/hold_buffers_fails.log; echo "the hold buffer report failed on $(1) for another reason"; exit 1; }; fi
+endef
 
 hold-buffers-fails:
 	@mkdir -p $(HOLD_OUT)
@@ -150,7 +165,18 @@ hold-buffers-fails:
 		&& grep -q '^       1       1  input port d -> partition input d$$' $(HOLD_OUT)/hold_buffers_case.log \
 		&& grep -q '^       1       1  one leaf net$$' $(HOLD_OUT)/hold_buffers_case.log \
 		|| { cat $(HOLD_OUT)/hold_buffers_case.log; echo "the hold buffer report misreads the small case"; exit 1; }
-	@echo "the small case reads as written"
+	@$(call hold_port_report,$(HOLD_PORT_CASE)) > $(HOLD_OUT)/hold_buffers_port_case.log \
+		&& grep -q '^       2       1  flop -> flop SI$$' $(HOLD_OUT)/hold_buffers_port_case.log \
+		&& grep -q '^       1       1  flop -> synchronizer first stage D$$' $(HOLD_OUT)/hold_buffers_port_case.log \
+		&& grep -q '^       1       1  input port ing -> flop D$$' $(HOLD_OUT)/hold_buffers_port_case.log \
+		&& grep -q '^       1       0  one clock gate$$' $(HOLD_OUT)/hold_buffers_port_case.log \
+		&& grep -q '^       1       1  different gates$$' $(HOLD_OUT)/hold_buffers_port_case.log \
+		&& grep -q '^       2       2  pipe_clk$$' $(HOLD_OUT)/hold_buffers_port_case.log \
+		|| { cat $(HOLD_OUT)/hold_buffers_port_case.log; echo "the hold buffer report misreads the small partition"; exit 1; }
+	@echo "the hold buffer report reads both small cases right"
 	@if $(call hold_report,tests/cases/gating_top.v,tests/cases/gating_port.v) > $(HOLD_OUT)/hold_buffers_fails.log 2>&1; then \
 		cat $(HOLD_OUT)/hold_buffers_fails.log; echo "the hold buffer report passed a netlist without hold buffers"; exit 1; \
 	else grep -h '^FAIL hold buffers: no hold buffer found' $(HOLD_OUT)/hold_buffers_fails.log; fi
+	$(call hold_port_failure,no_hold_buffer,s/ hold\([0-9]\) / repair\1 /,no hold buffer found)
+	$(call hold_port_failure,undriven_net,s/A(first_qn)/A(floating)/,net floating has no driver)
+	$(call hold_port_failure,unknown_cell,s/BUFx4_ASAP7_75t_R hold2/BUFx4_UNKNOWN hold2/,cell BUFx4_UNKNOWN is in no Liberty file read)

@@ -125,6 +125,15 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - n/a
      - n/a
      - 10,563 hold buffers, 7,811 on scan hops
+   * - `kudu_port_hold_buffers <kudu_port_hold_buffers.rst>`_, 99ed414
+     - kudu_port
+     - report on the release run's netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,488 hold buffers, 3,073 on scan hops
    * - `release_1.0 <release_1.0.rst>`_, 99ed414
      - kudu_port
      - GDS, whole sign-off and release bars, SIGNOFF PASS

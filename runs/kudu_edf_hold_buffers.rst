@@ -59,10 +59,20 @@ What it shows
   partitions (the input budget's minimum delay), 373 on SRAM inputs (the memory's hold need), and about
   1,300 on top register paths, through logic or not.
 
+Flow stages
+-----------
+
+The release build (clean checkout of 99ed414), whose layout equals the closing run's byte for byte, was
+counted by name in each stage's DEF. The clock stage added 4,763 hold buffers, in functional mode with
+``scan_en`` free and 5 ps of margin. Routing added 5,531, of which 4,613 came at global route (10 ps) and
+918 on extracted wires (5 ps), and removed 11 of the clock stage's. The shift-mode ECO (5 ps) added 280.
+Of the 7,625 buffers on scan hops between top flops, 3,216 came at the clock stage, 4,296 at routing and
+113 in the ECO. The partition's counts are in ``runs/kudu_port_hold_buffers.rst``.
+
 What was not done
 -----------------
 
 The chains were not stitched again. Stitching each chain within one clock gate's flops first, and joining
 the groups in gate order, would remove most of the 7,625; it changes the scan order, the layout and every
-sign-off result, and is left for a release after 1.0. The partition's 3,488 hold buffers were not
-classified, since the report reads the top only.
+sign-off result, and is left for a release after 1.0. The partition's 3,488 hold buffers are classified
+in ``runs/kudu_port_hold_buffers.rst``.

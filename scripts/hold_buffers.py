@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
-"""Where the top's hold buffers sit: the source and the endpoint of every chain of them.
+"""Where a level's hold buffers sit: the source and the endpoint of every chain of them.
 
 A hold buffer is an instance named hold<N> whose cell is a buffer. A chain is followed back through hold
 buffers to its source and forward through hold buffers to its endpoints; past the chain, buffers and
 inverters are crossed on both sides, and a net that reaches logic ends there. Sources and endpoints are
-classed by what they are (a partition pin by its name without the bit index, an SRAM pin the same way, a
-flop by the pin). A chain with more than one endpoint class is counted once under 'several'.
-Every scan hop from a top flop to a top flop's SI is then counted, with and without hold buffers, by
-whether the two flops' clocks come from one leaf net, from one clock gate (the first cell behind the clock
-pin that is no buffer or inverter), or from different gates.
+classed by what they are (a port or a partition pin by its name without the bit index, an SRAM pin the
+same way, a flop by the pin). A chain with more than one endpoint class is counted once under 'several'.
+Every scan hop from a flop to a flop's SI is then counted, with and without hold buffers, by whether the
+two flops' clocks come from one leaf net, from one clock gate (the first cell behind the clock pin that is
+no buffer or inverter, which is the port for two ungated flops), or from different gates.
+The top is read with the partition's netlist for its port directions, and its own cells are named 'top'.
+A partition is read alone; there the first stages of synchronizers are told from other flops by name, and
+the buffers are also counted by the clock port behind their endpoints' clock pins.
 The report fails when no hold buffer is found, when a net has no driver, or when a cell is unknown.
 """
 
@@ -21,13 +24,16 @@ from netlist import CONSTANT, PHYSICAL, NetlistError, read_liberty, read_verilog
 
 HOLD_NAME = re.compile(r"^hold\d+$")
 INDEX = re.compile(r"\[\d+\]$|_\d+$")
+FIRST_STAGE = re.compile(r"sync\.stage\[0\]")
+TRAIL = 200
 
 
-class Top:
-    def __init__(self, module, cells, block):
+class Level:
+    def __init__(self, module, cells, block=None):
         self.module = module
         self.cells = cells
         self.block = block
+        self.own = "top " if block else ""
         self.drivers = {}
         self.loads = collections.defaultdict(list)
         for port, direction in module.ports.items():
@@ -55,7 +61,7 @@ class Top:
         return self.module.instances[name][0]
 
     def direction(self, master, pin):
-        if master == self.block.name:
+        if self.block and master == self.block.name:
             return self.block.ports.get(pin)
         if master not in self.cells:
             raise NetlistError(f"cell {master} is in no Liberty file read")
@@ -63,7 +69,7 @@ class Top:
 
     def kind(self, name):
         master = self.master(name)
-        if master == self.block.name:
+        if self.block and master == self.block.name:
             return "partition"
         if master.startswith("fakeram"):
             return "sram"
@@ -71,6 +77,11 @@ class Top:
 
     def pins(self, name):
         return self.module.instances[name][1]
+
+    def driver(self, net):
+        if net not in self.drivers:
+            raise NetlistError(f"net {net} has no driver")
+        return self.drivers[net]
 
     def single(self, name, direction):
         master = self.master(name)
@@ -83,49 +94,83 @@ class Top:
     def is_hold(self, name):
         return name not in ("port", "assign") and bool(HOLD_NAME.match(name)) and self.kind(name) == "buffer"
 
+    def own_cell(self, name, kind):
+        """The class of one of the level's own cells."""
+        if kind == "flop":
+            if not self.block and FIRST_STAGE.search(name):
+                return "synchronizer first stage"
+            return f"{self.own}flop"
+        if kind == "gate" and not self.block:
+            return "clock gate"
+        return f"{self.own}{kind}"
+
     def source(self, net, trail=0):
-        if net not in self.drivers:
-            raise NetlistError(f"net {net} has no driver")
-        name, pin = self.drivers[net]
+        name, pin = self.driver(net)
         if name == "port":
             return f"input port {INDEX.sub('', pin)}"
         if name == "assign":
             return "constant" if pin == CONSTANT else self.source(pin, trail + 1)
         kind = self.kind(name)
-        if kind in ("buffer", "inverter") and trail < 200:
+        if kind in ("buffer", "inverter") and trail < TRAIL:
             return self.source(self.single(name, "input"), trail + 1)
         if kind == "partition":
             return f"partition output {INDEX.sub('', pin)}"
         if kind == "sram":
             return f"SRAM output {INDEX.sub('', pin)}"
-        if kind == "flop":
-            return "top flop"
-        return f"top {kind}"
+        return self.own_cell(name, kind)
 
     def clock_source(self, net, trail=0):
         """The first driver behind a clock net that is no buffer or inverter."""
-        name, pin = self.drivers[net]
+        name, pin = self.driver(net)
         if name in ("port", "assign"):
             return f"{name} {pin}"
-        if self.kind(name) in ("buffer", "inverter") and trail < 200:
+        if self.kind(name) in ("buffer", "inverter") and trail < TRAIL:
             return self.clock_source(self.single(name, "input"), trail + 1)
         return name
 
+    def clock_root(self, net, trail=0):
+        """The clock port behind a clock net, through buffers, inverters and clock gates."""
+        name, pin = self.driver(net)
+        if name == "port":
+            return pin
+        if name == "assign" or trail >= TRAIL:
+            return "no clock port"
+        kind = self.kind(name)
+        if kind in ("buffer", "inverter"):
+            return self.clock_root(self.single(name, "input"), trail + 1)
+        if kind == "gate":
+            return self.clock_root(self.pins(name)[self.cells[self.master(name)].gate_clock][0], trail + 1)
+        return "no clock port"
+
+    def capture_clock(self, name):
+        """The clock port of a flop or a clock gate, None for other cells."""
+        kind = self.kind(name)
+        cell = self.cells.get(self.master(name))
+        if kind == "gate":
+            pin = cell.gate_clock
+        elif kind == "flop" and cell.clock_pins:
+            pin = cell.clock_pins[0]
+        else:
+            return None
+        return self.clock_root(self.pins(name)[pin][0])
+
     def scan_hops(self):
-        """(buffered, relation) for each hop from a top flop's output to a top flop's SI."""
+        """(buffered, relation) for each hop from a flop's output to a flop's SI."""
         hops = collections.Counter()
         for name, (master, pins) in self.module.instances.items():
-            if "SI" not in pins or master.startswith(PHYSICAL) or self.kind(name) != "flop":
+            if not pins.get("SI") or pins["SI"][0] == CONSTANT or master.startswith(PHYSICAL):
+                continue
+            if self.kind(name) != "flop":
                 continue
             net = pins["SI"][0]
             buffered = False
-            while net in self.drivers and self.drivers[net][0] not in ("port", "assign"):
+            while self.driver(net)[0] not in ("port", "assign"):
                 driver = self.drivers[net][0]
                 if self.kind(driver) not in ("buffer", "inverter"):
                     break
                 buffered = buffered or self.is_hold(driver)
                 net = self.single(driver, "input")
-            driver = self.drivers.get(net, ("port", None))[0]
+            driver = self.drivers[net][0]
             if driver in ("port", "assign") or self.kind(driver) != "flop":
                 continue
             launch, capture = self.pins(driver)["CLK"][0], pins["CLK"][0]
@@ -145,78 +190,103 @@ class Top:
         return found
 
     def load_endpoints(self, name, pin, trail=0):
-        """Endpoints reached from one load, crossing buffers and inverters."""
+        """(class, clock) of the endpoints reached from one load, crossing buffers and inverters."""
         if name == "port":
-            return {f"output port {INDEX.sub('', pin)}"}
+            return {(f"output port {INDEX.sub('', pin)}", None)}
         kind = self.kind(name)
-        if kind in ("buffer", "inverter") and trail < 200:
+        if kind in ("buffer", "inverter") and trail < TRAIL:
             return self.endpoints(self.single(name, "output"), trail + 1)
         if kind == "partition":
-            return {f"partition input {INDEX.sub('', pin)}"}
+            return {(f"partition input {INDEX.sub('', pin)}", None)}
         if kind == "sram":
-            return {f"SRAM input {INDEX.sub('', pin)}"}
-        if kind == "flop":
-            return {f"top flop {pin}"}
-        return {f"top {kind}"}
+            return {(f"SRAM input {INDEX.sub('', pin)}", None)}
+        clock = None if self.block else self.capture_clock(name)
+        if kind in ("flop", "gate"):
+            return {(f"{self.own_cell(name, kind)} {pin}", clock)}
+        return {(self.own_cell(name, kind), clock)}
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--top", required=True, help="routed netlist of the top")
-    parser.add_argument("--block", required=True, help="netlist of the partition, for its port directions")
+    parser.add_argument("--level", choices=("top", "partition"), default="top")
+    parser.add_argument("--netlist", required=True, help="routed netlist of the level")
+    parser.add_argument("--block", help="netlist of the partition, for its port directions at the top")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--top-name", default="kudu_edf")
+    parser.add_argument("--module", help="the level's module, kudu_edf or kudu_port unless given")
     parser.add_argument("--block-name", default="kudu_port")
     arguments = parser.parse_args()
+    if arguments.level == "top" and not arguments.block:
+        parser.error("the top needs --block")
+    module_name = arguments.module or {"top": "kudu_edf", "partition": "kudu_port"}[arguments.level]
+    own = "top " if arguments.level == "top" else ""
     try:
         cells = read_liberty(arguments.liberty)
-        top_modules = read_verilog([arguments.top])
-        block_modules = read_verilog([arguments.block])
-        if arguments.top_name not in top_modules or arguments.block_name not in block_modules:
-            raise NetlistError("the top or the partition module is missing")
-        top = Top(top_modules[arguments.top_name], cells, block_modules[arguments.block_name])
-        holds = [name for name in top.module.instances if top.is_hold(name)]
+        modules = read_verilog([arguments.netlist])
+        if module_name not in modules:
+            raise NetlistError(f"module {module_name} is missing from {arguments.netlist}")
+        block = None
+        if arguments.level == "top":
+            blocks = read_verilog([arguments.block])
+            if arguments.block_name not in blocks:
+                raise NetlistError(f"module {arguments.block_name} is missing from {arguments.block}")
+            block = blocks[arguments.block_name]
+        level = Level(modules[module_name], cells, block)
+        holds = [name for name in level.module.instances if level.is_hold(name)]
         if not holds:
             raise NetlistError("no hold buffer found")
+
         # a chain's first buffer is the one whose input is not driven by another hold buffer
-        heads = [name for name in holds if not top.is_hold(top.drivers[top.single(name, "input")][0])]
+        heads = [name for name in holds if not level.is_hold(level.driver(level.single(name, "input"))[0])]
         counts = collections.Counter()
         chains = collections.Counter()
         sizes = collections.Counter()
+        by_clock = collections.Counter()
+        chains_by_clock = collections.Counter()
         for head in heads:
             members = [head]
             endpoints = set()
-            queue = [top.single(head, "output")]
+            queue = [level.single(head, "output")]
             while queue:
                 net = queue.pop()
-                for name, pin in top.loads.get(net, []):
-                    if top.is_hold(name):
+                for name, pin in level.loads.get(net, []):
+                    if level.is_hold(name):
                         members.append(name)
-                        queue.append(top.single(name, "output"))
+                        queue.append(level.single(name, "output"))
                     else:
-                        endpoints |= top.load_endpoints(name, pin)
-            source = top.source(top.single(head, "input"))
-            endpoint = endpoints.pop() if len(endpoints) == 1 else "several"
+                        endpoints |= level.load_endpoints(name, pin)
+            source = level.source(level.single(head, "input"))
+            classes = {found for found, _ in endpoints}
+            endpoint = classes.pop() if len(classes) == 1 else "several" if classes else "no load"
             counts[(source, endpoint)] += len(members)
             chains[(source, endpoint)] += 1
             sizes[len(members)] += 1
+            clocks = {clock for _, clock in endpoints if clock}
+            clock = clocks.pop() if len(clocks) == 1 else "several clocks" if clocks else "no clocked endpoint"
+            by_clock[clock] += len(members)
+            chains_by_clock[clock] += 1
         total = sum(counts.values())
         if total != len(holds):
             raise NetlistError(f"{total} buffers in chains against {len(holds)} hold buffers")
-        hops = top.scan_hops()
+        hops = level.scan_hops()
     except NetlistError as error:
         print(f"FAIL hold buffers: {error}")
         return 1
+
     print(f"hold buffers: {len(holds)} in {len(heads)} chains")
     print("chain lengths: " + ", ".join(f"{size}: {count}" for size, count in sorted(sizes.items())))
     print(f"{'buffers':>8} {'chains':>7}  source -> endpoint")
     for (source, endpoint), count in counts.most_common():
         print(f"{count:8d} {chains[(source, endpoint)]:7d}  {source} -> {endpoint}")
-    print("scan hops from a top flop to a top flop's SI, by where their clocks part")
+    print(f"scan hops from a {own}flop to a {own}flop's SI, by where their clocks part")
     print(f"{'hops':>8} {'held':>7}  clocks")
     for relation in ("one leaf net", "one clock gate", "different gates"):
         held = hops[(True, relation)]
         print(f"{held + hops[(False, relation)]:8d} {held:7d}  {relation}")
+    if block is None:
+        print("hold buffers by the clock port behind their endpoints' clock pins")
+        print(f"{'buffers':>8} {'chains':>7}  clock")
+        for clock, count in by_clock.most_common():
+            print(f"{count:8d} {chains_by_clock[clock]:7d}  {clock}")
     return 0
 
 
