@@ -328,6 +328,13 @@ proc link_chain {insts index} {
     remove_dead_driver $old
 }
 
+# repair with the hold cells of the settings allowed, and barred again after it
+proc with_hold_cells {script} {
+    unset_dont_use $::hold_cells
+    uplevel 1 $script
+    set_dont_use $::hold_cells
+}
+
 # stage checks
 proc check_macros {orientations} {
     set block [ord::get_db_block]

@@ -440,7 +440,7 @@ estimate_parasitics -placement
 # Hold is repaired with scan_en free, so that shift paths get their buffers too.
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_connect

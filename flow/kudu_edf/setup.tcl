@@ -47,3 +47,10 @@ set scan_exclude {u_reset_pipe.u_sync.* u_cfg_reset_sync.*}
 set scan_chains {core_clk {64 65 66 67 68 69 70 71 72 73 74 75 76 77 78 79 80 81 82} cfg_clk {83}}
 
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFASRHQNx1_* ICG*DC_*}
+
+# hold cells and margin
+# The don't-use above also bars the kit's hold cells. Hold repair alone takes them back, since each gives
+# more delay for less area than a BUFx2. Every stage repairs hold to one margin, for the difference
+# between the partition's timing view and flat timing at the partition pins.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 5

@@ -24,11 +24,10 @@ estimate_parasitics -placement
 report_clock_skew > $build/cts_skew_built.rpt
 
 # repair after the tree
-# Hold is repaired with scan_en free, so that the chains' shift paths get their hold buffers too. The
-# margin covers the few ps that flat timing reads worse inside a partition than the partition alone.
+# Hold is repaired with scan_en free, so that the chains' shift paths get their hold buffers too.
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

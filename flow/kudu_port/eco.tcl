@@ -17,11 +17,15 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 # muxes stand at the die edge. Hold is repaired at both ends of that window, as source latency on
 # pipe_clk: at 0 for the crossings out of the pipe side, and at 40 for those into it. One latency with
 # a minimum and a maximum would set the two sides of every pipe_clk path apart too.
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 20 \
-    -route_args [list -output_drc $build/eco_drc.rpt]
+with_hold_cells {
+    repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin $hold_margin \
+        -route_args [list -output_drc $build/eco_drc.rpt]
+}
 set_clock_latency -source 40 [get_ports pipe_clk]
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 20 \
-    -route_args [list -output_drc $build/eco_drc.rpt]
+with_hold_cells {
+    repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin $hold_margin \
+        -route_args [list -output_drc $build/eco_drc.rpt]
+}
 set_clock_latency -source 0 [get_ports pipe_clk]
 report_checks -path_delay min -group_path_count 5 -corner ff > $build/eco_hold.rpt
 check_supplies {VDD VSS}

@@ -15,7 +15,7 @@ global_route -congestion_report_file $build/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -start_incremental
@@ -24,7 +24,9 @@ report_clock_slack {core_clk pipe_clk} $build/groute_slack.rpt
 
 # detailed route and repair on extracted wires
 detailed_route -output_drc $build/route_drc.rpt
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 5 \
-    -route_args [list -output_drc $build/route_drc.rpt]
+with_hold_cells {
+    repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin $hold_margin \
+        -route_args [list -output_drc $build/route_drc.rpt]
+}
 check_supplies {VDD VSS}
 save_stage $build route

@@ -41,3 +41,10 @@ set scan_exclude {u_intake.u_reset.u_pipe_reset.*}
 set scan_chains {core_clk {0 1 2 3 4 5} pipe_clk {6 7}}
 
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFASRHQNx1_* ICG*DC_*}
+
+# hold cells and margin
+# The don't-use above also bars the kit's hold cells. Hold repair alone takes them back, since each gives
+# more delay for less area than a BUFx2. Every stage repairs hold to one margin, for the few ps by which
+# flat timing reads hold inside a partition worse than the partition alone.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 5
