@@ -170,77 +170,75 @@ proc remove_dead_driver {net} {
     }
 }
 
-# clock domain of a register: the port that its clock comes from, through gates, buffers and scan muxes
-# The scan clock muxes are and-or cells with the functional clock on A1, which is followed.
-proc clock_root {iterm} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
-        set bterms [$net getBTerms]
-        if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} { set driver $candidate }
-        }
-        if {$driver eq ""} { return "" }
-        set inst [$driver getInst]
-        set iterm "NULL"
-        foreach pin {CLK A A1} {
-            set iterm [$inst findITerm $pin]
-            if {$iterm ne "NULL"} break
-        }
-        if {$iterm eq "NULL"} { return "" }
-    }
-    return ""
-}
-
 # scan chains
-# Chains are stitched by location: the registers of a clock are cut into as many strips as it has
-# chains. Vertical strips are walked in a serpentine, for chain ports along a horizontal edge. For ports on
-# the west edge, each horizontal strip is walked as a loop, east along its upper half and back along its
-# lower half, so that both ends of a chain lie near that edge. A chain never ends on the first stage of a
-# synchronizer, since capture there is not defined.
+# Chains are stitched by clock gate, so that each shift hop but the joins between gates stays on one
+# gate's leaves, whose clocks differ by little. The gate groups of a clock are cut into as many strips
+# as it has chains, by the centre of each group, along x for ports on a horizontal edge and along y for
+# ports on the west edge. Each strip is walked from its scan input down the gate tree: the flops behind
+# one gate stay together, and at every level the nearest gate or flop not yet taken comes next. A chain
+# never ends on the first stage of a synchronizer, since capture there is not defined.
 proc stitch_scan_chains {scan_pattern chains {strips vertical}} {
     set block [ord::get_db_block]
     set flops {}
+    set gates {}
     foreach inst [$block getInsts] {
         if {[string match $scan_pattern [[$inst getMaster] getName]]} {
-            dict lappend flops [clock_root [$inst findITerm CLK]] $inst
+            set path [clock_gates [$inst findITerm CLK]]
+            dict lappend flops [lindex $path end] $inst
+            dict set gates $inst $path
         }
     }
     set domains [dict create]
     dict for {clock members} $flops {
         foreach inst $members { dict set domains $inst $clock }
     }
+    set axis [expr {$strips eq "vertical" ? 0 : 1}]
     dict for {clock indexes} $chains {
         if {![dict exists $flops $clock]} {
             fail "no scan flops on $clock"
         }
-        if {$strips eq "vertical"} {
-            set members [lsort -command compare_x [dict get $flops $clock]]
-        } else {
-            set members [lsort -command compare_y [dict get $flops $clock]]
+        set groups [dict create]
+        foreach inst [dict get $flops $clock] {
+            dict lappend groups [lindex [dict get $gates $inst] 0] $inst
+        }
+        set centres [dict map {gate insts} $groups {lindex [centre $insts] $axis}]
+        set members {}
+        foreach gate [lsort -command [list compare_centre $centres] [dict keys $groups]] {
+            lappend members {*}[lsort -command [list compare_axis $axis] [dict get $groups $gate]]
         }
         set count [llength $indexes]
         set size [expr {int(ceil([llength $members] / double($count)))}]
+        set joins 0
+        set length 0.0
         for {set strip 0} {$strip < $count} {incr strip} {
+            set index [lindex $indexes $strip]
             set part [lrange $members [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-            if {$strips eq "vertical"} {
-                set ordered [serpentine $part]
-            } else {
-                set ordered [loop $part]
+            set input [$block findBTerm "scan_in\[$index\]"]
+            if {$input eq "NULL"} {
+                fail "no scan port for chain $index"
             }
+            set box [[lindex [$input getBPins] 0] getBBox]
+            set ordered [tree_walk $part $gates [list [$box xCenter] [$box yCenter]]]
             set last [expr {[llength $ordered] - 1}]
             while {$last >= 0 && [first_sync_stage [lindex $ordered $last] $domains]} {
                 incr last -1
             }
             if {$last < 0} {
-                fail "chain [lindex $indexes $strip] holds only first synchronizer stages"
+                fail "chain $index holds only first synchronizer stages"
             }
             set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
-            link_chain $ordered [lindex $indexes $strip]
+            for {set hop 1} {$hop < [llength $ordered]} {incr hop} {
+                set from [lindex $ordered $hop-1]
+                set to [lindex $ordered $hop]
+                if {[lindex [dict get $gates $to] 0] ne [lindex [dict get $gates $from] 0]} {
+                    incr joins
+                }
+                set length [expr {$length + [distance [$from getLocation] [$to getLocation]]}]
+            }
+            link_chain $ordered $index
         }
-        puts "scan: $clock [llength $members] flops in chains $indexes, at most $size a chain"
+        puts [format "scan: %s %d flops behind %d gates in chains %s, at most %d a chain, %d joins between gates, %.0f um between flops" \
+            $clock [llength $members] [dict size $groups] $indexes $size $joins [ord::dbu_to_microns [expr {round($length)}]]]
         dict unset flops $clock
     }
     if {[dict size $flops]} {
@@ -248,37 +246,148 @@ proc stitch_scan_chains {scan_pattern chains {strips vertical}} {
     }
 }
 
-proc compare_x {a b} {
-    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+# the cells between a clock pin and its port that are no buffer or inverter, nearest first, and the port
+# The scan clock muxes are and-or cells with the functional clock on A1, which is followed.
+proc clock_gates {iterm} {
+    set gates {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            fail "clock pin [[$iterm getInst] getName] is not connected"
+        }
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [lappend gates [[lindex $bterms 0] getName]]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} {
+            fail "clock net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+            lappend gates [$inst getName]
+        }
+        set iterm "NULL"
+        foreach pin {CLK A A1} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL"} break
+        }
+        if {$iterm eq "NULL"} {
+            fail "no clock input on [$inst getName]"
+        }
+    }
+    fail "clock path of [[$iterm getInst] getName] is deeper than 64 cells"
 }
 
-proc compare_y {a b} {
-    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+proc compare_axis {axis a b} {
+    expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
 }
 
-proc loop {insts} {
-    set insts [lsort -command compare_y $insts]
-    set half [expr {[llength $insts] / 2}]
-    set lower [lsort -command compare_x [lrange $insts 0 [expr {$half - 1}]]]
-    set upper [lsort -command compare_x [lrange $insts $half end]]
-    return [concat $upper [lreverse $lower]]
-}
-
-proc serpentine {insts} {
-    set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
-    set rows [dict create]
+proc centre {insts} {
+    set x 0.0
+    set y 0.0
     foreach inst $insts {
-        dict lappend rows [expr {[lindex [$inst getLocation] 1] / ($row_height * 4)}] $inst
+        lassign [$inst getLocation] left bottom
+        set x [expr {$x + $left}]
+        set y [expr {$y + $bottom}]
+    }
+    list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+proc compare_centre {centres a b} {
+    set difference [expr {[dict get $centres $a] - [dict get $centres $b]}]
+    expr {$difference < 0 ? -1 : ($difference > 0 ? 1 : [string compare $a $b])}
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Below a gate, its own flops count as one group and each gate under it as another. The group with the
+# flop nearest to the current point is walked next, to its end, and then the next from there.
+proc tree_walk {insts gates start} {
+    set children [dict create]
+    set flops [dict create]
+    foreach inst $insts {
+        set node [list]
+        foreach gate [lreverse [dict get $gates $inst]] {
+            set parent $node
+            lappend node $gate
+            dict set children $parent $node 1
+        }
+        dict lappend flops $node $inst
     }
     set ordered {}
-    set forward 1
-    foreach band [lsort -integer [dict keys $rows]] {
-        set line [lsort -command compare_x [dict get $rows $band]]
-        if {!$forward} { set line [lreverse $line] }
-        lappend ordered {*}$line
-        set forward [expr {!$forward}]
-    }
+    set point $start
+    walk_node [list $children $flops] [lrange [lreverse [dict get $gates [lindex $insts 0]]] 0 0] ordered point
     return $ordered
+}
+
+proc walk_node {tree node ordered_name point_name} {
+    upvar 1 $ordered_name ordered
+    upvar 1 $point_name point
+    lassign $tree children flops
+    set groups {}
+    if {[dict exists $flops $node]} {
+        lappend groups [list flops [dict get $flops $node]]
+    }
+    if {[dict exists $children $node]} {
+        foreach child [dict keys [dict get $children $node]] {
+            lappend groups [list node $child [subtree_flops $tree $child]]
+        }
+    }
+    while {[llength $groups]} {
+        set best 0
+        set best_distance inf
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            foreach inst [lindex $groups $index end] {
+                set gap [distance $point [$inst getLocation]]
+                if {$gap < $best_distance} {
+                    set best $index
+                    set best_distance $gap
+                }
+            }
+        }
+        set group [lindex $groups $best]
+        set groups [lreplace $groups $best $best]
+        if {[lindex $group 0] eq "flops"} {
+            set remaining [lindex $group 1]
+            while {[llength $remaining]} {
+                set nearest 0
+                set nearest_distance inf
+                for {set index 0} {$index < [llength $remaining]} {incr index} {
+                    set gap [distance $point [[lindex $remaining $index] getLocation]]
+                    if {$gap < $nearest_distance} {
+                        set nearest $index
+                        set nearest_distance $gap
+                    }
+                }
+                set inst [lindex $remaining $nearest]
+                set remaining [lreplace $remaining $nearest $nearest]
+                lappend ordered $inst
+                set point [$inst getLocation]
+            }
+        } else {
+            walk_node $tree [lindex $group 1] ordered point
+        }
+    }
+}
+
+proc subtree_flops {tree node} {
+    lassign $tree children flops
+    set found {}
+    if {[dict exists $flops $node]} {
+        lappend found {*}[dict get $flops $node]
+    }
+    if {[dict exists $children $node]} {
+        foreach child [dict keys [dict get $children $node]] {
+            lappend found {*}[subtree_flops $tree $child]
+        }
+    }
+    return $found
 }
 
 # A hardened block's output counts as a crossing, since its clock can't be traced from here. Inverters and

@@ -10,8 +10,10 @@ global_placement -timing_driven -routability_driven -density 0.5
 stitch_scan_chains SDFH* $scan_chains horizontal
 
 # top chain ports
-# Each port of the top's own chains moves along the west edge to the free M4 track nearest to its end of
-# the chain. place_pin alone would stack it on a pin that is already there.
+# The ports of the core_clk chains keep their order along the west edge, south to north, each scan_out
+# just south of its scan_in. The heights of all their chain ends, sorted, give the ports their places in
+# that order, each on the first free M4 track at or above its place. The cfg_clk chain's ports go to
+# the free tracks nearest to its ends. place_pin alone would stack a port on a pin that is already there.
 set block [ord::get_db_block]
 set chain_ports {}
 foreach index [concat {*}[dict values $scan_chains]] {
@@ -30,19 +32,54 @@ foreach bterm [$block getBTerms] {
 }
 set track_offset 0.012
 set track_pitch 0.048
-foreach port $chain_ports {
-    set inst [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
-    set track [expr {round(([ord::dbu_to_microns [[$inst getBBox] yCenter]] - $track_offset) / $track_pitch)}]
-    for {set step 0} {$step < 1000} {incr step} {
-        set y [expr {$track_offset + ($track + ($step % 2 ? ($step + 1) / 2 : -$step / 2)) * $track_pitch}]
+
+proc end_height {port} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[string match scan_in* $port] ? [[$iterm getMTerm] getName] eq "SI" : [$iterm isOutputSignal]} {
+            return [ord::dbu_to_microns [[$inst getBBox] yCenter]]
+        }
+    }
+    fail "no chain end at $port"
+}
+
+proc free_track {y upward} {
+    global taken track_offset track_pitch
+    set track [expr {($upward ? ceil(($y - $track_offset) / $track_pitch) : round(($y - $track_offset) / $track_pitch))}]
+    for {set step 0} {$step < 2000} {incr step} {
+        if {$upward} {
+            set candidate [expr {$track_offset + ($track + $step) * $track_pitch}]
+        } else {
+            set candidate [expr {$track_offset + ($track + ($step % 2 ? ($step + 1) / 2 : -$step / 2)) * $track_pitch}]
+        }
         set free 1
         foreach other $taken {
-            if {abs($other - $y) < 2 * $track_pitch} { set free 0 }
+            if {abs($other - $candidate) < 2 * $track_pitch} { set free 0 }
         }
-        if {$free} break
+        if {$free} {
+            lappend taken $candidate
+            return $candidate
+        }
     }
-    lappend taken $y
+    fail "no free M4 track on the west edge near $y um"
+}
+
+set ordered_ports {}
+foreach index [dict get $scan_chains core_clk] {
+    lappend ordered_ports "scan_out\[$index\]" "scan_in\[$index\]"
+}
+set heights [lsort -real [lmap port $ordered_ports {end_height $port}]]
+set floor 0.0
+foreach port $ordered_ports height $heights {
+    set y [free_track [expr {max($height, $floor)}] 1]
+    set floor [expr {$y + 2 * $track_pitch}]
     place_pin -pin_name $port -layer M4 -location [list 0 $y] -force_to_die_boundary
+}
+foreach index [dict get $scan_chains cfg_clk] {
+    foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+        place_pin -pin_name $port -layer M4 -location [list 0 [free_track [end_height $port] 0]] -force_to_die_boundary
+    }
 }
 
 # scan_en is held by case analysis, which repair passes over, so it is freed for its buffer tree
