@@ -351,9 +351,9 @@ The release run shifted every chain of both levels through the routed netlists.
 Partition p's chain ports lie on its outer edge on M3: ``scan_in`` 8p to 8p+7,
 then ``scan_out`` 8p to 8p+7, from west to east at a 0.072 um pitch. The top's
 chains 64 to 82 leave the west edge on M4 in order from south to north, each
-``scan_out`` just south of its ``scan_in``, because each chain runs east along
-the upper half of its strip and back along the lower half. Chain 83 has
-``scan_in`` at y = 143.7 um and ``scan_out`` at y = 135.6 um.
+``scan_out`` just south of its ``scan_in``. Their heights follow the sorted
+heights of the chain ends, so a port can lie some way from its own chain's end.
+Chain 83's ports lie beside its ends, between those of chains 80 and 81.
 
 
 Open at hand-off

@@ -306,8 +306,8 @@ clock gate passes its clock.
 In shift mode the top must deliver ``scan_clk`` at a partition's
 ``pipe_clk`` pin 0 to 40 ps after its ``core_clk`` pin, at SS and at FF. The
 partition's shift-mode hold is repaired at both ends of this window with
-20 ps of margin, so flat shift timing passes for any difference from -20 to
-60 ps. The window's lower end is where the two pins are reached together, and
+the flow's 5 ps hold margin, so flat shift timing passes for any difference
+from -5 to 45 ps. The window's lower end is where the two pins are reached together, and
 the pipe mux and the wire to the die edge keep the pipe pin from being
 reached earlier.
 
@@ -509,6 +509,14 @@ The ``core_clk`` pins are ``xbar_*``, ``xbar_credit``, ``time_now``, ``cfg_*``,
 from ``u_port_0`` to the last slice. On ingress the partition keeps
 1.28 - 0.616 - 0.0384 = 0.626 ns and 1.28 - 0.552 - 0.0384 = 0.690 ns.
 
+Hold is repaired at FF with the 8 ps hold uncertainty and 5 ps of margin at
+every stage of both levels, in both modes. In the partition the margin covers
+the few ps by which flat timing reads hold inside a partition worse than the
+partition alone. At the top it covers the difference between the partition's
+timing view and flat timing at the partition pins, at most 2.8 ps in release
+1.0 (``make views-check``). Repair uses the kit's hold cells (``HB1xp67`` to
+``HB4xp67``), which the flow otherwise bars with the other weak cells.
+
 
 Power grid
 ----------
@@ -549,12 +557,21 @@ Every flop except the reset synchronizers' is a scan flop (``SDFH``). Chains
 stay within one clock domain, hold at most 1,000 flops and never end on a
 synchronizer's first stage. Clock gates take ``scan_en`` on their test enable.
 
+The flops of one clock gate stay together in a chain, because a shift hop
+between two leaves of one gate sees almost no skew and needs no hold buffer.
+The gate groups of a clock are cut into equal chains by the groups' centres,
+so chain lengths differ by at most the remainder of that division (15 flops
+at the top). Each chain is walked from its scan input down the gate tree, and
+at each level the nearest gate group or flop not yet taken comes next. Only
+the joins between groups, about 1,000 at each level, cross from one gate's
+tree to another's.
+
 ==========================  =====  ===============  ===========
 Chains                      Count  Flops            Per chain
 ==========================  =====  ===============  ===========
 partition ``core_clk``      6      about 5,100      about 850
 partition ``pipe_clk``      2      about 800        about 400
-top ``core_clk`` (64-82)    19     15,166           at most 799
+top ``core_clk`` (64-82)    19     15,470           at most 815
 top ``cfg_clk`` (83)        1      105              105
 ==========================  =====  ===============  ===========
 
