@@ -10,12 +10,12 @@ the specification the design. ``make views`` writes the hand-off views: GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both
 modes.
 
-These notes go with release 1.0, commit 99ed414. Measured figures below come
-from its release run: ``make signoff`` on a clean checkout of that commit,
-which gave SIGNOFF PASS at both levels, with the own checks, the trunk report,
-the views read-back and ``signoff run --release`` on the same databases
-(``runs/release_1.0.rst``). They equal those of the closing run at commit
-cd23b05, whose layouts the release run rebuilt byte for byte.
+These notes go with release 1.1, commit 994c7a9. Measured figures below come
+from its release run: ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of that commit, which gave SIGNOFF PASS at both levels with every own
+check and the trunk report passing, and the views read-back on the same
+databases (``runs/release_1.1.rst``). Release 1.0 is rebuilt from commit
+99ed414.
 
 
 Outline and pins
@@ -60,7 +60,7 @@ Ports                                      Side                    Layer   Posit
 ``scan_clk``                               west                    M6      y = 120.21 um
 ``core_rst_n``, ``cfg_rst_n``              west                    M4      y = 144.11 and 137.68 um
 ``scan_mode``, ``scan_en``                 west                    M6, M4  y = 114.83 and 111.56 um
-``scan_in``, ``scan_out`` 64 to 83         west                    M4      y = 64.7 to 162.1 um
+``scan_in``, ``scan_out`` 64 to 83         west                    M4      y = 75.9 to 157.5 um
 ``VDD``, ``VSS``                           over the die                    see the supply
 =========================================  ======================  ======  ================================================
 
@@ -139,16 +139,18 @@ own budget and adds to the block's.
 Static drop at 0.7 V     Limit             Measured          Share of 0.63 V
 =======================  ================  ================  ===============
 partition                0.5%, 3.5 mV      0.23%, 1.6 mV     0.26%
-top                      1.5%, 10.5 mV     0.76%, 5.3 mV     0.84%
+top                      1.5%, 10.5 mV     0.74%, 5.2 mV     0.83%
 =======================  ================  ================  ===============
 
-The top's worst points are at the SRAMs beside the keep-out. Each rail
-carries about 111 mA.
+The measured drop is the worse rail's, VSS at the top and VDD in the
+partition. The top's worst VDD point is at the slice 3 SRAM beside the
+keep-out, and its worst VSS point at the row ends beside the slice 6 SRAM.
+Each rail carries about 111 mA.
 
 =========================  ============
 Power at TT (0.7 V, 25 C)  Value
 =========================  ============
-block, partitions counted  79.4 mW
+block, partitions counted  78.0 mW
 each partition             3.2 mW
 =========================  ============
 
@@ -179,22 +181,22 @@ block's insertion below, measured from the port with the 5% derates.
 ======================================  ===============  ===============
 Arrival from the port (ps)              SS               FF
 ======================================  ===============  ===============
-partition ``core_clk`` pins, mid        261.2 to 267.7   168.8 to 173.9
-partition registers, late               456.3 to 462.8   288.6 to 293.1
-top registers, late                     419.9 to 474.0   263.7 to 297.2
-``pipe_clk_N`` registers, late          at most 179.1    at most 102.8
+partition ``core_clk`` pins, mid        263.0 to 270.3   170.1 to 176.2
+partition registers, late               458.3 to 467.1   288.9 to 295.6
+top registers, late                     424.2 to 472.1   265.9 to 300.0
+``pipe_clk_N`` registers, late          at most 177.7    at most 102.0
 ======================================  ===============  ===============
 
 A pin's mid arrival is the mean of its early and late arrival. The insertion
-is within the 595 ps limit with 474.0 ps at SS, and the skew across both
-levels is 54.1 ps against 100 ps. The port delays are set against the clock
+is within the 595 ps limit with 472.1 ps at SS, and the skew across both
+levels is 47.9 ps against 100 ps. The port delays are set against the clock
 at the block's registers, taken at their mean arrival, and the Liberty views
 carry each clock port's insertion as minimum and maximum clock tree paths.
 ``cfg_clk`` is balanced to the top's ``core_clk`` registers by the clock
 stage; the target scripts do not measure it separately.
 
 In shift mode the block delivers ``scan_clk`` at each partition's
-``pipe_clk`` pin 3.6 to 10.7 ps after its ``core_clk`` pin, within the 0 to
+``pipe_clk`` pin 3.8 to 10.5 ps after its ``core_clk`` pin, within the 0 to
 40 ps window for which the partition's shift hold is closed.
 
 ``cfg_clk`` must be ``core_clk`` divided by two, with every rising edge on a
@@ -296,17 +298,17 @@ specification.
 ===================  ==========================  =====================================  ===================
 Check                Corner                      Conditions                             Result
 ===================  ==========================  =====================================  ===================
-setup, both modes    SS, 0.63 V, 100 C           5% derate on cells and nets, setup     +21.5 ps top,
-                                                 uncertainty 32 ps ``core_clk``, 64 ps  +71.6 ps partition
+setup, both modes    SS, 0.63 V, 100 C           5% derate on cells and nets, setup     +11.7 ps top,
+                                                 uncertainty 32 ps ``core_clk``, 64 ps  +92.5 ps partition
                                                  ``cfg_clk``, 38.4 ps ``pipe_clk_N``,
                                                  300 ps ``scan_clk``
-hold, both modes     FF, 0.77 V, 0 C             the same derates, 8 ps uncertainty     +10.2 ps top,
-                                                                                        +19.0 ps partition
-power                TT, 0.7 V, 25 C             workload activity                      79.4 mW block
-flat, functional     SS and FF                   both levels' netlists and parasitics   setup +19.9 ps at SS,
-                                                                                        hold +10.3 ps at FF
-flat, shift          SS and FF                   as above                               hold +27.7 ps at SS,
-                                                                                        +10.3 ps at FF
+hold, both modes     FF, 0.77 V, 0 C             the same derates, 8 ps uncertainty     +10.1 ps top,
+                                                                                        +12.2 ps partition
+power                TT, 0.7 V, 25 C             workload activity                      78.0 mW block
+flat, functional     SS and FF                   both levels' netlists and parasitics   setup +6.6 ps at SS,
+                                                                                        hold +10.1 ps at FF
+flat, shift          SS and FF                   as above                               hold +30.6 ps at SS,
+                                                                                        +10.1 ps at FF
 ===================  ==========================  =====================================  ===================
 
 Slack at every corner comes from the top sign-off and the partition sign-off,
@@ -353,14 +355,22 @@ then ``scan_out`` 8p to 8p+7, from west to east at a 0.072 um pitch. The top's
 chains 64 to 82 leave the west edge on M4 in order from south to north, each
 ``scan_out`` just south of its ``scan_in``. Their heights follow the sorted
 heights of the chain ends, so a port can lie some way from its own chain's end.
-Chain 83's ports lie beside its ends, between those of chains 80 and 81.
+Chain 83's ports lie beside its ends, between those of chains 80 and 81,
+with ``scan_out`` (y = 146.32 um) just north of ``scan_in`` (y = 145.64 um).
 
 
 Open at hand-off
 ----------------
 
-Both levels are signed off and pass the release bars, and no item stands
-open in the block's sign-off. The calendar SRAM has only a typical model, so
-figures through it are estimates. The top holds 7,811 hold buffers that serve
-only the shift mode, on scan hops between flops behind different clock gates
-(``runs/kudu_edf_hold_buffers.rst``); they cost area and leakage, not timing.
+Both levels are signed off, and no item stands open in the block's sign-off.
+The calendar SRAM has only a typical model, so figures through it are
+estimates. The top keeps 3,148 hold buffers and each partition 369, and 552 of
+the top's sit on scan paths. Their causes, class by class, are in
+``runs/hold_recovery.rst``.
+
+The calendar region trees are built without a bound on their depth, and in
+this layout the calendar 3 and 5 trees end latest. At SS their last registers
+are clocked 13.9 and 16.1 ps after the partitions' mean register arrival of
+419.1 ps, while the calendar 0, 1 and 7 registers arrive about 20 ps before
+it. The ``core_clk`` skew of 47.9 ps runs from slice 7's merge registers to
+calendar 5's registers.
