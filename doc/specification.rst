@@ -512,9 +512,11 @@ from ``u_port_0`` to the last slice. On ingress the partition keeps
 Hold is repaired at FF with the 8 ps hold uncertainty and 5 ps of margin at
 every stage of both levels, in both modes. In the partition the margin covers
 the few ps by which flat timing reads hold inside a partition worse than the
-partition alone. At the top it covers the difference between the partition's
-timing view and flat timing at the partition pins, at most 2.8 ps in release
-1.0 (``make views-check``). Repair uses the kit's hold cells (``HB1xp67`` to
+partition alone. At the top it is kept for the difference between timing
+through the partition's view and flat timing. ``make views-check`` reads hold
+at the top's registers alike in both, and at the partition ports up to 11.4 ps
+better through the view at FF (release 1.1), so flat timing in ``make targets``
+is the check that holds the ports. Repair uses the kit's hold cells (``HB1xp67`` to
 ``HB4xp67``), which the flow otherwise bars with the other weak cells.
 
 
