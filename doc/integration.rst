@@ -13,8 +13,9 @@ modes.
 These notes go with release 1.1, commit 994c7a9. Measured figures below come
 from its release run: ``make signoff SIGNOFF_FLAGS=--record`` on a clean
 checkout of that commit, which gave SIGNOFF PASS at both levels with every own
-check and the trunk report passing, and the views read-back on the same
-databases (``runs/release_1.1.rst``). Release 1.0 is rebuilt from commit
+check and the trunk report passing, the views read-back and ``signoff run
+--release`` on the same databases, which passed at both levels
+(``runs/release_1.1.rst``). Release 1.0 is rebuilt from commit
 99ed414.
 
 
@@ -362,7 +363,8 @@ with ``scan_out`` (y = 146.32 um) just north of ``scan_in`` (y = 145.64 um).
 Open at hand-off
 ----------------
 
-Both levels are signed off, and no item stands open in the block's sign-off.
+Both levels are signed off and pass the release bars, and no item stands
+open in the block's sign-off.
 The calendar SRAM has only a typical model, so figures through it are
 estimates. The top keeps 3,148 hold buffers and each partition 369, and 552 of
 the top's sit on scan paths. Their causes, class by class, are in

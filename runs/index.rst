@@ -152,3 +152,57 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - 0
      - 0
      - 15,173 um2, 67,021 cells
+   * - `hold_recovery <hold_recovery.rst>`_, 9249967
+     - both
+     - GDS, hold cells and 5 ps margin, chains by location
+     - +30.6 (flow, SS, top)
+     - 0
+     - +7.6 (flow, FF, top)
+     - n/a
+     - n/a
+     - 606 and 10,791 hold cells
+   * - `hold_recovery <hold_recovery.rst>`_, trials before dbe5744
+     - both
+     - GDS, chains by gate, first walk
+     - +3.9 (flow, SS, top)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 359 and 2,859 hold cells, top scan wire 109.3 mm
+   * - `hold_recovery <hold_recovery.rst>`_, trials before dbe5744
+     - both
+     - GDS, tree walk, ports by chain end
+     - +21.4 (flow, SS, top)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 369 and 2,612 hold cells, chain ports out of order
+   * - `hold_recovery <hold_recovery.rst>`_, after 994c7a9
+     - kudu_edf
+     - GDS, crosspoint gates by calendar column, not kept
+     - -1.0 (flow, SS)
+     - -1.0
+     - n/a
+     - n/a
+     - n/a
+     - 2,813 hold cells
+   * - `release_1.1 <release_1.1.rst>`_, 994c7a9
+     - kudu_port
+     - GDS, whole sign-off and release bars, SIGNOFF PASS
+     - +92.5 (sign-off, SS)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 3,279 um2, 12,613 cells, 369 hold cells
+   * - `release_1.1 <release_1.1.rst>`_, 994c7a9
+     - kudu_edf
+     - GDS, whole sign-off and release bars, SIGNOFF PASS
+     - +11.7 (sign-off, SS)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 14,371 um2, 67,021 cells, 3,148 hold cells

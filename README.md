@@ -9,11 +9,11 @@ merge arbiters and eight SRAM calendars.
 
 ![Routed top: partitions north and south, SRAM calendars and slice logic in the middle band](runs/pictures/kudu_edf_routed.png)
 
-Both levels are **signed off**, and this is **release 1.0** (commit 99ed414). The release run, `make signoff`
-on a clean checkout of 99ed414 (see [runs/release_1.0.rst](runs/release_1.0.rst)), gives SIGNOFF PASS for
+Both levels are **signed off**, and this is **release 1.1** (commit 994c7a9). The release run, `make signoff`
+on a clean checkout of 994c7a9 (see [runs/release_1.1.rst](runs/release_1.1.rst)), gives SIGNOFF PASS for
 `kudu_port` and for `kudu_edf`, every own check passes on the same two databases, and `signoff run --release`
 passes at both levels on that build. signoff/pending is empty. The figures below come from the release run
-unless a row names another; they equal those of the closing run (commit cd23b05) figure for figure.
+unless a row names another. Release 1.1 changes the layout scripts only: hold repair and the scan chain order.
 
 ## RTL freeze and size
 
@@ -32,27 +32,41 @@ only an inverted output. The specification gives the reasons in full.
 | Sign-off, kudu_edf | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release run, runs/excerpts/kudu_edf_signoff.txt | met |
 | Cells | 13,000 per partition, 67,000 at the top (1.5 times allowed) | 12,613 and 67,021 synthesized, 167,687 in both levels | sign-off size | met |
 | Die area | at most 6,000 um2 partition, 103,000 um2 top | 5,956 um2, 102,876 um2 | sign-off placement | met |
-| Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack | partition +71.6 ps setup, +19.0 ps hold; top +21.5 ps setup, +10.2 ps hold | sign-off slack | met |
-| Port skew at port registers | within the sign-off's bound | 31.5 ps partition, 46.2 ps top | sign-off clocks | met |
-| Flat timing, both modes, SS and FF | no negative slack | functional setup +19.9 ps, hold +10.3 ps at FF; shift hold +27.7 ps at SS, +10.3 ps at FF | make targets | met |
-| core_clk insertion, skew across both levels | at most 595 ps, 100 ps | 474.0 ps, 54.1 ps at SS | make targets | met |
-| pipe_clk insertion, skew, every clock | at most 350 ps, 80 ps | 178.9 to 179.1 ps, 5.7 ps at SS | make targets | met |
-| Partition clock pins | within 30 ps of the plan and of each other | 261.2 to 267.7 ps against 250 at SS, 17.7 ps from the plan, 6.5 ps apart, on the trunk report's own extraction (20.3 and 5.9 ps on the sign-off parasitics, make targets) | make trunk-kudu_edf, runs/trunk_plan.rst | met |
+| Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack | partition +92.5 ps setup, +12.2 ps hold; top +11.7 ps setup, +10.1 ps hold | sign-off slack | met |
+| Port skew at port registers | within the sign-off's bound | 34.7 ps partition, 45.9 ps top, the largest of every mode and corner | sign-off clocks | met |
+| Flat timing, both modes, SS and FF | no negative slack | functional setup +6.6 ps, hold +10.1 ps at FF; shift hold +30.6 ps at SS, +10.1 ps at FF | make targets | met |
+| core_clk insertion, skew across both levels | at most 595 ps, 100 ps | 472.1 ps, 47.9 ps at SS | make targets | met |
+| pipe_clk insertion, skew, every clock | at most 350 ps, 80 ps | 177.6 to 177.7 ps, 6.1 ps at SS | make targets | met |
+| Partition clock pins | within 30 ps of the plan and of each other | 263.0 to 270.3 ps against 250 at SS, 20.3 ps from the plan, 7.3 ps apart, on the trunk report's own extraction (23.4 and 7.9 ps on the sign-off parasitics, make targets) | make trunk-kudu_edf, runs/trunk_plan.rst | met |
 | Gated core_clk flops | at least 90% | 98.5% of both levels, on the trunk report's database | make trunk-kudu_edf, make targets | met |
 | SLVT share | at most 32% | 0% | make targets | met |
-| Partition utilization, channels | 58%, at most 12 um | 57.6% placed (63.0% with clock and hold buffers), channels 11.988 um | make layout-check-kudu_port, layout-check-kudu_edf | met |
+| Partition utilization, channels | 58%, at most 12 um | 57.6% placed, channels 11.988 um | make layout-check-kudu_port, layout-check-kudu_edf | met |
 | Supply layers | M5 partition, M7 top | grids end on M5 and M7; the top is fed at 996 points on its M7 straps | sign-off routing and grid | met |
-| Static IR drop at 0.7 V (TT) | 0.5% partition, 1.5% top (0.56% and 1.67% of 0.63 V) | 0.23% (1.6 mV, 0.26% of 0.63 V), 0.76% (5.3 mV, 0.84% of 0.63 V) | sign-off ir | met |
+| Static IR drop at 0.7 V (TT) | 0.5% partition, 1.5% top (0.56% and 1.67% of 0.63 V) | 0.23% (1.6 mV, 0.26% of 0.63 V), 0.74% (5.2 mV, 0.83% of 0.63 V) | sign-off ir | met |
 | Intake FIFO to calendar write, no contention | at most 10 core cycles | 10, on 377 measured descriptors | testbench, goal bench_max_intake_to_calendar_cycles | met, no margin |
 | Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000 | +test=workload | met |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 29/30 and 18/20, top 29/30 and 16/20 | sign-off mutants | met |
 | Coverage | 90% of lines and branches | partition 98.9% and 98.5%, top 100% and 99.6% | sign-off coverage | met |
+| Hold buffers, both levels with eight partitions | at most 19,000, half of release 1.0's 38,467 | 6,100: 3,148 at the top and 369 in each partition (10,563 and 3,488 in release 1.0) | make hold-buffers-kudu_edf, hold-buffers-kudu_port | met |
+| Shift-only hold buffers at the top | at most 800 | 552 on scan hops and chain ports (7,811 in release 1.0) | make hold-buffers-kudu_edf | met |
+| Cell area at TT, below release 1.0 | partition 3,517.7 um2, top 15,173 um2 | 3,278.5 um2, 14,371 um2 | sign-off power | met |
+| Power at TT, below release 1.0 | partition 3.2 mW, top 79.4 mW | 3.18 mW, 78.0 mW | sign-off power | met |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 and 84 chains; 4 and 25 control outputs known | make scan-shift-*, four-state-* | met |
 | CI on a clean clone | about 20 minutes | 613 s, the landing CI of b59e653 (624 s on a clean clone of 9421c29) | .ci/run | met |
 
 The SRAM has only a typical timing model, derated by 10% at SS and FF, so every slack through it is an
 estimate, and its 3 mW per instance is assumed. The supply the chip must provide, with its feed points,
 is in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.1
+
+Release 1.1 is commit 994c7a9. It recovers hold buffers at their causes with the RTL and the testbench of
+release 1.0: hold repair takes the kit's hold cells with one 5 ps margin at every stage, and the scan chains
+are stitched by clock gate ([runs/hold_recovery.rst](runs/hold_recovery.rst)). On a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS at both levels with every own check passing,
+`signoff run --release` gave SIGNOFF PASS at both levels on the same build, and `make views views-check`
+read back 29 of 29. The record is [runs/release_1.1.rst](runs/release_1.1.rst). Release 1.0 is rebuilt from
+commit 99ed414.
 
 ## Release 1.0
 
@@ -66,11 +80,13 @@ report excerpts, what was run and what was not, is [runs/release_1.0.rst](runs/r
 
 - The intake-to-calendar latency meets 10 cycles with none to spare, and only descriptors that meet nothing
   on their link or output while time steps once a cycle are measured.
-- The calendar 5 tree ends about 20 ps after the other calendars' at every stage, which the balance can
-  only delay, not hasten. It is the latest group in the core_clk skew.
-- The top keeps 10,563 hold buffers. 7,811 of them serve only the shift mode, on scan hops between flops
-  behind different clock gates, since the chains are stitched by location; stitching within each gate's
-  flops first would remove most of them (runs/kudu_edf_hold_buffers.rst). None sits on a partition output.
+- The calendar region trees are built without a bound on their depth, and the balance can only delay a
+  tree, not hasten it. Which calendar tree ends late changes with small changes upstream. In release 1.1
+  slice 3's crosspoint gates and its calendar gate hang on different trunk branches, which sets the top's
+  setup slack (+11.7 ps) and about 700 of its hold cells (runs/hold_recovery.rst).
+- The top keeps 3,148 hold cells and each partition 369. The ingress inputs at both levels need theirs for
+  the input budget's zero minimum delay, and the SRAM inputs for the memory's 50 ps hold time; some added at
+  global route are no longer needed on extracted wires and were not removed (runs/hold_recovery.rst).
 - `make bench` builds the testbench as one large C++ file and takes about 40 minutes; the sign-off's own
   build of it takes about 2.
 
@@ -92,7 +108,7 @@ their versions. `build/` is a working folder and is never committed.
 | `make trunk-kudu_edf` | the trunk plan against the routed trunk: wire and arrival at every trunk buffer, tap branch, regional, crosspoint and egress gate and partition clock pin, at SS and FF, with the pin and gating verdicts on that database |
 | `make clocks-kudu_edf` | core_clk arrivals by tree and gate kind, and scan_clk at each partition's two clock pins, from the routed top |
 | `make views-check` | reads the hand-off views back against the databases and the top's timing through the partition view against flat timing |
-| `make hold-buffers-kudu_edf` | the top's hold buffers by source and endpoint, and its scan hops by where their clocks part, from the sign-off netlists |
+| `make hold-buffers-kudu_edf`, `make hold-buffers-kudu_port` | each level's hold buffers by source and endpoint, and its scan hops by where their clocks part, from the sign-off netlists |
 | `make check-feed-points-kudu_edf` | the committed feed points of the drop analysis against those the floorplan writes |
 | `make targets` | clock insertion and skew across both levels, partition clock pins, gating and SLVT shares, and flat timing in both modes at SS and FF, from the sign-off runs' netlists and parasitics |
 | `make scan-shift-kudu_port`, `make scan-shift-kudu_edf`, `make four-state-kudu_port`, `make four-state-kudu_edf` | a shift through every scan chain, and a reset from X with every control output checked |
