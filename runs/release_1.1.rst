@@ -4,8 +4,9 @@ Release 1.1
 Release 1.1 of Kudu-EDF is commit **994c7a9**. It changes the layout scripts and the documents of release
 1.0 (commit 99ed414), not the RTL or the testbench: hold repair takes the kit's hold cells with one 5 ps
 margin at every stage, and the scan chains are stitched by clock gate (``runs/hold_recovery.rst``). The
-commits after it add this record and the release's report excerpts, and change no file that the build
-reads. Release 1.0 is rebuilt from commit 99ed414.
+commits after it add this record, the release's report excerpts and pictures, and figures and wording in
+the documents. Of the files that the build reads they change only doc/specification.rst, in a paragraph
+outside the port table that the four-state check reads. Release 1.0 is rebuilt from commit 99ed414.
 
 What was run
 ------------
