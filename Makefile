@@ -27,11 +27,16 @@ lint:
 	$(VERILATOR) --lint-only -Wall -Wno-fatal --top-module kudu_edf $(KUDU_ALL_RTL) tb/models/fakeram_256x64.v
 
 # testbench, every run of designs/kudu_edf.json, as the sign-off tool builds it
-build/bench/obj/Vkudu_tb: $(KUDU_ALL_RTL) $(BENCH_FILES) $(BENCH_MODELS)
-	@mkdir -p $(@D)
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) --top-module kudu_tb \
-		-Mdir $(@D) -o Vkudu_tb $(KUDU_ALL_RTL) $(BENCH_MODELS) $(BENCH_FILES) > build/bench/verilate.log 2>&1 \
-		|| { tail -30 build/bench/verilate.log; exit 1; }
+# The testbench's coroutines come out as one source file of about 19 MB, which the compiler needs 40
+# minutes for at -Os and over 15 at -O1, so that file is compiled without optimization.
+build/bench/obj/Vkudu_tb: $(KUDU_ALL_RTL) $(BENCH_FILES) $(BENCH_MODELS) scripts/bench_classes.py
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(VERILATOR) --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style --top-module kudu_tb \
+		--output-split-cfuncs 1000 -Mdir $(@D) -o Vkudu_tb $(KUDU_ALL_RTL) $(BENCH_MODELS) $(BENCH_FILES) \
+		> build/bench/verilate.log 2>&1 || { tail -30 build/bench/verilate.log; exit 1; }
+	$(PYTHON) scripts/bench_classes.py $(@D)/Vkudu_tb_classes.mk
+	$(MAKE) -s -C $(@D) -f Vkudu_tb.mk -j $(BENCH_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= Vkudu_tb \
+		> build/bench/compile.log 2>&1 || { tail -30 build/bench/compile.log; exit 1; }
 
 bench: build/bench/obj/Vkudu_tb
 	@status=0; for run in $(BENCH_RUNS); do \
