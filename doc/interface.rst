@@ -136,8 +136,13 @@ dropped     overflow drop    The bucket holds 8 entries, counting one released a
 filed                        Otherwise, at the tail of its bucket, by an SRAM write two edges later
 ==========  ===============  ==============================================================
 
-Without contention the SRAM write is at E8 or E9, and at E10 at the latest
-when the output's calendar starts from idle.
+Without contention the SRAM write is at E8 or E9 while the output's calendar
+runs. A calendar alternates write and read edges, and an idle calendar keeps
+its phase and starts one edge late, so a descriptor that reaches an idle output
+is written at E9 or E10. After a core reset the first descriptor that an output
+takes is written at E9 if filed. Each write of 0 to one of the output's drop
+counters, and each ``bucket_shift`` value that the output applies, ahead of
+that descriptor moves this write by one edge, to E10 and back.
 
 When the current bucket advances, the bucket just left expires. Every entry in
 it is late, is counted in the late drop counter at that edge and is removed.

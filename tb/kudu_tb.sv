@@ -975,6 +975,57 @@ module kudu_tb;
     if (figure_admits < 1000) fail($sformatf("admits_per_kcycle %0d is below 1000", figure_admits));
   endtask
 
+  // calendar start from idle
+  localparam int START_CLASS = 21;
+  localparam int START_BUDGET = 20;
+
+  // one descriptor to an idle output, whose SRAM write must fall exactly at the given edge after E0
+  task automatic start_from_idle(input int link, input int port, input int expected, input string label);
+    kudu_entry entry;
+    int budget_low;
+    int budget_high;
+    int write_edge;
+    int time_edge;
+    send(link, port, START_CLASS, entry);
+    expect_released(entry, IDLE_LATENCY, label);
+    if (!entry.released) return;
+    model.budget[link][START_CLASS].span(entry.accept_cycle, entry.release_cycle, budget_low, budget_high);
+    write_edge = entry.release_cycle - 1 - EGRESS_AFTER_WRITE;
+    time_edge = model.edge_of_time(entry.deadline - budget_low, entry.accept_cycle - 4);
+    $display("%s: SRAM write of output %0d at E%0d", label, port, write_edge - (time_edge + 1));
+    if (write_edge - (time_edge + 1) != expected)
+      fail($sformatf("%s: %h written into output %0d at E%0d, E%0d expected", label, entry.offered, port,
+                     write_edge - (time_edge + 1), expected));
+  endtask
+
+  // The core reset leaves every calendar on a write edge, and only counter clears and a bucket_shift
+  // write reach these outputs before their first descriptor. Output 0 gets its own control write last,
+  // so that the last request on its column goes to it.
+  task automatic calendar_start_phase();
+    stop_traffic();
+    wait_links_idle();
+    wait_cycles(100);
+    time_step = 0;
+    core_reset(12);
+    for (int p = 0; p < PORTS; p++) wait_link_up(p);
+    for (int o = 0; o < PORTS; o++) model.shift_in_use(o, 0);
+    time_step = 1;
+    set_budget(2, START_CLASS, START_BUDGET);
+    set_budget(3, START_CLASS, START_BUDGET);
+    write_register(output_address(1, REG_LATE), 0);
+    write_register(output_address(2, REG_LATE), 0);
+    write_register(output_address(2, REG_OVERFLOW), 0);
+    write_register(output_address(3, REG_DISABLED), 0);
+    write_register(output_address(4, REG_SHIFT), 0);
+    for (int o = 4; o >= 0; o--) enable_output(o, 1);
+    start_from_idle(2, 0, 9, "start after a core reset");
+    start_from_idle(3, 1, 10, "start after a late counter clear");
+    start_from_idle(2, 2, 9, "start after two counter clears");
+    start_from_idle(3, 3, 10, "start after a disabled counter clear");
+    start_from_idle(2, 4, 10, "start after a bucket_shift write");
+    settle("calendar start from idle");
+  endtask
+
   // register file
   task automatic run_registers();
     logic [31:0] data;
@@ -1401,6 +1452,7 @@ module kudu_tb;
     set_budgets('{5}, '{110});
     drain_in_order("bucket order", 10);
     drain_in_order("bucket order, second round", 14);
+    calendar_start_phase();
   endtask
 
   // incast
