@@ -1026,6 +1026,36 @@ module kudu_tb;
     settle("calendar start from idle");
   endtask
 
+  // every counter of every column holds its count through a write of bit 16 alone
+  task automatic counter_bit_sixteen();
+    logic [31:0] count;
+    for (int o = 0; o < PORTS; o++) set_output(o, 0, 0, 32);
+    for (int p = 0; p < PORTS; p++) begin
+      set_budget(p, 6, 0);
+      set_budget(p, 7, 40);
+      traffic(p, 100, '{p}, '{6}, 80);
+    end
+    wait_quotas();
+    wait_cycles(100);
+    for (int o = 0; o < PORTS; o++) enable_output(o, 1);
+    time_step = 1;
+    for (int p = 0; p < PORTS; p++) traffic(p, 100, '{p}, '{6, 7}, 12, 4);
+    wait_quotas();
+    wait_cycles(100);
+    time_step = 0;
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 8; i++) begin
+        read_register(counter_address(c, i), count);
+        if (count == 0) fail($sformatf("counter at %h holds no count before the bit 16 write", counter_address(c, i)));
+        write_register(counter_address(c, i), 32'h0001_0000);
+        read_expect(counter_address(c, i), count);
+      end
+    end
+    settle("bit 16 counter writes");
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 8; i++) read_expect(counter_address(c, i), 0);
+  endtask
+
   // register file
   task automatic run_registers();
     logic [31:0] data;
@@ -1204,6 +1234,7 @@ module kudu_tb;
     settle("counter writes");
     for (int c = 0; c < 4; c++)
       for (int i = 0; i < 8; i++) read_expect(counter_address(c, i), 0);
+    counter_bit_sixteen();
   endtask
 
   // resets
