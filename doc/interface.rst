@@ -89,9 +89,24 @@ on ``ing_valid_N``. Outside reset it stays high, because the 16-entry intake
 FIFO drains one descriptor per ``core_clk`` cycle and nothing behind it
 stalls, so a link takes one descriptor per ``pipe_clk_N`` cycle.
 
-The descriptor becomes visible at the intake FIFO's read side at the 2nd or
-3rd ``core_clk`` edge after its transfer, later if the partition was gated.
-Calling that edge E0, the partition reads it at E1 and writes at E2
+The descriptor becomes visible at the intake FIFO's read side at edge E0. A
+partition's clock is gated while it is idle and restarted by a transfer on its
+link, so E0 depends on whether the clock was running. E0 is counted in
+``core_clk`` edges after the transfer.
+
+=========  ==========  ==========================================================
+Partition  E0          Condition
+=========  ==========  ==========================================================
+running    2nd         Another descriptor was transferred on the link 4 to 6 ``core_clk`` cycles earlier.
+gated      5th         In the last 64 ``core_clk`` cycles nothing was transferred on the link, no register of the partition was accessed and no reset was asserted or released, and every descriptor that the link took has been released or dropped.
+either     2nd to 5th  Otherwise.
+=========  ==========  ==========================================================
+
+These edges hold for a transfer at least 200 ps from every ``core_clk`` edge at
+the ports. A transfer closer to a ``core_clk`` edge can become visible one edge
+later, because the synchronizer then resolves either way.
+
+The partition reads it at E1 and writes at E2
 
   deadline = current time at E2 + budget[class] (modulo 2^16),
 
@@ -100,6 +115,10 @@ into its partition's staging FIFO for its port field. A staging FIFO holds 8
 descriptors, and a descriptor that finds 8 there at E3, counting one leaving at
 E3, is dropped and counted in the staging drop counter. Descriptors leave a
 staging FIFO in arrival order.
+
+After a gated partition restarts, several descriptors can become visible at
+the same E0. They are read one per edge in transfer order, and the later edges
+of each count from its own read edge, its E1.
 
 Each partition sends at most one descriptor per core cycle, at E4 without
 contention. It picks the earliest deadline among the heads of its staging
@@ -304,7 +323,8 @@ Event                                  Timing
 ``core_rst_n`` falls                   ``ing_ready_N`` falls within 10 ``pipe_clk_N`` cycles. ``egr_valid_N`` can rise up to the 5th ``core_clk`` edge after the fall and is low after the 6th, until traffic sent after the reset is released.
 ``cfg_rst_n`` falls                    Let R be the 2nd ``cfg_clk`` edge after the fall. The ready signals are low from R and the register file clears at R+1. A transaction whose handshake completed by R is carried out in the core, but its response is dropped unless taken by R+1. Other transactions are abandoned and must be offered again.
 Transaction near a core reset          A read whose handshake completes at cfg edge K is answered SLVERR with data 0 if ``core_rst_n`` falls after K-2 and before K+2. A write is answered SLVERR if it falls after K-2 and before K-1. Such a transaction has no effect. Any other transaction gets its normal response, a read returning the value from before the reset, and the reset undoes a write. No handshake completes after the 2nd ``cfg_clk`` edge following the fall until the reset ends. A transaction offered during the reset waits and is then taken normally.
-Last reset behind link N released      ``ing_ready_N`` rises within 16 ``pipe_clk_N`` cycles (8 after a pipe reset alone at the nominal clocks). A transfer in its first high cycle is taken.
+Last reset behind link N released      ``ing_ready_N`` rises within 16 ``pipe_clk_N`` cycles. A transfer in its first high cycle is taken.
+``pipe_rst_n_N`` rises alone           Let P be the 3rd ``pipe_clk_N`` edge after the rise and C the 3rd ``core_clk`` edge after P. ``ing_ready_N`` rises at the 3rd ``pipe_clk_N`` edge after C, at most 8 ``pipe_clk_N`` cycles after the rise at the nominal clocks. This holds when P lies at least 200 ps from every ``core_clk`` edge and C at least 200 ps from every ``pipe_clk_N`` edge. Closer edges can add one cycle at each of the two crossings.
 ``cfg_rst_n`` or ``core_rst_n`` rises  Ready can rise at the 3rd ``cfg_clk`` edge after ``cfg_rst_n`` or ``core_rst_n`` rises, whichever is later. A transaction offered in the first ready cycle is carried out.
 =====================================  ===============================================================
 
