@@ -1231,6 +1231,148 @@ module kudu_tb;
     end
   endtask
 
+  // crossing timing
+  // Exact edges are only checked where every crossing edge lies at least CROSSING_CLEAR from each edge of
+  // the other clock, because a closer one may resolve a cycle later in silicon.
+  localparam realtime CROSSING_CLEAR = 0.2;
+  localparam int GATE_IDLE = 64;
+  realtime core_edge_time;
+  realtime core_edge_period;
+  realtime pipe_edge_time [PORTS];
+  bit phase_watch = 1'b0;
+  realtime transfer_phase [longint];
+
+  always @(posedge core_clk) begin
+    if (core_edge_time > 0) core_edge_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : crossing
+    always @(posedge pipe_clk[p]) begin
+      pipe_edge_time[p] = $realtime;
+      if (phase_watch && ing_valid[p] === 1'b1 && ing_ready[p] === 1'b1)
+        transfer_phase[longint'(ing_desc[p][39:0])] = $realtime - core_edge_time;
+    end
+  end
+
+  function automatic realtime phase_after(input realtime at, input realtime edge_time, input realtime period);
+    realtime phase;
+    phase = at - edge_time;
+    return phase - period * $floor(phase / period);
+  endfunction
+
+  function automatic realtime core_phase(input realtime at);
+    return phase_after(at, core_edge_time, core_edge_period);
+  endfunction
+
+  function automatic bit clear_of(input realtime phase, input realtime period);
+    return phase >= CROSSING_CLEAR && phase <= period - CROSSING_CLEAR;
+  endfunction
+
+  // edge at which a descriptor became visible at the intake read side, from its deadline
+  function automatic int visible_edge(input kudu_entry entry);
+    int budget_low;
+    int budget_high;
+    int time_edge;
+    model.budget[entry.partition][entry.class_index].span(entry.accept_cycle, entry.release_cycle, budget_low,
+                                                           budget_high);
+    time_edge = model.edge_of_time(entry.deadline - budget_low, entry.accept_cycle - 4);
+    if (budget_low != budget_high || model.time_at(time_edge) != entry.deadline - budget_low) return NEVER;
+    return time_edge + 1;
+  endfunction
+
+  task automatic expect_visible(input kudu_entry entry, input int edge_count, input string label);
+    int visible;
+    if (!transfer_phase.exists(entry.key) || !clear_of(transfer_phase[entry.key], core_edge_period)) begin
+      fail($sformatf("%s: %h was transferred %.3f ns after a core_clk edge, too close to check its crossing", label,
+                     entry.offered, transfer_phase.exists(entry.key) ? transfer_phase[entry.key] : -1.0));
+      return;
+    end
+    expect_released(entry, IDLE_LATENCY, label);
+    if (!entry.released) return;
+    visible = visible_edge(entry);
+    if (trace) $display("%s: %h transferred %.3f ns after core edge %0d, visible at edge %0d", label, entry.offered,
+                        transfer_phase[entry.key], entry.accept_cycle - 1, visible);
+    if (visible == NEVER) fail($sformatf("%s: deadline of %h dates no edge", label, entry.offered));
+    else if (visible - entry.accept_cycle + 1 != edge_count)
+      fail($sformatf("%s: %h visible at the intake read side at core_clk edge %0d after its transfer, expected %0d",
+                     label, entry.offered, visible - entry.accept_cycle + 1, edge_count));
+  endtask
+
+  // a descriptor into a gated partition, then one 4 pipe cycles later into the clocked partition
+  task automatic gated_intake(input int partition);
+    kudu_entry first;
+    kudu_entry second;
+    logic [63:0] first_desc;
+    logic [63:0] second_desc;
+    realtime phase;
+    wait_cycles(GATE_IDLE);
+
+    // both transfers at least CROSSING_CLEAR from a core edge
+    do begin
+      @(posedge pipe_clk[partition]);
+      #0.01;
+      phase = core_phase($realtime - 0.01 + pipe_period);
+    end while (!clear_of(phase, core_edge_period) || !clear_of(core_phase($realtime - 0.01 + 5 * pipe_period),
+                                                            core_edge_period));
+    first_desc = make_descriptor(partition, (partition + 1) % PORTS, 0);
+    directed[partition].push_back(first_desc);
+    @(posedge pipe_clk[partition]);
+    #0.01;
+    first = last_entry[partition];
+    repeat (3) @(posedge pipe_clk[partition]);
+    #0.01;
+    second_desc = make_descriptor(partition, (partition + 2) % PORTS, 0);
+    directed[partition].push_back(second_desc);
+    @(posedge pipe_clk[partition]);
+    #0.01;
+    second = last_entry[partition];
+    if (first == null || second == null || first.offered !== first_desc || second.offered !== second_desc) begin
+      fail($sformatf("link %0d did not take two descriptors 4 pipe cycles apart", partition));
+      return;
+    end
+    expect_visible(first, 5, $sformatf("gated partition %0d", partition));
+    expect_visible(second, 2, $sformatf("clocked partition %0d", partition));
+  endtask
+
+  // ing_ready rise after a pipe reset alone, P the 3rd pipe edge after the release and C the 3rd core edge
+  // after P. The reset starts at a pipe edge chosen so that both crossings are clear.
+  task automatic ready_after_pipe_reset(input int partition, input int length);
+    realtime cross_time;
+    realtime answer_time;
+    bit clear;
+    int rise;
+    do begin
+      @(posedge pipe_clk[partition]);
+      #0.01;
+      cross_time = $realtime - 0.01 + (length + 3) * pipe_period;
+      answer_time = cross_time + core_edge_period - core_phase(cross_time) + 2 * core_edge_period;
+    end while (!clear_of(core_phase(cross_time), core_edge_period) ||
+               !clear_of(phase_after(answer_time, cross_time, pipe_period), pipe_period));
+    pipe_reset(partition, length);
+
+    repeat (3) @(posedge pipe_clk[partition]);
+    #0.01;
+    clear = clear_of(core_phase($realtime - 0.01), core_edge_period);
+    repeat (3) @(posedge core_clk);
+    #0.01;
+    clear &= clear_of(phase_after($realtime - 0.01, pipe_edge_time[partition], pipe_period), pipe_period);
+    rise = 0;
+    for (int k = 1; k <= 8 && rise == 0; k++) begin
+      @(posedge pipe_clk[partition]);
+      #0.01;
+      if (ing_ready[partition] === 1'b1) rise = k;
+    end
+    if (trace) $display("link %0d reset for %0d pipe cycles: ing_ready rose at pipe edge %0d after C", partition, length,
+                        rise);
+    if (!clear)
+      fail($sformatf("pipe reset of link %0d was not timed clear of the core_clk edges", partition));
+    else if (rise != 3)
+      fail($sformatf("ing_ready_%0d rose at pipe_clk edge %0d after the handshake's core edge, expected the 3rd",
+                     partition, rise));
+    wait_link_up(partition);
+  endtask
+
   task automatic run_resets();
     int classes[$];
     int budgets[$];
@@ -1340,6 +1482,10 @@ module kudu_tb;
     time_step = 1;
     wait_cycles(200);
     settle("core reset with filed entries");
+
+    // exact ing_ready rise after pipe resets alone, released at every phase of the two clocks
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < (p == 0 ? 6 : 2); k++) ready_after_pipe_reset(p, 8 + 3 * k + p % 2);
   endtask
 
   // calendar
@@ -1698,6 +1844,12 @@ module kudu_tb;
       end
     end
     settle("every link to every output");
+
+    // intake crossing into gated and clocked partitions
+    phase_watch = 1;
+    for (int p = 0; p < PORTS; p++) gated_intake(p);
+    phase_watch = 0;
+    settle("intake crossing");
   endtask
 
   // random settings and traffic within the software rules
