@@ -85,9 +85,10 @@ Descriptor path
 
 A descriptor is transferred on link N at a ``pipe_clk_N`` edge at which
 ``ing_valid_N`` and ``ing_ready_N`` are both high. ``ing_ready_N`` never depends
-on ``ing_valid_N``. Outside reset it stays high, because the 16-entry intake
-FIFO drains one descriptor per ``core_clk`` cycle and nothing behind it
-stalls, so a link takes one descriptor per ``pipe_clk_N`` cycle.
+on ``ing_valid_N``. Outside reset it stays high while ``pipe_clk_N`` is slower
+than ``core_clk``, as at the specified 781.25 and 937.5 MHz, because the
+16-entry intake FIFO drains one descriptor per ``core_clk`` cycle and nothing
+behind it stalls, so a link takes one descriptor per ``pipe_clk_N`` cycle.
 
 The descriptor becomes visible at the intake FIFO's read side at edge E0. A
 partition's clock is gated while it is idle and restarted by a transfer on its
