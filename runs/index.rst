@@ -206,3 +206,30 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - 0
      - 0
      - 14,371 um2, 67,021 cells, 3,148 hold cells
+   * - `mutant_survivors <mutant_survivors.rst>`_
+     - both
+     - RTL testbench on release 1.1's mutated design
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6 of 8 survivors caught, 2 reach no port
+   * - `release_1.2 <release_1.2.rst>`_, d1b2f35
+     - kudu_port
+     - GDS, whole sign-off and release bars, SIGNOFF PASS
+     - +92.5 (sign-off, SS)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - layout equal to release 1.1's; mutants 30/30 and 19/20
+   * - `release_1.2 <release_1.2.rst>`_, d1b2f35
+     - kudu_edf
+     - GDS, whole sign-off and release bars, SIGNOFF PASS
+     - +11.7 (sign-off, SS)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - layout equal to release 1.1's; mutants 29/30 and 20/20

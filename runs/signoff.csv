@@ -2,7 +2,7 @@ name,figure,value
 kudu_edf,bench_admits_per_kcycle,1000
 kudu_edf,bench_dequeues_per_kcycle,500
 kudu_edf,bench_enqueues_per_kcycle,500
-kudu_edf,bench_intake_to_calendar_cycles,9
+kudu_edf,bench_intake_to_calendar_cycles,10
 kudu_edf,cell_area_um2,14370.6
 kudu_edf,core_area_um2,102192
 kudu_edf,die_area_um2,102876
@@ -19,7 +19,7 @@ kudu_edf,wire_length_um,961184
 kudu_port,bench_admits_per_kcycle,1000
 kudu_port,bench_dequeues_per_kcycle,500
 kudu_port,bench_enqueues_per_kcycle,500
-kudu_port,bench_intake_to_calendar_cycles,9
+kudu_port,bench_intake_to_calendar_cycles,10
 kudu_port,cell_area_um2,3278.55
 kudu_port,core_area_um2,5615.34
 kudu_port,die_area_um2,5956.4

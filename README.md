@@ -9,11 +9,12 @@ merge arbiters and eight SRAM calendars.
 
 ![Routed top: partitions north and south, SRAM calendars and slice logic in the middle band](runs/pictures/kudu_edf_routed.png)
 
-Both levels are **signed off**, and this is **release 1.1** (commit 994c7a9). The release run, `make signoff`
-on a clean checkout of 994c7a9 (see [runs/release_1.1.rst](runs/release_1.1.rst)), gives SIGNOFF PASS for
+Both levels are **signed off**, and this is **release 1.2** (commit d1b2f35). The release run, `make signoff`
+on a clean checkout of d1b2f35 (see [runs/release_1.2.rst](runs/release_1.2.rst)), gives SIGNOFF PASS for
 `kudu_port` and for `kudu_edf`, every own check passes on the same two databases, and `signoff run --release`
 passes at both levels on that build. signoff/pending is empty. The figures below come from the release run
-unless a row names another. Release 1.1 changes the layout scripts only: hold repair and the scan chain order.
+unless a row names another. Release 1.2 changes the testbench and its build only, and its layouts equal
+release 1.1's byte for byte.
 
 ## RTL freeze and size
 
@@ -43,9 +44,9 @@ only an inverted output. The specification gives the reasons in full.
 | Partition utilization, channels | 58%, at most 12 um | 57.6% placed, channels 11.988 um | make layout-check-kudu_port, layout-check-kudu_edf | met |
 | Supply layers | M5 partition, M7 top | grids end on M5 and M7; the top is fed at 996 points on its M7 straps | sign-off routing and grid | met |
 | Static IR drop at 0.7 V (TT) | 0.5% partition, 1.5% top (0.56% and 1.67% of 0.63 V) | 0.23% (1.6 mV, 0.26% of 0.63 V), 0.74% (5.2 mV, 0.83% of 0.63 V) | sign-off ir | met |
-| Intake FIFO to calendar write, no contention | at most 10 core cycles | 10, on 377 measured descriptors | testbench, goal bench_max_intake_to_calendar_cycles | met, no margin |
+| Intake FIFO to calendar write, no contention | at most 10 core cycles | 10, on 381 measured descriptors | testbench, goal bench_max_intake_to_calendar_cycles | met, no margin |
 | Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000 | +test=workload | met |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 29/30 and 18/20, top 29/30 and 16/20 | sign-off mutants | met |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 30/30 and 19/20, top 29/30 and 20/20 (29/30, 18/20, 29/30 and 16/20 in release 1.1) | sign-off mutants, runs/mutant_survivors.rst | met |
 | Coverage | 90% of lines and branches | partition 98.9% and 98.5%, top 100% and 99.6% | sign-off coverage | met |
 | Hold buffers, both levels with eight partitions | at most 19,000, half of release 1.0's 38,467 | 6,100: 3,148 at the top and 369 in each partition (10,563 and 3,488 in release 1.0) | make hold-buffers-kudu_edf, hold-buffers-kudu_port | met |
 | Shift-only hold buffers at the top | at most 800 | 552 on scan hops and chain ports (7,811 in release 1.0) | make hold-buffers-kudu_edf | met |
@@ -57,6 +58,18 @@ only an inverted output. The specification gives the reasons in full.
 The SRAM has only a typical timing model, derated by 10% at SS and FF, so every slack through it is an
 estimate, and its 3 mW per instance is assumed. The supply the chip must provide, with its feed points,
 is in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.2
+
+Release 1.2 is commit d1b2f35. It gives every mutant that survived release 1.1 a better test, from exact
+rules now written in doc/interface.rst: the intake edge of a gated and of a running partition, the rise of
+`ing_ready_N` after a pipe reset, and the calendar's first SRAM write after a core reset. Two survivors reach
+no port and stay ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). `make bench` now builds in about
+3 minutes instead of 40 to 60. On a clean checkout of d1b2f35, `make signoff SIGNOFF_FLAGS=--record` gave
+SIGNOFF PASS at both levels with every own check passing, `signoff run --release` gave SIGNOFF PASS at both
+levels on the same build, and `make views views-check` read back 29 of 29. The record is
+[runs/release_1.2.rst](runs/release_1.2.rst). Release 1.1 is rebuilt from commit 994c7a9 and release 1.0
+from commit 99ed414.
 
 ## Release 1.1
 
@@ -87,8 +100,12 @@ report excerpts, what was run and what was not, is [runs/release_1.0.rst](runs/r
 - The top keeps 3,148 hold cells and each partition 369. The ingress inputs at both levels need theirs for
   the input budget's zero minimum delay, and the SRAM inputs for the memory's 50 ps hold time; some added at
   global route are no longer needed on extracted wires and were not removed (runs/hold_recovery.rst).
-- `make bench` builds the testbench as one large C++ file and takes about 40 minutes; the sign-off's own
-  build of it takes about 2.
+- Two mutants survive the sign-off's draw and no input reaches them: the read side's not-empty term of the
+  partition's gate enable, which the link's wake term always covers, and a write data bit of the
+  configuration bridge, which every unit samples in a cycle in which it is still correct
+  (runs/mutant_survivors.rst).
+- The calendar's first SRAM write from idle is checked to the exact edge only after a core reset; after
+  other traffic the testbench still accepts either of the two edges that the interface allows.
 
 ## Using it
 
