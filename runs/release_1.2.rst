@@ -29,7 +29,9 @@ All on one clean checkout of d1b2f35 with ``build/`` empty, in this order, one s
    view agrees with flat timing within 6.9 ps, as in release 1.1), and ``make views-check-fails`` saw it
    fail on a partition LEF with its ``pipe_clk`` pin moved.
 
-No target was forced (``make -B``) in this build.
+No target was forced (``make -B``) in this build. Afterwards ``.ci/run`` ran on another clean clone of d1b2f35,
+with an empty home folder and nothing else on the machine, and passed in 11.1 minutes (666 s). The landing
+CI of release 1.1's records took 811 s.
 
 Verdicts
 --------

@@ -48,12 +48,12 @@ only an inverted output. The specification gives the reasons in full.
 | Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000 | +test=workload | met |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 30/30 and 19/20, top 29/30 and 20/20 (29/30, 18/20, 29/30 and 16/20 in release 1.1) | sign-off mutants, runs/mutant_survivors.rst | met |
 | Coverage | 90% of lines and branches | partition 98.9% and 98.5%, top 100% and 99.6% | sign-off coverage | met |
-| Hold buffers, both levels with eight partitions | at most 19,000, half of release 1.0's 38,467 | 6,100: 3,148 at the top and 369 in each partition (10,563 and 3,488 in release 1.0) | make hold-buffers-kudu_edf, hold-buffers-kudu_port | met |
-| Shift-only hold buffers at the top | at most 800 | 552 on scan hops and chain ports (7,811 in release 1.0) | make hold-buffers-kudu_edf | met |
+| Hold buffers, both levels with eight partitions | at most 19,000, half of release 1.0's 38,467 | 6,100: 3,148 at the top and 369 in each partition (10,563 and 3,488 in release 1.0) | make hold-buffers-kudu_edf, hold-buffers-kudu_port, on release 1.1's netlists, which release 1.2's equal | met |
+| Shift-only hold buffers at the top | at most 800 | 552 on scan hops and chain ports (7,811 in release 1.0) | make hold-buffers-kudu_edf, as above | met |
 | Cell area at TT, below release 1.0 | partition 3,517.7 um2, top 15,173 um2 | 3,278.5 um2, 14,371 um2 | sign-off power | met |
 | Power at TT, below release 1.0 | partition 3.2 mW, top 79.4 mW | 3.18 mW, 78.0 mW | sign-off power | met |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 and 84 chains; 4 and 25 control outputs known | make scan-shift-*, four-state-* | met |
-| CI on a clean clone | about 20 minutes | 613 s, the landing CI of b59e653 (624 s on a clean clone of 9421c29) | .ci/run | met |
+| CI on a clean clone | about 20 minutes | 666 s on a clean clone of d1b2f35 with the machine otherwise idle; 811 s in the landing CI of 95a347d (release 1.1) | .ci/run | met |
 
 The SRAM has only a typical timing model, derated by 10% at SS and FF, so every slack through it is an
 estimate, and its 3 mW per instance is assumed. The supply the chip must provide, with its feed points,
