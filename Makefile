@@ -8,6 +8,7 @@ BENCH_THREADS ?= 4
 include tools/tools.mk
 include tools/kudu_edf.mk
 include flow/pictures.mk
+include flow/parasitics.mk
 include tools/checks.mk
 include tools/targets.mk
 include tools/views.mk
@@ -112,7 +113,7 @@ signoff:
 
 # hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of
 # both modes
-views: $(PORT_VIEWS) $(EDF_VIEWS) build/kudu_port/final.odb build/kudu_edf/final.odb
+views: $(PORT_VIEWS) $(EDF_VIEWS) build/kudu_port/final.spef build/kudu_edf/final.spef
 	@for level in kudu_port kudu_edf; do \
 		mkdir -p build/views/$$level; \
 		cp build/$$level/final.gds build/views/$$level/$$level.gds; \

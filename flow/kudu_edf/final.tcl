@@ -7,7 +7,6 @@ set ::clock_tree_built 1
 read_constraints $constraints
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set clocks [concat core_clk cfg_clk [lmap port {0 1 2 3 4 5 6 7} {string cat pipe_clk_ $port}]]
 
 # fill
 # Decaps go first, into the larger gaps, and plain fillers close the rest. Each gap takes the flavour of
@@ -31,20 +30,9 @@ if {$opens} {
 }
 drt::check_drc -output_file $build/final_drc.rpt
 
-# The database, DEF and GDS are written ahead of extraction, which drops the router's patches.
 save_stage $build final
 write_verilog -remove_cells [list $tap] $build/final.v
 
 # layout with the cells and the partition's own layout; the SRAM model has no layout
 set gds_files [concat [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds] [list $port_views/final.gds]]
 write_gds -tech $platform/KLayout/asap7.lyt -cells $gds_files -allow_empty {fakeram.*} $build/final.gds
-
-# timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-report_clock_slack $clocks $build/final_slack.rpt
-report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $build/final_paths.rpt
-report_checks -path_delay min -group_path_count 5 -corner ff > $build/final_hold.rpt
-report_clock_skew > $build/final_skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_electrical.rpt
-
