@@ -38,7 +38,7 @@ build/kudu_edf/groute.odb: build/kudu_edf/groute.stamp
 groute-kudu_edf: build/kudu_edf/groute.odb
 cts-kudu_edf: build/kudu_edf/cts.odb
 route-kudu_edf: build/kudu_edf/route.odb
-final-kudu_edf: build/kudu_edf/final.odb
+final-kudu_edf: build/kudu_edf/final_slack.rpt
 
 # hand-off views of the top, one session for each corner's timing view
 build/kudu_edf/abstract.stamp: build/kudu_edf/final.odb tools-always

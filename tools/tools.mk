@@ -99,10 +99,27 @@ build/%/final.stamp: build/%/eco.odb tools-always
 
 build/%/final.odb: build/%/final.stamp
 	$(call run_layout,$*,final)
-	@cat $(@D)/final_slack.rpt
+
+# timing of the routed layout on the parasitics of flow/parasitics.mk, one session for each corner
+# The top also reads the partition's timing views.
+define run_report
+	@echo "timing of $(1) at $(2)"
+	@CORNER=$(2) BLOCK_BUILD=$(@D) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/$(1)/report.tcl > $(@D)/report_$(2).log 2>&1 \
+	|| { grep -h "FLOW-FAIL\|ERROR\|Error" $(@D)/report_$(2).log | head -20; exit 1; }
+endef
+
+build/%/report.stamp: build/%/final.spef tools-always
+	$(call content_stamp,$< build/$*/final.odb flow/lib.tcl flow/$*/setup.tcl flow/$*/report.tcl constraints/$*.func.sdc \
+		$(if $(filter kudu_edf,$*),build/kudu_port/kudu_port_ss.lib build/kudu_port/kudu_port_ff.lib),$(LAYPNR) -version)
+
+build/%/final_slack.rpt: build/%/report.stamp
+	$(call run_report,$*,SS)
+	$(call run_report,$*,FF)
+	@cat $@
 
 .PRECIOUS: build/%/floorplan.stamp build/%/floorplan.odb build/%/place.stamp build/%/place.odb
 .PRECIOUS: build/%/cts.stamp build/%/cts.odb build/%/route.stamp build/%/route.odb build/%/eco.stamp build/%/eco.odb build/%/final.stamp build/%/final.odb
+.PRECIOUS: build/%/report.stamp build/%/final_slack.rpt
 
 # partition views for the top
 # The views come from the routed partition. CI places the top on views of the placed partition, with
@@ -155,7 +172,7 @@ equivalence-kudu_port: build/kudu_port/eqcheck/in/ref.v
 	$(call run_eqcheck,kudu_port)
 cts-kudu_port: build/kudu_port/cts.odb
 route-kudu_port: build/kudu_port/route.odb
-final-kudu_port: build/kudu_port/final.odb
+final-kudu_port: build/kudu_port/final_slack.rpt
 synth-kudu_edf: build/kudu_edf/synth.v
 floorplan-kudu_edf: build/kudu_edf/floorplan.odb
 place-kudu_edf: build/kudu_edf/place.odb
