@@ -130,3 +130,45 @@ targets-fails:
 		$(call targets_session,flat_timing,SS,shift,tests/cases/levels_tight.toml),^FAIL flat setup)
 	$(call expect_failure,flat timing with a partition without parasitics,$(call targets_session,flat_timing,SS,func,\
 		$(TARGETS_FILE),PORT_SPEF=tests/cases/partition_clock_only.spef),loaded drivers without parasitics)
+
+# the flow's routed timing beside the sign-off's
+# The sign-off's worst 50 endpoints of setup at SS and of hold at FF, in both modes for hold, each with the
+# flow's slack from its own final.odb and final.spef, one session a mode and corner. COMPARE_BUILD holds
+# kudu_port/ and kudu_edf/, and each sign-off run folder has timing/MODE/CORNER/sta.tsv.
+COMPARE_BUILD ?= build
+COMPARE_PORT_SIGNOFF ?= $(SIGNOFF_OUT)/kudu_port
+COMPARE_EDF_SIGNOFF ?= $(SIGNOFF_OUT)/kudu_edf
+COMPARE_OUT ?= build/timing_compare
+COMPARE_SESSIONS := func_SS func_FF shift_FF
+
+define endpoint_session
+	echo "endpoint slacks of $(1) in $(2) at $(3)"; \
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) BLOCK_BUILD=$(COMPARE_BUILD)/$(1) PORT_VIEWS=$(COMPARE_BUILD)/kudu_port \
+	OUT=$(COMPARE_OUT)/flow/$(1)_$(2)_$(3).tsv $(LAYPNR) -threads $(FLOW_THREADS) -exit scripts/endpoint_slack.tcl \
+	> $(COMPARE_OUT)/flow/$(1)_$(2)_$(3).log 2>&1 \
+	|| { grep -h "FLOW-FAIL\|ERROR\|Error" $(COMPARE_OUT)/flow/$(1)_$(2)_$(3).log | head -5; exit 1; }
+endef
+
+compare_tables = $(PYTHON) scripts/timing_compare.py --flow $(1) --out $(2) \
+	--level kudu_port $(COMPARE_PORT_SIGNOFF) --level kudu_edf $(COMPARE_EDF_SIGNOFF)
+
+.PHONY: timing-compare timing-compare-fails
+timing-compare:
+	@rm -rf $(COMPARE_OUT) && mkdir -p $(COMPARE_OUT)/flow
+	@$(foreach level,kudu_port kudu_edf,$(foreach session,$(COMPARE_SESSIONS),\
+		$(call endpoint_session,$(level),$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))));))
+	@$(call compare_tables,$(COMPARE_OUT)/flow,$(COMPARE_OUT))
+
+# The partition's setup table loses the sign-off's worst endpoint, which must stop the comparison.
+timing-compare-fails:
+	@rm -rf $(COMPARE_OUT)/bad && mkdir -p $(COMPARE_OUT)/bad/flow
+	@cp $(COMPARE_OUT)/flow/*.tsv $(COMPARE_OUT)/bad/flow/
+	@worst=$$(awk -F'\t' '$$1 == "slack" && $$2 == "max" {print $$5 "\t" $$6}' $(COMPARE_PORT_SIGNOFF)/timing/func/SS/sta.tsv \
+		| sort -g | head -1 | cut -f2); \
+	grep -vF "	$$worst	" $(COMPARE_OUT)/flow/kudu_port_func_SS.tsv > $(COMPARE_OUT)/bad/flow/kudu_port_func_SS.tsv; \
+	echo "expected to fail: kudu_port setup table without $$worst"; \
+	if $(call compare_tables,$(COMPARE_OUT)/bad/flow,$(COMPARE_OUT)/bad) > $(COMPARE_OUT)/bad/expected_failure.log 2>&1; then \
+		cat $(COMPARE_OUT)/bad/expected_failure.log; echo "passed a table without the worst endpoint"; exit 1; \
+	elif grep -qF "the first $$worst" $(COMPARE_OUT)/bad/expected_failure.log; then \
+		cat $(COMPARE_OUT)/bad/expected_failure.log; \
+	else cat $(COMPARE_OUT)/bad/expected_failure.log; echo "failed without the expected reason"; exit 1; fi
