@@ -233,3 +233,12 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - 0
      - 0
      - layout equal to release 1.1's; mutants 29/30 and 20/20
+   * - `flow_signoff_timing <flow_signoff_timing.rst>`_
+     - both
+     - final timing of the release 1.2 layout against the sign-off's
+     - +11.1 top, +88.2 partition (flow, SS; +1.3 and +80.1 before)
+     - 0
+     - +10.1 top, +12.2 partition (FF)
+     - n/a
+     - n/a
+     - layout unchanged
