@@ -119,7 +119,8 @@ their versions. `build/` is a working folder and is never committed.
 | `make ci` | sign-off groups lock, design, bench, mutants and coverage at both levels, the partition through global placement, equivalence of its placed netlist with the RTL, early sign-off of both levels, and the floorplan and scan target check |
 | `make bench` | every testbench run in Verilator |
 | `make place-kudu_port`, `make place-kudu_edf` | a level through global placement, with a database after each stage |
-| `make final-kudu_port`, `make final-kudu_edf` | a level through clock trees, routing, the shift-mode hold ECO, fill and GDS |
+| `make final-kudu_port`, `make final-kudu_edf` | a level through clock trees, routing, the shift-mode hold ECO, fill and GDS, then its extraction and final timing at SS and FF |
+| `make timing-compare` | the sign-off's worst 50 endpoints of setup at SS and hold at FF, both modes, beside the flow's final timing, from `COMPARE_BUILD`, `COMPARE_PORT_SIGNOFF` and `COMPARE_EDF_SIGNOFF` |
 | `make signoff` | every level from the checkout to GDS, the sign-off command on both (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then the scan shift, four-state, target, trunk, clock arrival, layout and feed point checks |
 | `make views` | the hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes |
 | `make trunk-kudu_edf` | the trunk plan against the routed trunk: wire and arrival at every trunk buffer, tap branch, regional, crosspoint and egress gate and partition clock pin, at SS and FF, with the pin and gating verdicts on that database |
