@@ -22,7 +22,10 @@ build/kudu_edf/route.stamp: build/kudu_edf/cts.odb tools-always
 build/kudu_edf/eco.stamp: build/kudu_edf/route.odb tools-always
 	$(call content_stamp,$< $(KUDU_EDF_FLOW) flow/kudu_edf/eco.tcl constraints/kudu_edf.shift.sdc,$(LAYPNR) -version)
 
-build/kudu_edf/final.stamp: build/kudu_edf/eco.odb build/kudu_port/final.gds tools-always
+build/kudu_edf/trim.stamp: build/kudu_edf/eco.odb tools-always
+	$(call content_stamp,$< $(KUDU_EDF_FLOW) flow/hold_trim.tcl flow/kudu_edf/trim.tcl constraints/kudu_edf.shift.sdc,$(LAYPNR) -version)
+
+build/kudu_edf/final.stamp: build/kudu_edf/trim.odb build/kudu_port/final.gds tools-always
 	$(call content_stamp,$< build/kudu_port/final.gds $(KUDU_EDF_FLOW) flow/kudu_edf/final.tcl,$(LAYPNR) -version)
 
 build/kudu_edf/groute.stamp: build/kudu_edf/place.odb tools-always

@@ -94,7 +94,14 @@ build/%/eco.stamp: build/%/route.odb tools-always
 build/%/eco.odb: build/%/eco.stamp
 	$(call run_layout,$*,eco)
 
-build/%/final.stamp: build/%/eco.odb tools-always
+build/%/trim.stamp: build/%/eco.odb tools-always
+	$(call content_stamp,$< flow/lib.tcl flow/$*/setup.tcl flow/hold_trim.tcl flow/$*/trim.tcl constraints/$*.func.sdc constraints/$*.shift.sdc,$(LAYPNR) -version)
+
+build/%/trim.odb: build/%/trim.stamp
+	$(call run_layout,$*,trim)
+	@grep -h "^trim: .* removed" $(@D)/trim.log
+
+build/%/final.stamp: build/%/trim.odb tools-always
 	$(call content_stamp,$< flow/lib.tcl flow/$*/setup.tcl flow/$*/final.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
 
 build/%/final.odb: build/%/final.stamp
@@ -102,7 +109,7 @@ build/%/final.odb: build/%/final.stamp
 	@cat $(@D)/final_slack.rpt
 
 .PRECIOUS: build/%/floorplan.stamp build/%/floorplan.odb build/%/place.stamp build/%/place.odb
-.PRECIOUS: build/%/cts.stamp build/%/cts.odb build/%/route.stamp build/%/route.odb build/%/eco.stamp build/%/eco.odb build/%/final.stamp build/%/final.odb
+.PRECIOUS: build/%/cts.stamp build/%/cts.odb build/%/route.stamp build/%/route.odb build/%/eco.stamp build/%/eco.odb build/%/trim.stamp build/%/trim.odb build/%/final.stamp build/%/final.odb
 
 # partition views for the top
 # The views come from the routed partition. CI places the top on views of the placed partition, with
