@@ -2,7 +2,7 @@ set corners {SS FF}
 source flow/lib.tcl
 source flow/kudu_port/setup.tcl
 
-read_db $build/eco.odb
+read_db $build/trim.odb
 set ::clock_tree_built 1
 read_constraints $constraints
 set_propagated_clock [all_clocks]
