@@ -214,6 +214,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--module", help="the level's module, kudu_edf or kudu_port unless given")
     parser.add_argument("--block-name", default="kudu_port")
+    parser.add_argument("--cells", help="file that gets each hold buffer's name and class, one a line")
     arguments = parser.parse_args()
     if arguments.level == "top" and not arguments.block:
         parser.error("the top needs --block")
@@ -242,6 +243,7 @@ def main():
         sizes = collections.Counter()
         by_clock = collections.Counter()
         chains_by_clock = collections.Counter()
+        classed = []
         for head in heads:
             members = [head]
             endpoints = set()
@@ -258,6 +260,7 @@ def main():
             classes = {found for found, _ in endpoints}
             endpoint = classes.pop() if len(classes) == 1 else "several" if classes else "no load"
             counts[(source, endpoint)] += len(members)
+            classed += [(name, f"{source} -> {endpoint}") for name in members]
             chains[(source, endpoint)] += 1
             sizes[len(members)] += 1
             clocks = {clock for _, clock in endpoints if clock}
@@ -272,6 +275,10 @@ def main():
         print(f"FAIL hold buffers: {error}")
         return 1
 
+    if arguments.cells:
+        with open(arguments.cells, "w") as listing:
+            for name, found in sorted(classed):
+                listing.write(f"{name}\t{found}\n")
     print(f"hold buffers: {len(holds)} in {len(heads)} chains")
     print("chain lengths: " + ", ".join(f"{size}: {count}" for size, count in sorted(sizes.items())))
     print(f"{'buffers':>8} {'chains':>7}  source -> endpoint")
