@@ -233,3 +233,21 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - 0
      - 0
      - layout equal to release 1.1's; mutants 29/30 and 20/20
+   * - `hold_trim <hold_trim.rst>`_
+     - kudu_port
+     - GDS, trim stage, slack sign-off check
+     - +92.7 (sign-off, SS)
+     - 0
+     - +9.3 (FF)
+     - n/a
+     - n/a
+     - 206 hold cells, 163 removed of 369
+   * - `hold_trim <hold_trim.rst>`_
+     - kudu_edf
+     - GDS, trim stage, slack sign-off check
+     - +0.7 (sign-off, SS)
+     - 0
+     - +2.9 (FF)
+     - n/a
+     - n/a
+     - 2,275 hold cells, 1,384 removed of 3,659
