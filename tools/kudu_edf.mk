@@ -1,7 +1,7 @@
 # top layout stages, read after tools.mk
 # The top's stages also depend on its grid and trunk plan, so they get rules of their own ahead of the
 # pattern rules.
-KUDU_EDF_FLOW := flow/lib.tcl flow/kudu_edf/setup.tcl constraints/kudu_edf.func.sdc
+KUDU_EDF_FLOW := $(LAYOUT_LIBRARY) flow/kudu_edf/setup.tcl constraints/kudu_edf.func.sdc
 KUDU_PORT_VIEWS := build/kudu_port/kudu_port.lef build/kudu_port/kudu_port_ss.lib
 
 build/kudu_edf/floorplan.stamp: build/kudu_edf/synth.v $(KUDU_PORT_VIEWS) tools-always

@@ -55,6 +55,8 @@ build/kudu_edf/synth.v: build/kudu_edf/synth.stamp
 # layout stages
 # Each stage starts from the database of the one before and is rerun when that database, its own
 # scripts or the constraints change.
+LAYOUT_LIBRARY := flow/lib.tcl tools/layout_hooks.tcl
+
 define run_layout
 	@echo "$(2) of $(1)"
 	@BLOCK_BUILD=$(@D) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/$(1)/$(2).tcl > $(@D)/$(2).log 2>&1 \
@@ -62,47 +64,47 @@ define run_layout
 endef
 
 build/%/floorplan.stamp: build/%/synth.v tools-always
-	$(call content_stamp,$< flow/lib.tcl flow/$*/setup.tcl flow/$*/floorplan.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
+	$(call content_stamp,$< $(LAYOUT_LIBRARY) flow/$*/setup.tcl flow/$*/floorplan.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
 
 build/%/floorplan.odb: build/%/floorplan.stamp
 	$(call run_layout,$*,floorplan)
 
 build/%/place.stamp: build/%/floorplan.odb tools-always
-	$(call content_stamp,$< flow/lib.tcl flow/$*/setup.tcl flow/$*/place.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
+	$(call content_stamp,$< $(LAYOUT_LIBRARY) flow/$*/setup.tcl flow/$*/place.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
 
 build/%/place.odb: build/%/place.stamp
 	$(call run_layout,$*,place)
 	@cat $(@D)/place_slack.rpt
 
 build/%/cts.stamp: build/%/place.odb tools-always
-	$(call content_stamp,$< flow/lib.tcl flow/$*/setup.tcl flow/$*/cts.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
+	$(call content_stamp,$< $(LAYOUT_LIBRARY) flow/$*/setup.tcl flow/$*/cts.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
 
 build/%/cts.odb: build/%/cts.stamp
 	$(call run_layout,$*,cts)
 	@cat $(@D)/cts_slack.rpt
 
 build/%/route.stamp: build/%/cts.odb tools-always
-	$(call content_stamp,$< flow/lib.tcl flow/$*/setup.tcl flow/$*/route.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
+	$(call content_stamp,$< $(LAYOUT_LIBRARY) flow/$*/setup.tcl flow/$*/route.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
 
 build/%/route.odb: build/%/route.stamp
 	$(call run_layout,$*,route)
 	@cat $(@D)/groute_slack.rpt
 
 build/%/eco.stamp: build/%/route.odb tools-always
-	$(call content_stamp,$< flow/lib.tcl flow/$*/setup.tcl flow/$*/eco.tcl constraints/$*.shift.sdc,$(LAYPNR) -version)
+	$(call content_stamp,$< $(LAYOUT_LIBRARY) flow/$*/setup.tcl flow/$*/eco.tcl constraints/$*.shift.sdc,$(LAYPNR) -version)
 
 build/%/eco.odb: build/%/eco.stamp
 	$(call run_layout,$*,eco)
 
 build/%/trim.stamp: build/%/eco.odb tools-always
-	$(call content_stamp,$< flow/lib.tcl flow/$*/setup.tcl flow/hold_trim.tcl flow/$*/trim.tcl constraints/$*.func.sdc constraints/$*.shift.sdc,$(LAYPNR) -version)
+	$(call content_stamp,$< $(LAYOUT_LIBRARY) flow/$*/setup.tcl flow/hold_trim.tcl flow/$*/trim.tcl constraints/$*.func.sdc constraints/$*.shift.sdc,$(LAYPNR) -version)
 
 build/%/trim.odb: build/%/trim.stamp
 	$(call run_layout,$*,trim)
 	@grep -h "^trim: .* removed" $(@D)/trim.log
 
 build/%/final.stamp: build/%/trim.odb tools-always
-	$(call content_stamp,$< flow/lib.tcl flow/$*/setup.tcl flow/$*/final.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
+	$(call content_stamp,$< $(LAYOUT_LIBRARY) flow/$*/setup.tcl flow/$*/final.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
 
 build/%/final.odb: build/%/final.stamp
 	$(call run_layout,$*,final)
@@ -116,7 +118,7 @@ define run_report
 endef
 
 build/%/report.stamp: build/%/final.spef tools-always
-	$(call content_stamp,$< build/$*/final.odb flow/lib.tcl flow/$*/setup.tcl flow/$*/report.tcl constraints/$*.func.sdc \
+	$(call content_stamp,$< build/$*/final.odb $(LAYOUT_LIBRARY) flow/$*/setup.tcl flow/$*/report.tcl constraints/$*.func.sdc \
 		$(if $(filter kudu_edf,$*),build/kudu_port/kudu_port_ss.lib build/kudu_port/kudu_port_ff.lib),$(LAYPNR) -version)
 
 build/%/final_slack.rpt: build/%/report.stamp
@@ -134,7 +136,7 @@ build/%/final_slack.rpt: build/%/report.stamp
 PORT_VIEW_STAGE ?= final
 
 build/kudu_port/abstract.stamp: build/kudu_port/$(PORT_VIEW_STAGE).odb tools-always
-	$(call content_stamp,$< flow/lib.tcl flow/kudu_port/setup.tcl flow/kudu_port/abstract.tcl constraints/kudu_port.func.sdc,$(LAYPNR) -version)
+	$(call content_stamp,$< $(LAYOUT_LIBRARY) flow/kudu_port/setup.tcl flow/kudu_port/abstract.tcl constraints/kudu_port.func.sdc,$(LAYPNR) -version)
 
 PORT_VIEWS := build/kudu_port/kudu_port.lef $(foreach corner,ss tt ff,build/kudu_port/kudu_port_$(corner).lib)
 
