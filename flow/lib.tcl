@@ -1,3 +1,6 @@
+# the layout tool's own commands and options
+source tools/layout_hooks.tcl
+
 proc fail {message} {
     puts "FLOW-FAIL: $message"
     exit 1

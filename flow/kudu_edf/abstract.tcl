@@ -19,7 +19,7 @@ set ::clock_tree_built 1
 read_constraints $build/views.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 
 # one corner a session, since with several loaded the fast view takes the slow clock-to-output
 set view kudu_edf_[string tolower $corner]

@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source flow/kudu_edf/trunk_plan.tcl
 source flow/kudu_edf/clock_report.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 
 # functional core_clk, then shift mode
 set name [string tolower $corner]

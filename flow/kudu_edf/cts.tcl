@@ -282,8 +282,7 @@ foreach net $leaf_nets {
 }
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 foreach depth [lsort -integer [dict keys $by_depth]] {
-    clock_tree_synthesis -clk_nets [lmap net [dict get $by_depth $depth] {$net getName}] -buf_list $clock_buffers \
-        -root_buf BUFx12f_ASAP7_75t_L -max_skew 40
+    build_clock_tree $clock_buffers BUFx12f_ASAP7_75t_L 40 [lmap net [dict get $by_depth $depth] {$net getName}]
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

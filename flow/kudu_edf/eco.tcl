@@ -17,8 +17,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # Only hold is repaired here. Slew and length repair in this session would see only the shift mode's
 # slack, and its buffers cost up to 140 ps on the egress paths in functional mode.
 with_hold_cells {
-    repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin $hold_margin \
-        -skip_design -route_args [list -output_drc $build/eco_drc.rpt]
+    repair_routed $platform/rcx_patterns.rules $hold_margin $build/eco_drc.rpt 0
 }
 report_checks -path_delay min -group_path_count 5 -corner ff > $build/eco_hold.rpt
 check_supplies {VDD VSS}

@@ -24,7 +24,7 @@ check_macros {R0 MX MY}
 check_supplies {VDD VSS}
 
 # wiring and rules
-set opens [check_wiring]
+set opens [wiring_faults]
 if {$opens} {
     fail "$opens wiring faults"
 }
@@ -35,4 +35,4 @@ write_verilog -remove_cells [list $tap] $build/final.v
 
 # layout with the cells and the partition's own layout; the SRAM model has no layout
 set gds_files [concat [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds] [list $port_views/final.gds]]
-write_gds -tech $platform/KLayout/asap7.lyt -cells $gds_files -allow_empty {fakeram.*} $build/final.gds
+write_layout $platform/KLayout/asap7.lyt $gds_files $build/final.gds {fakeram.*}

@@ -35,8 +35,7 @@ report_clock_slack $clocks $build/groute_slack.rpt
 # detailed route and repair on extracted wires
 detailed_route -output_drc $build/route_drc.rpt
 with_hold_cells {
-    repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin $hold_margin \
-        -route_args [list -output_drc $build/route_drc.rpt]
+    repair_routed $platform/rcx_patterns.rules $hold_margin $build/route_drc.rpt
 }
 check_supplies {VDD VSS}
 save_stage $build route

@@ -24,7 +24,7 @@ foreach corner {SS FF} {
 read_constraints constraints/kudu_edf.shift.sdc
 set_propagated_clock [all_clocks]
 set_mode func
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 
 trim_hold_cells $scenes $hold_margin
 check_supplies {VDD VSS}

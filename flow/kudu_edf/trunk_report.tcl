@@ -81,7 +81,7 @@ foreach inst [dict values $trunk] {
     }
 }
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_for_timing $platform/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }

@@ -22,7 +22,7 @@ if {$stage eq "place"} {
     estimate_parasitics -placement
 } else {
     set_propagated_clock [all_clocks]
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_for_timing $platform/rcx_patterns.rules
 }
 
 # one corner a session, since with several loaded the fast view takes the slow clock-to-output

@@ -13,7 +13,7 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 # 40 ps and leaves the rest for routing and the top.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 40
+build_clock_tree $clock_buffers BUFx12f_ASAP7_75t_L 40
 
 # Port budgets count from the mean clock arrival at the registers, which exists only now, so the
 # constraints are read again with the tree built.

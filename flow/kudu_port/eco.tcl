@@ -18,13 +18,11 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 # pipe_clk: at 0 for the crossings out of the pipe side, and at 40 for those into it. One latency with
 # a minimum and a maximum would set the two sides of every pipe_clk path apart too.
 with_hold_cells {
-    repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin $hold_margin \
-        -route_args [list -output_drc $build/eco_drc.rpt]
+    repair_routed $platform/rcx_patterns.rules $hold_margin $build/eco_drc.rpt
 }
 set_clock_latency -source 40 [get_ports pipe_clk]
 with_hold_cells {
-    repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin $hold_margin \
-        -route_args [list -output_drc $build/eco_drc.rpt]
+    repair_routed $platform/rcx_patterns.rules $hold_margin $build/eco_drc.rpt
 }
 set_clock_latency -source 0 [get_ports pipe_clk]
 report_checks -path_delay min -group_path_count 5 -corner ff > $build/eco_hold.rpt

@@ -23,7 +23,7 @@ check_placement -verbose
 check_supplies {VDD VSS}
 
 # wiring and rules
-set opens [check_wiring]
+set opens [wiring_faults]
 if {$opens} {
     fail "$opens wiring faults"
 }
@@ -34,4 +34,4 @@ write_verilog -remove_cells [list $tap] $build/final.v
 
 # layout of the block with its cells
 set gds_files [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds]
-write_gds -tech $platform/KLayout/asap7.lyt -cells $gds_files $build/final.gds
+write_layout $platform/KLayout/asap7.lyt $gds_files $build/final.gds

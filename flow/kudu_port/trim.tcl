@@ -26,7 +26,7 @@ foreach mode {shift shift_late} {
 }
 set_clock_latency -source 40 [get_ports pipe_clk]
 set_mode func
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 
 trim_hold_cells $scenes $hold_margin
 check_supplies {VDD VSS}
