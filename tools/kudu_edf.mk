@@ -95,14 +95,16 @@ $(TRUNK_REPORTS) &: build/kudu_edf/$(TRUNK_STAGE).odb flow/kudu_edf/trunk_report
 .PHONY: trunk-kudu_edf trunk-kudu_edf-fails
 trunk-kudu_edf: $(TRUNK_REPORTS)
 
-# the same report against tight targets, which must fail on the partition clock pins
+# the same report against tight targets, which must fail on the partition clock pins and the regions
 trunk-kudu_edf-fails: build/kudu_edf/$(TRUNK_STAGE).odb
 	@mkdir -p build/kudu_edf/trunk_fails
 	@echo "expected to fail: trunk report at SS against tests/cases/levels_tight.toml"
 	@if $(call trunk_session,SS,build/kudu_edf/trunk_fails,tests/cases/levels_tight.toml); then \
 		echo "the trunk report passed tight targets"; exit 1; \
-	else grep -hE "^FAIL partition clock pins" build/kudu_edf/trunk_fails/trunk_$(TRUNK_STAGE)_SS.log \
-		|| { tail -5 build/kudu_edf/trunk_fails/trunk_$(TRUNK_STAGE)_SS.log; echo "failed without the expected reason"; exit 1; }; fi
+	else for reason in "partition clock pins" "top regions"; do \
+		grep -hE "^FAIL $$reason" build/kudu_edf/trunk_fails/trunk_$(TRUNK_STAGE)_SS.log \
+		|| { tail -5 build/kudu_edf/trunk_fails/trunk_$(TRUNK_STAGE)_SS.log; echo "failed without the expected reason: $$reason"; exit 1; }; \
+	done; fi
 
 # core_clk arrivals by tree and gate kind, and scan_clk at the partition pins, from the routed top, one
 # session for each corner

@@ -13,12 +13,17 @@ proc extract_for_timing {rules} {
 }
 
 # With limits at 0, slew and capacitance are left alone and only timing is repaired.
-proc repair_routed {rules hold_margin drc_report {limits 1}} {
+proc repair_routed {rules hold_margin drc_report {limits 1} {setup_margin 0}} {
+    set margins {}
+    if {$setup_margin != 0} {
+        lappend margins -setup_margin $setup_margin
+    }
+    lappend margins -hold_margin $hold_margin
     set options {}
     if {!$limits} {
         lappend options -skip_design
     }
-    repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin {*}$options \
+    repair_routed_timing -extract_args [list -ext_model_file $rules] {*}$margins {*}$options \
         -route_args [list -output_drc $drc_report]
 }
 
