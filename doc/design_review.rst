@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again after its fixes. Every row is a fault
 shown with a failing case. R1 to R13 come from the first review and S1 to S5
 from the second. T1 to T3 came from the first full pass through layout and
-sign-off, which changed the clock structure. Each fix is in the specification, and none relaxes a target.
+sign-off, which changed the clock structure. U1 to U5 come from the review
+of the region trees of release 1.3, by a reviewer who had only the
+requirements, the specification's clocking and floorplan sections and the
+change. Each fix is in the specification, and none relaxes a target.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +173,46 @@ sign-off, which changed the clock structure. Each fix is in the specification, a
      - minor
      - The functional constraints cut that arc, with a written reason.
      - ``make targets`` (core_clk registers per partition)
+   * - U1 a second tree build could grow below the first
+     - A region built again with strong cells would, with a builder that walks
+       down through standing buffers, get a new tree under every leaf of the
+       old one: a calendar at 430 ps would end near 455 ps, and a third build
+       near 480 ps, 122 ps from the earliest partition registers against the
+       100 ps skew target.
+     - serious
+     - The layout tool's builder replaces the net's tree (46, 48 and 43
+       buffers in three builds of calendar 4, with the cell count following).
+       The clock stage now also fails when a region's tree holds a cell that
+       its last build does not use.
+     - clock stage with the target lowered by 40 ps, so that every region is
+       built again (``runs/region_trees.rst``)
+   * - U2 the kept tree could break the depth bound
+     - A standard tree of median 405 ps and depth 7 fails the bound, a strong
+       one of 410 ps and depth 5 passes, and "keep the earlier" took back the
+       tree of depth 7.
+     - minor
+     - The first build that passes is kept, else the one within the depth
+       bound, else the one with the earlier median.
+     - clock stage report, ``region trees`` lines
+   * - U3 depth bound rounded the wrong way, last register unchecked
+     - (183 - 35) / 25 = 5.9 rounded up to 6 gives 150 ps over the 148 ps
+       budget, and a region passed on its median alone while its deepest
+       registers could end 44 ps late.
+     - minor
+     - The bound is (183 - 35) / 22 rounded down, and a region also passes
+       only if its last register ends by the target plus 20 ps.
+     - clock stage report, ``region trees`` lines
+   * - U4 a late region was only reported
+     - A region left late after both builds passed the clock stage and the
+       trunk report without a verdict.
+     - minor
+     - The trunk report fails at SS when a region's median lies more than
+       10 ps from the target.
+     - ``make trunk-kudu_edf``, ``make trunk-kudu_edf-fails``
+   * - U5 the delay trim compared stale and fresh figures
+     - A region 10 ps early got a new delay buffer whose first figure was
+       taken before the parasitics were estimated again, so the choice of its
+       size and whether to keep it compared unlike figures.
+     - minor
+     - The parasitics are estimated again before the first figure.
+     - clock stage report, ``balance`` lines

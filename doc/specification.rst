@@ -408,14 +408,69 @@ Storage with load enables sits behind local gates that synthesis infers. On
 the ungated column branch synthesis infers none for the crosspoints, so each
 crosspoint entry has its own ``kudu_clock_gate`` on its load enable (the
 push for the second entry, a push into an empty crosspoint or a pop for the
-head). These 128 gates hang on a buffer of their own beside the column tap, fed
-from the trunk branch one level ahead of the tap, so that their registers
-end with the free tree's after the gate and its tree. The clock stage builds
-every tree from the leaves up, one gate depth at a time, so that each tree
-is balanced against the gates and trees below its sinks. The ungated ``core_clk`` flops
-are the time pipe, gate enables, reset pipe, synchronizers, configuration
-bridge and credit flops, under 1,500 of about 54,000, well inside the 90%
-target, which the gating script measures on the final netlists.
+head). The 32 gates of slices 2c and 2c+1 hang on one buffer for column c,
+fed from the trunk branch of those slices' calendar gates, one level ahead of
+the tap. A crosspoint and the merge register that takes its head then share
+the trunk down to the branch, and the extra level pays for the 32 gates and
+their trees of 64 registers, which the placer spreads over up to 110 um of the
+band. The buffer stands on the middle line at the mean x of its gates, held
+between the branch's two taps, where the branch wire already runs, so it adds
+the same load to the branch wherever it stands. Beside the tap, the gates of
+slices 0 and 1 lay 60 to 110 um east of their buffer, and their registers
+ended 20 ps after the others. The ungated ``core_clk`` flops are the time pipe, gate
+enables, reset pipe, synchronizers, configuration bridge and credit flops,
+under 1,500 of about 54,000, well inside the 90% target, which the gating
+script measures on the final netlists.
+
+Region trees
+~~~~~~~~~~~~
+
+The top's ``core_clk`` registers lie in 16 regions, each with one root on the
+trunk: the eight calendar gates, the four crosspoint gate buffers and the four
+free buffers. Every region is built to one target leaf arrival, that of the
+partitions' registers, so that data between any two regions or levels sees
+no planned skew. The target follows from the built trunk, which the clock
+stage times before any region tree exists.
+
+==========================================  =========  =============================================
+Figure at SS, placement estimates           Value      Source
+==========================================  =========  =============================================
+partition clock pin                         261 ps     trunk plan (250 ps budget), as built
+partition's own tree                        152 ps     partition timing view at the pin's slew
+target leaf arrival                         413 ps     sum of the two
+regional gate clock pin                     230 ps     tap arrival
+budget below a calendar gate                183 ps     target less the gate's arrival
+gate, its own delay                         35 ps      ``ICGx4``, first wire
+one tree level (``BUFx12f`` or local gate)  22-32 ps   calendar trees of release 1.2
+depth bound                                 6 cells    (183 - 35) / 22, rounded down
+==========================================  =========  =============================================
+
+The depth of a region is the number of buffers and local gates on its
+deepest path from the root to a register. Six cells is the deepest tree that
+can fit the budget at the fastest level delay, and seven fit at none. The
+crosspoint buffers see a clock one trunk level (35 to 45 ps) earlier than a
+calendar gate and the free buffers about the same, so the bound holds for
+them with room.
+
+The clock stage builds the trees from the leaves up, one depth of listed gates
+at a time, so that each tree knows the delay of the gates and trees below its
+sinks. Each region's tree is built in a call of its own. Built in one call, the
+trees of different regions competed for room and wires, and which calendar
+ended 20 to 30 ps late changed with the order of the nets and with small
+changes upstream. A region passes when its median register ends by the
+target, its last register by the target plus 20 ps (half the build's skew
+bound), and its depth is within the bound. One that fails is built once more
+with only ``BUFx12f`` and ``BUFx16f`` and a skew bound of 20 ps. The first
+build that passes is kept, else the one within the depth bound, else the one
+with the earlier median. The clock stage fails if a second build leaves a cell
+of the first in the region's tree. A region that ends early gets delay buffers
+after its root, at the far end of the root's wire, until its median is within
+half a buffer of the target, and the last buffer is then sized so that the
+median comes nearest the target. A region that ends late after both builds
+stays late, and the clock stage reports it with its figures. The trunk report
+gives each region's root arrival and its registers' minimum, median and
+maximum arrival against the target at SS and FF on the routed database, and
+fails at SS when a region's median lies more than 10 ps from the target.
 
 
 Floorplan

@@ -105,10 +105,11 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # crosspoint gates and pipe clock muxes
-# The local gates of the crosspoint entries get a buffer of their own beside each tap. It is fed from
-# the branch ahead of the tap, one trunk level early, because below it the builder spreads 32 or more
-# gates over the column and each gate has its own tree of 64 registers: fed from the tap, those
-# registers ended 35 to 40 ps after the free tree's once routed. The pipe clock muxes take scan_clk
+# The local gates of the crosspoint entries get a buffer of their own for each column, fed from the
+# branch of their slice's calendar gate, so that a crosspoint and the merge register that takes its head
+# share the trunk down to the branch. It is fed one trunk level ahead of the tap, because below it the
+# builder spreads 32 gates over up to 110 um and each gate has its own tree of 64 registers: fed from
+# the tap, those registers ended 35 to 40 ps after the free tree's once routed. The pipe clock muxes take scan_clk
 # from the core root for shift mode. Each gets a buffer of its own beside its column's tap, fed from
 # the branch as the crosspoint gates are, which drives the 110 um to the die edge alone on the
 # trunk's wide wires. With a built tree there, fed from the tap, the pipe clock pins came 65 to 100 ps
@@ -133,10 +134,13 @@ proc driver {net} {
     }
 }
 
-proc tap_branch {column name offset feed_net {cell BUFx12f_ASAP7_75t_L}} {
+proc tap_branch {column name offset feed_net {cell BUFx12f_ASAP7_75t_L} {x ""}} {
     global trunk trunk_sites
+    if {$x eq ""} {
+        set x [dict get $trunk_sites free_$column x]
+    }
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cell] clock_$name]
-    place_at_site $inst [dict get $trunk_sites free_$column x] [expr {[dict get $trunk_sites free_$column y] + $offset}]
+    place_at_site $inst $x [expr {[dict get $trunk_sites free_$column y] + $offset}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $feed_net
     set net [odb::dbNet_create [ord::get_db_block] core_clk_$name]
@@ -146,14 +150,12 @@ proc tap_branch {column name offset feed_net {cell BUFx12f_ASAP7_75t_L}} {
 }
 
 set ungated {}
-set branch_nets {}
+set gate_sinks [dict create]
 foreach iterm $sinks {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master] && [string match u_slice_*.g_crosspoint* [$inst getName]]} {
-        set kind gates
-        set offset -2.16
-        set feed branch_[expr {[nearest_column $iterm] < 2 ? "west" : "east"}]
+    if {[string match ICG* $master] && [regexp {^u_slice_([0-7])\.g_crosspoint} [$inst getName] -> slice]} {
+        dict lappend gate_sinks [expr {$slice / 2}] $iterm
     } elseif {[regexp {^u_pipe_mux_([0-7])\.u_mux$} [$inst getName]  -> port]} {
         set column [expr {$port % 4}]
         set offset [expr {$port < 4 ? 1.62 : 1.89}]
@@ -163,17 +165,28 @@ foreach iterm $sinks {
         move_load $iterm $net
         lappend trunk_insts $inst
         lappend trunk_nets $net
-        continue
     } else {
         lappend ungated $iterm
-        continue
     }
-    set column [nearest_column $iterm]
-    if {![dict exists $branch_nets $kind,$column]} {
-        set feed_net [[[dict get $trunk $feed] findITerm Y] getNet]
-        dict set branch_nets $kind,$column [tap_branch $column ${kind}_$column $offset $feed_net]
+}
+
+# A column's crosspoint gate buffer stands on its branch's middle line at the mean x of its gates, held
+# between the branch's two taps, where the branch wire already runs. Beside the tap, slices 0 and 1's
+# gates lay 60 to 110 um east of it, and their registers ended 20 ps after the others'.
+set branch_nets {}
+dict for {column iterms} $gate_sinks {
+    set side [expr {$column < 2 ? "west" : "east"}]
+    set first [expr {$column < 2 ? 0 : 2}]
+    set low [dict get $trunk_sites tap_$first x]
+    set high [dict get $trunk_sites tap_[expr {$first + 1}] x]
+    set x [mean [lmap iterm $iterms {ord::dbu_to_microns [[[$iterm getInst] getBBox] xCenter]}]]
+    set x [expr {min(max($x, $low), $high)}]
+    set feed_net [[[dict get $trunk branch_$side] findITerm Y] getNet]
+    set net [tap_branch $column gates_$column -2.16 $feed_net BUFx12f_ASAP7_75t_L $x]
+    dict set branch_nets gates,$column $net
+    foreach iterm $iterms {
+        move_load $iterm $net
     }
-    move_load $iterm [dict get $branch_nets $kind,$column]
 }
 set sinks $ungated
 
@@ -261,9 +274,61 @@ foreach inst [$block getInsts] {
 set cfg_mux [[lindex [[[$block findBTerm cfg_clk] getNet] getITerms] 0] getInst]
 lappend leaf_nets [output_net $cfg_mux]
 
-# The trees are built from the leaves up, one call for each depth of listed gates below a net, so that
-# a tree knows the delay of the gates and trees below its sinks and balances them against its
-# registers. Built in one call, the column trees ended their gated registers up to 130 ps late.
+# target
+# Every region of core_clk at the top (a calendar gate's, a column's crosspoint gates' and a column's
+# free tree) is built to the arrival of the partitions' registers: each partition clock pin's arrival on
+# the built trunk plus the partition's own tree, from its timing view at the pin's slew.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set view $port_views/kudu_port_ss.lib
+set partition_registers {}
+for {set port 0} {$port < 8} {incr port} {
+    set pin [get_pins u_port_$port/core_clk]
+    lappend partition_registers [expr {[clock_arrival $pin core_clk ss] + [internal_latency $view core_clk [get_property $pin slew_max]]}]
+}
+set target [mean $partition_registers]
+
+set regions [dict create]
+for {set slice 0} {$slice < 8} {incr slice} {
+    dict set regions calendar_$slice [dict get $gates calendar_$slice]
+}
+for {set column 0} {$column < 4} {incr column} {
+    dict set regions gates_$column [driver [dict get $branch_nets gates,$column]]
+}
+for {set column 0} {$column < 4} {incr column} {
+    dict set regions free_$column [dict get $trunk free_$column]
+}
+set region_nets [lmap root [dict values $regions] {output_net $root}]
+
+proc median {values} {
+    set values [lsort -real $values]
+    set middle [expr {[llength $values] / 2}]
+    if {[llength $values] % 2} {
+        return [lindex $values $middle]
+    }
+    expr {([lindex $values [expr {$middle - 1}]] + [lindex $values $middle]) / 2}
+}
+
+proc region_arrivals {root {scene ss}} {
+    lmap pin [registers_below [output_net $root]] {clock_arrival $pin core_clk $scene}
+}
+
+# clock cells from a region's root to its deepest register, local gates included
+proc region_depth {net} {
+    set deepest 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_clock_buffer $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+            set deepest [expr {max($deepest, 1 + [region_depth [output_net $inst]])}]
+        }
+    }
+    return $deepest
+}
+
+# The trees are built from the leaves up, one depth of listed gates below a net at a time, so that a
+# tree knows the delay of the gates and trees below its sinks and balances them against its registers.
+# Built in one call, the column trees ended their gated registers up to 130 ps late.
 proc gate_depth {net} {
     global leaf_nets
     set depth 0
@@ -280,9 +345,107 @@ set by_depth [dict create]
 foreach net $leaf_nets {
     dict lappend by_depth [gate_depth $net] $net
 }
+
+# Each region's tree is built in a call of its own. Built together, the builder's trees of one region
+# took up room and wires that another then had to go round, so which calendar ended 20 to 30 ps late
+# changed with the order and the set of nets in the call. A region passes when its median register
+# ends by the target, its last by the target and half the standard skew bound, and its depth is within
+# the bound. One that fails is built once more with the strong cells only and a tighter skew. The first
+# build that passes is kept, else the one within the depth bound, else the earlier. Six cells is the
+# deepest tree that can fit the 148 ps below a calendar gate's own delay at 22 ps a level.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set region_builds [dict create \
+    standard [list $clock_buffers BUFx12f_ASAP7_75t_L 40] \
+    strong [list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} BUFx16f_ASAP7_75t_L 20]]
+set depth_bound 6
+set late_bound 20.0
+set region_trees [dict create]
+
+# buffers of a region's own tree, down to its registers and local gates
+proc region_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_clock_buffer $inst]} {
+            lappend found [[$inst getMaster] getName] {*}[region_buffers [output_net $inst]]
+        }
+    }
+    return $found
+}
+
+proc build_tree {name root build} {
+    global region_builds
+    set net [output_net $root]
+    lassign [dict get $region_builds $build] buffers root_cell skew
+    build_clock_tree $buffers $root_cell $skew [list [$net getName]]
+    estimate_parasitics -placement
+
+    # A second build must replace the first tree, not grow below it.
+    set allowed [concat $buffers $root_cell]
+    foreach master [region_buffers $net] {
+        if {$master ni $allowed} {
+            fail "the $build tree of $name holds $master, which that build does not use"
+        }
+    }
+    set arrivals [region_arrivals $root]
+    list [median $arrivals] [tcl::mathfunc::max {*}$arrivals] [region_depth $net]
+}
+
+proc passes {figures} {
+    global target depth_bound late_bound
+    lassign $figures late last depth
+    expr {$late <= $target && $last <= $target + $late_bound && $depth <= $depth_bound}
+}
+
+proc build_region {name root} {
+    global depth_bound
+    set tried {}
+    foreach build {standard strong} {
+        set figures [build_tree $name $root $build]
+        dict set tried $build $figures
+        if {[passes $figures]} {
+            break
+        }
+    }
+    if {[passes $figures]} {
+        set kept $build
+    } else {
+        set order [lsort -stride 2 -index 1 -command {apply {{a b} {
+            global depth_bound
+            lassign $a late_a last_a depth_a
+            lassign $b late_b last_b depth_b
+            set deep_a [expr {$depth_a > $depth_bound}]
+            set deep_b [expr {$depth_b > $depth_bound}]
+            if {$deep_a != $deep_b} {
+                return [expr {$deep_a - $deep_b}]
+            }
+            expr {$late_a < $late_b ? -1 : $late_a > $late_b}
+        }}} $tried]
+        set kept [lindex $order 0]
+        if {$kept ne "strong"} {
+            dict set tried again [build_tree $name $root $kept]
+        }
+    }
+    global region_trees
+    dict set region_trees $name [list $kept $tried]
+}
+
 foreach depth [lsort -integer [dict keys $by_depth]] {
-    build_clock_tree $clock_buffers BUFx12f_ASAP7_75t_L 40 [lmap net [dict get $by_depth $depth] {$net getName}]
+    set plain {}
+    foreach net [dict get $by_depth $depth] {
+        if {$net ni $region_nets} {
+            lappend plain [$net getName]
+        }
+    }
+    if {[llength $plain]} {
+        build_clock_tree {*}[dict get $region_builds standard] $plain
+    }
+    dict for {name root} $regions {
+        if {[output_net $root] in [dict get $by_depth $depth]} {
+            build_region $name $root
+        }
+    }
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -347,86 +510,107 @@ dict for {slice iterm} $ram_clocks {
 estimate_parasitics -placement
 
 # balance
-# The partitions' registers are the reference: each partition clock pin's arrival plus the partition's
-# own tree, from its timing view at the pin's slew. A top tree that ends earlier gets buffers ahead of
-# its registers, after its root cell, so that the regional gates keep their early clock. One that ends
-# later is reported.
-set view $port_views/kudu_port_ss.lib
-set partition_registers {}
-for {set port 0} {$port < 8} {incr port} {
-    set pin [get_pins u_port_$port/core_clk]
-    lappend partition_registers [expr {[clock_arrival $pin core_clk ss] + [internal_latency $view core_clk [get_property $pin slew_max]]}]
+# A region that ends before its target gets buffers ahead of its registers, after its root cell, so
+# that the regional gates keep their early clock. The delay buffers stand at the far end of the root's
+# wire, beside the tree's first buffer, so that the root cell drives the wire. A BUFx2 adds 25 to 30 ps
+# at SS. The first round adds half the buffers that a step of 30 ps asks for, and later rounds go by the
+# step measured. The last buffer is then sized up, or taken out again, where that brings the median
+# nearer the target, or moved beside the root so that it drives the wire, since one buffer more or less
+# can miss the target by 15 ps.
+set delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+proc tree_median {root clock} {
+    median [lmap pin [registers_below [output_net $root]] {clock_arrival $pin $clock ss}]
 }
-set target [mean $partition_registers]
-set delay_cell BUFx2_ASAP7_75t_R
-set tree_roots [dict create]
-for {set column 0} {$column < 4} {incr column} {
-    dict set tree_roots free_$column [dict get $trunk free_$column]
-}
-for {set slice 0} {$slice < 8} {incr slice} {
-    dict set tree_roots calendar_$slice [dict get $gates calendar_$slice]
-}
-foreach {key net} $branch_nets {
-    lassign [split $key ,] kind column
-    if {$kind eq "gates"} {
-        dict set tree_roots gates_$column [driver $net]
+
+proc add_delay {root} {
+    global delay_cells
+    set net [output_net $root]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+        }
     }
+    unset_dont_touch [$root getName]
+    set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [$net getName] -buffer_name clock_delay \
+        -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]]
+    set_dont_touch [$root getName]
+    return [get_name $buffer]
 }
 
-proc tree_mean {root clock} {
-    mean [lmap pin [registers_below [output_net $root]] {clock_arrival $pin $clock ss}]
-}
-
-# The delay buffers stand at the far end of the root's wire, beside the tree's first buffer, so that
-# the root cell drives the wire. Each adds 25 to 30 ps at SS. The first round adds half the buffers
-# that a step of 30 ps asks for, and later rounds go by the step measured. Buffers are added while a
-# tree ends half a step or more before its target.
 proc delay_tree {root clock target} {
-    global delay_cell
+    global delay_cells
     set step 30.0
-    set added 0
+    set added {}
     for {set round 0} {$round < 6} {incr round} {
-        set before [tree_mean $root $clock]
+        set before [tree_median $root $clock]
         set count [expr {int(round(($target - $before) / $step))}]
         if {$count < 1} break
         if {$round == 0} {
             set count [expr {max(1, $count / 2)}]
         }
-        unset_dont_touch [$root getName]
         for {set index 0} {$index < $count} {incr index} {
-            set net [output_net $root]
-            foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal]} {
-                    set box [[$iterm getInst] getBBox]
-                }
-            }
-            insert_buffer -buffer_cell $delay_cell -net [$net getName] -buffer_name clock_delay \
-                -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+            lappend added [add_delay $root]
         }
-        set_dont_touch [$root getName]
-        incr added $count
         estimate_parasitics -placement
-        set step [expr {max(5.0, ([tree_mean $root $clock] - $before) / $count)}]
+        set step [expr {max(5.0, ([tree_median $root $clock] - $before) / $count)}]
     }
-    return $added
+
+    # trim
+    set miss [expr {[tree_median $root $clock] - $target}]
+    set fresh 0
+    if {abs($miss) < 3.0 || ($miss > 0 && ![llength $added])} {
+        return [llength $added]
+    }
+    if {$miss < 0} {
+        lappend added [add_delay $root]
+        set fresh 1
+        estimate_parasitics -placement
+    }
+    set last [lindex $added end]
+    set inst [[ord::get_db_block] findInst $last]
+    set far [$inst getLocation]
+    set near [[$root getBBox] xMin]
+    set near [list $near [[$root getBBox] yMin]]
+    set best [list [lindex $delay_cells 0] $far [expr {abs([tree_median $root $clock] - $target)}]]
+    foreach cell $delay_cells {
+        replace_cell $last $cell
+        foreach place [list $far $near] {
+            $inst setLocation {*}$place
+            estimate_parasitics -placement
+            set error [expr {abs([tree_median $root $clock] - $target)}]
+            if {$error < [lindex $best 2]} {
+                set best [list $cell $place $error]
+            }
+        }
+    }
+    replace_cell $last [lindex $best 0]
+    $inst setLocation {*}[lindex $best 1]
+    estimate_parasitics -placement
+    if {$fresh && abs($miss) < [lindex $best 2]} {
+        remove_buffers $last
+        set added [lrange $added 0 end-1]
+        estimate_parasitics -placement
+    }
+    return [llength $added]
 }
 
 set balance {}
-dict for {name root} $tree_roots {
-    set before [tree_mean $root core_clk]
+dict for {name root} $regions {
+    set before [tree_median $root core_clk]
     set added [delay_tree $root core_clk $target]
-    lappend balance [format "%-34s %8.1f %8.1f %8d" $name $before [tree_mean $root core_clk] $added]
+    lappend balance [format "%-34s %8.1f %8.1f %8d" $name $before [tree_median $root core_clk] $added]
 }
 
 # cfg_clk
 # Its registers are balanced to the core_clk registers of the top, with which they exchange data.
 set core_registers {}
-dict for {name root} $tree_roots {
+dict for {name root} $regions {
     lappend core_registers {*}[lmap pin [registers_below [output_net $root]] {clock_arrival $pin core_clk ss}]
 }
-set before [tree_mean $cfg_mux cfg_clk]
-set added [delay_tree $cfg_mux cfg_clk [mean $core_registers]]
-lappend balance [format "%-34s %8.1f %8.1f %8d" cfg_clk $before [tree_mean $cfg_mux cfg_clk] $added]
+set before [tree_median $cfg_mux cfg_clk]
+set added [delay_tree $cfg_mux cfg_clk [median $core_registers]]
+lappend balance [format "%-34s %8.1f %8.1f %8d" cfg_clk $before [tree_median $cfg_mux cfg_clk] $added]
 
 # port budgets
 # The constraints are read again with the tree standing, so that port delays follow its mean arrival.
@@ -437,7 +621,7 @@ estimate_parasitics -placement
 
 # repair
 # Hold is repaired with scan_en free, so that shift paths get their buffers too.
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
 set_case_analysis 0 [get_ports scan_en]
@@ -481,13 +665,22 @@ foreach inst [$block getInsts] {
     }
 }
 set lines [list "cells added [expr {[llength [$block getInsts]] - $cells_before}]: [join [lmap {kind count} $counts {string cat "$count $kind"}] {, }]" ""]
-lappend lines [format "%-34s %8s %8s %8s" "balance at ss (ps)" before after buffers] {*}$balance
+lappend lines [format "%-34s %8.1f" "target at ss (ps)" $target] ""
+lappend lines [format "%-34s %8s %8s %8s %8s" "region trees at ss (ps)" build median last depth]
+dict for {name record} $region_trees {
+    lassign $record kept tried
+    dict for {attempt figures} $tried {
+        lappend lines [format "%-34s %8s %8.1f %8.1f %8d" $name $attempt {*}$figures]
+    }
+    lappend lines [format "%-34s %8s" $name "kept $kept"]
+}
+lappend lines "" [format "%-34s %8s %8s %8s" "balance at ss (ps)" before after buffers] {*}$balance
 foreach scene {ss ff} {
     set view $port_views/kudu_port_$scene.lib
     set slew [expr {$scene eq "ss" ? "slew_max" : "slew_min"}]
     set rows {}
     set top {}
-    dict for {name root} $tree_roots {
+    dict for {name root} $regions {
         set arrivals [lmap pin [registers_below [output_net $root]] {clock_arrival $pin core_clk $scene}]
         lappend rows [format "%-34s %s" "$name registers" [spread $arrivals]]
         lappend top {*}$arrivals

@@ -23,7 +23,7 @@ report_core_clock $build/groute_core_clock.rpt "core_clk at global route" {ss ss
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
 set_case_analysis 0 [get_ports scan_en]
@@ -35,7 +35,7 @@ report_clock_slack $clocks $build/groute_slack.rpt
 # detailed route and repair on extracted wires
 detailed_route -output_drc $build/route_drc.rpt
 with_hold_cells {
-    repair_routed $platform/rcx_patterns.rules $hold_margin $build/route_drc.rpt
+    repair_routed $platform/rcx_patterns.rules $hold_margin $build/route_drc.rpt 1 $setup_margin
 }
 check_supplies {VDD VSS}
 save_stage $build route

@@ -49,6 +49,7 @@ proc target {name} {
     fail "$::env(TARGETS) has no $name"
 }
 set window [target clock.pin_window_ps]
+set region_window [target clock.region_window_ps]
 set judged [expr {$corner eq [target clock.judged_corner]}]
 
 set database $build/$stage.odb
@@ -494,6 +495,7 @@ lappend lines "egress ports on registers without a gate: $ungated_ports"
 set view $port_views/kudu_port_[string tolower $corner].lib
 lappend lines "" [format "%-24s %9s %9s %9s %9s %9s %9s %9s" "partition clock pins" "plan ps" "wire um" early late mid "from plan" registers]
 set pins {}
+set partition_registers {}
 for {set port 0} {$port < 8} {incr port} {
     set iterm [[$block findInst u_port_$port] findITerm core_clk]
     lassign [figures $iterm] wire early late mid
@@ -501,6 +503,49 @@ for {set port 0} {$port < 8} {incr port} {
     set inside [internal_latency $view core_clk [get_property [get_pins u_port_$port/core_clk] slew_max]]
     lappend lines [format "%-24s %9.1f %9.1f %9.1f %9.1f %9.1f %+9.1f %9.1f" u_port_$port/core_clk $plan_ps $wire \
         $early $late $mid [expr {$mid - $plan_ps}] [expr {$mid + $inside}]]
+    lappend partition_registers [expr {$mid + $inside}]
+}
+
+# regions of the top's own trees
+# Each region's target is the mean arrival of the partitions' registers above. The root is the
+# region's calendar gate, its column's crosspoint gate buffer or its column's free buffer, timed at its
+# clock pin, and the leaves are every register below it, through buffers and local gates.
+set region_target [expr {[tcl::mathop::+ 0.0 {*}$partition_registers] / 8}]
+set regions {}
+for {set slice 0} {$slice < 8} {incr slice} {
+    lappend regions calendar_$slice [[dict get $gates calendar_$slice] findITerm CLK]
+}
+foreach kind {gates free} {
+    for {set column 0} {$column < 4} {incr column} {
+        set inst [$block findInst [expr {$kind eq "free" ? "clock_trunk_free_$column" : "clock_gates_$column"}]]
+        if {$inst eq "NULL"} {
+            fail "no root of region ${kind}_$column"
+        }
+        lappend regions ${kind}_$column [$inst findITerm A]
+    }
+}
+proc leaf_figures {net} {
+    set mids [lsort -real [lmap pin [registers_below $net] {
+        lassign [arrival_pair $pin] early late
+        expr {($early + $late) / 2}
+    }]]
+    if {![llength $mids]} {
+        fail "no registers below [$net getName]"
+    }
+    set count [llength $mids]
+    set middle [expr {$count / 2}]
+    set median [expr {$count % 2 ? [lindex $mids $middle] : ([lindex $mids [expr {$middle - 1}]] + [lindex $mids $middle]) / 2}]
+    list $count [lindex $mids 0] $median [lindex $mids end]
+}
+lappend lines "" [format "regions against the partitions' registers at %.1f ps (target)" $region_target]
+lappend lines [format "%-14s %9s %9s %9s %9s %9s %9s %9s" region registers root min median max "median-t" "max-t"]
+set region_offsets {}
+foreach {name iterm} $regions {
+    lassign [arrival_pair [get_pins [term_name $iterm]]] early late
+    lassign [leaf_figures [output_net [$iterm getInst]]] count low median high
+    lappend lines [format "%-14s %9d %9.1f %9.1f %9.1f %9.1f %+9.1f %+9.1f" $name $count [expr {($early + $late) / 2}] \
+        $low $median $high [expr {$median - $region_target}] [expr {$high - $region_target}]]
+    lappend region_offsets $name [expr {$median - $region_target}]
 }
 
 # verdicts
@@ -523,6 +568,14 @@ set farthest [tcl::mathfunc::max {*}[lmap pin $pins {expr {abs($pin - $plan_ps)}
 lappend lines "" [format "partition pins: %.1f to %.1f ps against the plan's %.1f ps" $low $high $plan_ps]
 lappend lines [verdict "partition clock pins, farthest pin from the plan" $farthest $window]
 lappend lines [verdict "partition clock pins, spread between pins" [expr {$high - $low}] $window]
+set farthest_region ""
+dict for {name offset} $region_offsets {
+    if {$farthest_region eq "" || abs($offset) > abs([dict get $region_offsets $farthest_region])} {
+        set farthest_region $name
+    }
+}
+lappend lines [verdict "top regions, farthest median from the target ($farthest_region)" \
+    [expr {abs([dict get $region_offsets $farthest_region])}] $region_window]
 
 # gating share
 # The share is counted over both levels by the project's netlist check, on a netlist written here from
