@@ -97,7 +97,8 @@ build/%/eco.odb: build/%/eco.stamp
 	$(call run_layout,$*,eco)
 
 build/%/trim.stamp: build/%/eco.odb tools-always
-	$(call content_stamp,$< $(LAYOUT_LIBRARY) flow/$*/setup.tcl flow/hold_trim.tcl flow/$*/trim.tcl constraints/$*.func.sdc constraints/$*.shift.sdc,$(LAYPNR) -version)
+	$(call content_stamp,$< $(LAYOUT_LIBRARY) flow/$*/setup.tcl flow/hold_trim.tcl flow/$*/trim.tcl flow/extract.tcl \
+		constraints/$*.func.sdc constraints/$*.shift.sdc,$(LAYPNR) -version; $(OPENROAD) -version)
 
 build/%/trim.odb: build/%/trim.stamp
 	$(call run_layout,$*,trim)
