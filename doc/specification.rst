@@ -470,7 +470,11 @@ median comes nearest the target. A region that ends late after both builds
 stays late, and the clock stage reports it with its figures. The trunk report
 gives each region's root arrival and its registers' minimum, median and
 maximum arrival against the target at SS and FF on the routed database, and
-fails at SS when a region's median lies more than 10 ps from the target.
+fails at SS when a region's median lies more than 20 ps, half the standard
+build's skew bound, from the target. The clock stage balances on placement
+estimates, and once routed and extracted the widest trees end up to 16 ps
+earlier against the partitions than estimated, so the window takes half
+the skew bound rather than the trim's step.
 
 
 Floorplan

@@ -4,7 +4,11 @@ set build $::env(BLOCK_BUILD)
 foreach lef $::env(EXTRACT_LEFS) {
     read_lef $lef
 }
-read_def $build/final.def
+set name final
+if {[info exists ::env(EXTRACT_NAME)]} {
+    set name $::env(EXTRACT_NAME)
+}
+read_def $build/$name.def
 
 # via resistance
 # The technology LEF gives the cuts no resistance, and the extraction takes it from there alone. Each
@@ -25,4 +29,4 @@ if {!$vias} {
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+write_spef $build/$name.spef

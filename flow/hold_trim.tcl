@@ -342,7 +342,7 @@ proc reroute_nets {nets drc_report} {
     if {$markers} {
         fail "$markers routing violations after the trim, see $drc_report"
     }
-    extract_for_timing $::platform/rcx_patterns.rules
+    read_signoff_parasitics trim_round $::trim_lefs
 }
 
 # checks

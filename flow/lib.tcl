@@ -527,3 +527,17 @@ proc save_stage {directory stage} {
     write_db $directory/$stage.odb
     write_def $directory/$stage.def
 }
+
+# parasitics as the sign-off extracts them
+# The layout tool's own extraction reads hold up to 4.4 ps better than the sign-off's on some routed
+# paths, so a stage that removes hold cells times them on OpenROAD's extraction of its own layout.
+proc read_signoff_parasitics {name lefs} {
+    global build
+    write_def $build/$name.def
+    set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+    if {[catch {exec env FLOW_HOME=$::env(FLOW_HOME) BLOCK_BUILD=$build EXTRACT_LEFS=$lefs EXTRACT_NAME=$name \
+            $openroad -no_splash -no_init -exit flow/extract.tcl > $build/$name.extract.log 2>@1} message]} {
+        fail "extraction of $name failed, see $build/$name.extract.log: $message"
+    }
+    read_spef $build/$name.spef
+}

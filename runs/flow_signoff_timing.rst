@@ -67,7 +67,10 @@ platform's rules and with each cut's resistance taken from ``setRC.tcl``, and wr
 ``final.odb`` on it in one session a corner, setup at SS and hold at FF, and reads the parasitics ahead
 of the constraints, as the sign-off does, so that each port budget takes its reference register from
 extracted arrivals. The route and ECO stages are unchanged: their repair extracts with the router's own
-engine inside each round, and must see SS and FF together to repair hold without breaking setup.
+engine inside each round, and must see SS and FF together to repair hold without breaking setup. The
+trim stage, which removes hold cells on the routed database, later took the same OpenROAD extraction for
+its own timing, after it had removed cells whose hold the router's extraction read up to 4.4 ps better
+than the sign-off (``runs/hold_trim.rst``).
 
 ============================  ==============  =================  =================  =================
 Level, check                  Sign-off worst  Flow before        Flow after         After, 50 ends
@@ -104,5 +107,6 @@ The TT corner, hold at SS, setup in shift mode and input ports were not compared
 beyond the 50 of each check, except for the scan of every endpoint that found the FF arcs dropped with
 both corners loaded. No path through the SRAM is among the 150, so its 10% derate was not compared
 separately. The repair rounds of the route and ECO stages still read setup 8 to 10 ps under the
-sign-off, and output ports up to 36 ps under it (``xbar_desc[46]`` at 80.12 against 116.43 ps). They repair more than the sign-off asks for, which
-costs area and cannot cost slack. The sign-off was not run again, since the layout did not change.
+sign-off, and output ports up to 36 ps under it (``xbar_desc[46]`` at 80.12 against 116.43 ps). They
+repair more than the sign-off asks for, which costs area and cannot cost slack. Their hold figures were
+compared only on the 50 worst ends of this layout, where they agree within 1.6 ps. The sign-off was not run again, since the layout did not change.

@@ -13,7 +13,8 @@ and the final stage, which reads ``trim.odb`` (``flow/hold_trim.tcl``, ``flow/ku
 ``flow/kudu_edf/trim.tcl``). It loads both modes, each at SS and FF, as scenes of one session: functional
 mode from ``constraints/LEVEL.func.sdc`` and shift mode from ``constraints/LEVEL.shift.sdc``. The partition
 has a third mode, shift with ``pipe_clk`` 40 ps late, for the far end of the shift ECO's window. All scenes
-are timed on the wires of one extraction.
+are timed on the wires of one extraction, OpenROAD's of the stage's own layout, as the sign-off extracts it
+(see Extraction below).
 
 For each hold cell (an instance named ``hold<N>`` whose cell is a buffer) and each scene, the stage takes
 the worst hold slack through the cell's output (S) and the delay from the driver ahead of its input wire
@@ -146,13 +147,32 @@ route and by 8.7 ps in the flow at the trim's input, on crosspoint heads to merg
 6, and the stage kept that slack (``trim_slack.rpt``, setup in and out at SS both -8.71 ps). Sign-off reads
 that top 9 ps better than the flow, as it read the release 10 ps better.
 
+Extraction
+----------
+
+The tables above come from the stage's first version, which timed on the layout tool's own extraction.
+On it the top's worst hold at sign-off, 2.9 ps at FF, ran from ``u_regfile.req_wdata[9]`` to
+``u_config_bridge.column_wdata[9]`` (``cfg_clk`` to ``core_clk``), where the stage had read at least
+5.0 ps. The same happened on the layout of ``runs/region_trees.rst`` trial K. Timed alone at FF, with
+every other input the same, its two worst hold ends read:
+
+==============================================  ==================  ==================  ==========
+End at FF (ps)                                  layout tool's       OpenROAD's          sign-off
+                                                extraction          extraction
+==============================================  ==================  ==================  ==========
+``u_config_bridge.column_wdata[30]`` D          6.92                2.54                2.71
+``u_slice_4.u_merge_arbiter.merged_desc[1]`` D  5.80                4.23                4.3
+==============================================  ==================  ==================  ==========
+
+The difference is the extraction's, as for setup in ``runs/flow_signoff_timing.rst``, and not the
+session's several scenes. The stage now writes its layout as DEF, extracts it with ``flow/extract.tcl`` in
+OpenROAD, as the final stage does, and reads that SPEF, both at its input and after each round of rerouting.
+With it the trim of the release 1.3 layout kept the 5 ps margin at sign-off (``runs/release_1.3.rst``).
+
 What was not checked
 --------------------
 
-The top's worst hold at sign-off, 2.9 ps at FF, runs from ``u_regfile.req_wdata[9]`` to
-``u_config_bridge.column_wdata[9]`` (``cfg_clk`` to ``core_clk``). The flow reads at least 5.0 ps in the
-stage and 6.75 ps at the final stage, so on these crossings the flow's timing is about 2 ps kinder than
-sign-off's, and the 5 ps margin is not kept there at sign-off. The cause was not found. No whole sign-off
+No whole sign-off
 was run, nor the own checks (scan shift, four-state, flat timing, trunk report). The top's sign-off figures with the
 trim alone, on release 1.2's top, were not measured, since that top belongs to the partition's old views.
 On that top the first version of the stage, without the nearness rule, lost up to 0.7 ps of setup on slice

@@ -260,3 +260,12 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - n/a
      - n/a
      - 2,275 hold cells, 1,384 removed of 3,659
+   * - `region_trees <region_trees.rst>`_
+     - kudu_edf
+     - GDS, slack sign-off check (trials K and L)
+     - +46.7 and +74.5 (sign-off, SS; +11.7 in release 1.2)
+     - 0
+     - +2.7 and +6.8 (FF)
+     - n/a
+     - n/a
+     - 1,140 and 1,147 hold cells (3,148 in release 1.2)

@@ -26,7 +26,10 @@ foreach mode {shift shift_late} {
 }
 set_clock_latency -source 40 [get_ports pipe_clk]
 set_mode func
-extract_for_timing $platform/rcx_patterns.rules
+set trim_lefs [concat [lmap name {asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a} {
+    string cat $platform/lef/ $name .lef
+}]]
+read_signoff_parasitics trim_input $trim_lefs
 
 trim_hold_cells $scenes $hold_margin
 check_supplies {VDD VSS}
