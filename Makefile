@@ -139,6 +139,11 @@ check-feed-points-kudu_edf: build/kudu_edf/floorplan.odb
 	@cmp -s build/kudu_edf/feed_points.toml signoff/kudu_edf.feed_points.toml \
 		|| { echo "signoff/kudu_edf.feed_points.toml differs from the floorplan's feed points: run make feed-points-kudu_edf"; exit 1; }
 
+# scan wire of each placed level, between consecutive scan flops of every chain
+.PHONY: scan-wire
+scan-wire: build/kudu_port/place.odb build/kudu_edf/place.odb
+	@for level in kudu_port kudu_edf; do printf '%-10s ' $$level; $(PYTHON) scripts/scan_wire.py --def build/$$level/place.def || exit 1; done
+
 # where each level's hold buffers sit, by the source and endpoint of each chain, from the sign-off netlists;
 # the report fails on a netlist without hold buffers, on an undriven net and on an unknown cell
 HOLD_OUT ?= build/targets

@@ -357,7 +357,9 @@ proc walk_node {tree node ordered_name point_name} {
         set group [lindex $groups $best]
         set groups [lreplace $groups $best $best]
         if {[lindex $group 0] eq "flops"} {
+            set entry $point
             set remaining [lindex $group 1]
+            set run {}
             while {[llength $remaining]} {
                 set nearest 0
                 set nearest_distance inf
@@ -370,13 +372,49 @@ proc walk_node {tree node ordered_name point_name} {
                 }
                 set inst [lindex $remaining $nearest]
                 set remaining [lreplace $remaining $nearest $nearest]
-                lappend ordered $inst
+                lappend run $inst
                 set point [$inst getLocation]
             }
+            set run [shorten_run $run $entry]
+            lappend ordered {*}$run
+            set point [[lindex $run end] getLocation]
         } else {
             walk_node $tree [lindex $group 1] ordered point
         }
     }
+}
+
+# The nearest-first order of a gate's own flops is shortened by reversing stretches of it (2-opt), from
+# the fixed point where the chain enters the group to a free last flop. Nearest-first alone left the top's
+# chains 63.0 mm long.
+proc shorten_run {insts entry} {
+    set count [llength $insts]
+    if {$count < 3 || $count > 600} {
+        return $insts
+    }
+    set points [lmap inst $insts {$inst getLocation}]
+    for {set pass 0} {$pass < 6} {incr pass} {
+        set changed 0
+        for {set first 0} {$first < $count - 1} {incr first} {
+            set before [expr {$first ? [lindex $points [expr {$first - 1}]] : $entry}]
+            for {set last [expr {$first + 1}]} {$last < $count} {incr last} {
+                set old [distance $before [lindex $points $first]]
+                set new [distance $before [lindex $points $last]]
+                if {$last + 1 < $count} {
+                    set after [lindex $points [expr {$last + 1}]]
+                    set old [expr {$old + [distance [lindex $points $last] $after]}]
+                    set new [expr {$new + [distance [lindex $points $first] $after]}]
+                }
+                if {$new < $old} {
+                    set points [lreplace $points $first $last {*}[lreverse [lrange $points $first $last]]]
+                    set insts [lreplace $insts $first $last {*}[lreverse [lrange $insts $first $last]]]
+                    set changed 1
+                }
+            }
+        }
+        if {!$changed} break
+    }
+    return $insts
 }
 
 proc subtree_flops {tree node} {
