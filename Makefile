@@ -151,10 +151,19 @@ HOLD_LIBERTY = $(TARGET_LIBERTY)
 hold_report = $(PYTHON) scripts/hold_buffers.py --level top --netlist $(1) --block $(2) --liberty $(HOLD_LIBERTY)
 hold_port_report = $(PYTHON) scripts/hold_buffers.py --level partition --netlist $(1) --liberty $(HOLD_LIBERTY)
 HOLD_PORT_CASE := tests/cases/hold_buffers_port.v
-.PHONY: hold-buffers-kudu_edf hold-buffers-kudu_port hold-buffers-fails
+.PHONY: hold-buffers-kudu_edf hold-buffers-crosspoint hold-buffers-kudu_port hold-buffers-fails
 hold-buffers-kudu_edf:
 	@mkdir -p $(HOLD_OUT); set -o pipefail; \
 	$(call hold_report,$(TOP_NETLIST),$(PORT_NETLIST)) | tee $(HOLD_OUT)/hold_buffers.rpt
+
+# the class that release 1.2 left at 696 cells: chains from logic into merge registers and from
+# crosspoint heads into logic
+hold-buffers-crosspoint:
+	@mkdir -p $(HOLD_OUT); set -o pipefail; \
+	$(call hold_report,$(TOP_NETLIST),$(PORT_NETLIST)) --cells $(HOLD_OUT)/hold_cells_kudu_edf.tsv > /dev/null
+	@awk -F'\t' '($$2 == "top logic -> top flop D" && $$4 ~ /u_merge_arbiter\./) || \
+		($$2 == "top flop -> top logic" && $$3 ~ /g_crosspoint.*u_crosspoint\.head/) {count++} \
+		END {printf "crosspoint heads to merge registers: %d hold buffers\n", count}' $(HOLD_OUT)/hold_cells_kudu_edf.tsv
 
 hold-buffers-kudu_port:
 	@mkdir -p $(HOLD_OUT); set -o pipefail; \

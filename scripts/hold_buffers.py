@@ -183,6 +183,27 @@ class Level:
             hops[(buffered, relation)] += 1
         return hops
 
+    def source_name(self, net, trail=0):
+        """The instance or port behind a net, past buffers and inverters, as the source class finds it."""
+        name, pin = self.driver(net)
+        if name == "port":
+            return pin
+        if name == "assign":
+            return "constant" if pin == CONSTANT else self.source_name(pin, trail + 1)
+        if self.kind(name) in ("buffer", "inverter") and trail < TRAIL:
+            return self.source_name(self.single(name, "input"), trail + 1)
+        return name
+
+    def endpoint_names(self, net, trail=0):
+        """The instances or ports that a net reaches, past buffers and inverters."""
+        found = set()
+        for name, pin in self.loads.get(net, []):
+            if name != "port" and self.kind(name) in ("buffer", "inverter") and trail < TRAIL:
+                found |= self.endpoint_names(self.single(name, "output"), trail + 1)
+            else:
+                found.add(pin if name == "port" else name)
+        return found
+
     def endpoints(self, net, trail=0):
         found = set()
         for name, pin in self.loads.get(net, []):
@@ -214,7 +235,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--module", help="the level's module, kudu_edf or kudu_port unless given")
     parser.add_argument("--block-name", default="kudu_port")
-    parser.add_argument("--cells", help="file that gets each hold buffer's name and class, one a line")
+    parser.add_argument("--cells", help="file that gets each hold buffer's name, class, source and endpoints, one a line")
     arguments = parser.parse_args()
     if arguments.level == "top" and not arguments.block:
         parser.error("the top needs --block")
@@ -247,6 +268,7 @@ def main():
         for head in heads:
             members = [head]
             endpoints = set()
+            names = set()
             queue = [level.single(head, "output")]
             while queue:
                 net = queue.pop()
@@ -256,11 +278,17 @@ def main():
                         queue.append(level.single(name, "output"))
                     else:
                         endpoints |= level.load_endpoints(name, pin)
+                        if name == "port" or level.kind(name) not in ("buffer", "inverter"):
+                            names.add(pin if name == "port" else name)
+                        else:
+                            names |= level.endpoint_names(level.single(name, "output"))
             source = level.source(level.single(head, "input"))
             classes = {found for found, _ in endpoints}
             endpoint = classes.pop() if len(classes) == 1 else "several" if classes else "no load"
             counts[(source, endpoint)] += len(members)
-            classed += [(name, f"{source} -> {endpoint}") for name in members]
+            ends = " ".join(sorted(names))
+            origin = level.source_name(level.single(head, "input"))
+            classed += [(name, f"{source} -> {endpoint}\t{origin}\t{ends}") for name in members]
             chains[(source, endpoint)] += 1
             sizes[len(members)] += 1
             clocks = {clock for _, clock in endpoints if clock}
