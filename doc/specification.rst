@@ -624,9 +624,10 @@ The gate groups of a clock are cut into equal chains by the groups' centres,
 so chain lengths differ by at most the remainder of that division (15 flops
 at the top). Each chain is walked from its scan input down the gate tree, and
 at each level the nearest gate group or flop not yet taken comes next. A
-gate's own flops are then reordered by reversing stretches of that order
-(2-opt) from the point where the chain enters them, which shortens the top's
-scan wire from 63.0 to 58.8 mm on the same placement. Only
+gate's own flops at the top are then reordered by reversing stretches of that
+order (2-opt) from the point where the chain enters them, which shortens the
+top's scan wire from 63.0 to 58.8 mm on the same placement. The partition
+keeps the nearest-first order. Only
 the joins between groups, about 1,000 at each level, cross from one gate's
 tree to another's.
 

@@ -180,7 +180,7 @@ proc remove_dead_driver {net} {
 # ports on the west edge. Each strip is walked from its scan input down the gate tree: the flops behind
 # one gate stay together, and at every level the nearest gate or flop not yet taken comes next. A chain
 # never ends on the first stage of a synchronizer, since capture there is not defined.
-proc stitch_scan_chains {scan_pattern chains {strips vertical}} {
+proc stitch_scan_chains {scan_pattern chains {strips vertical} {shorten 0}} {
     set block [ord::get_db_block]
     set flops {}
     set gates {}
@@ -221,7 +221,7 @@ proc stitch_scan_chains {scan_pattern chains {strips vertical}} {
                 fail "no scan port for chain $index"
             }
             set box [[lindex [$input getBPins] 0] getBBox]
-            set ordered [tree_walk $part $gates [list [$box xCenter] [$box yCenter]]]
+            set ordered [tree_walk $part $gates [list [$box xCenter] [$box yCenter]] $shorten]
             set last [expr {[llength $ordered] - 1}]
             while {$last >= 0 && [first_sync_stage [lindex $ordered $last] $domains]} {
                 incr last -1
@@ -311,7 +311,7 @@ proc distance {a b} {
 
 # Below a gate, its own flops count as one group and each gate under it as another. The group with the
 # flop nearest to the current point is walked next, to its end, and then the next from there.
-proc tree_walk {insts gates start} {
+proc tree_walk {insts gates start shorten} {
     set children [dict create]
     set flops [dict create]
     foreach inst $insts {
@@ -325,11 +325,11 @@ proc tree_walk {insts gates start} {
     }
     set ordered {}
     set point $start
-    walk_node [list $children $flops] [lrange [lreverse [dict get $gates [lindex $insts 0]]] 0 0] ordered point
+    walk_node [list $children $flops] [lrange [lreverse [dict get $gates [lindex $insts 0]]] 0 0] ordered point $shorten
     return $ordered
 }
 
-proc walk_node {tree node ordered_name point_name} {
+proc walk_node {tree node ordered_name point_name shorten} {
     upvar 1 $ordered_name ordered
     upvar 1 $point_name point
     lassign $tree children flops
@@ -375,18 +375,20 @@ proc walk_node {tree node ordered_name point_name} {
                 lappend run $inst
                 set point [$inst getLocation]
             }
-            set run [shorten_run $run $entry]
+            if {$shorten} {
+                set run [shorten_run $run $entry]
+            }
             lappend ordered {*}$run
             set point [[lindex $run end] getLocation]
         } else {
-            walk_node $tree [lindex $group 1] ordered point
+            walk_node $tree [lindex $group 1] ordered point $shorten
         }
     }
 }
 
-# The nearest-first order of a gate's own flops is shortened by reversing stretches of it (2-opt), from
-# the fixed point where the chain enters the group to a free last flop. Nearest-first alone left the top's
-# chains 63.0 mm long.
+# Where asked, the nearest-first order of a gate's own flops is shortened by reversing stretches of it
+# (2-opt), from the fixed point where the chain enters the group to a free last flop. Nearest-first alone
+# left the top's chains 63.0 mm long.
 proc shorten_run {insts entry} {
     set count [llength $insts]
     if {$count < 3 || $count > 600} {

@@ -7,7 +7,9 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 global_placement -timing_driven -routability_driven -density 0.5
-stitch_scan_chains SDFH* $scan_chains horizontal
+# The top's chains are shortened within each gate's flops. The partition keeps the nearest-first order,
+# whose 7.4 mm of chain has no target, since a new order there moved its clock tree and raised its power.
+stitch_scan_chains SDFH* $scan_chains horizontal 1
 
 # top chain ports
 # The ports of the core_clk chains keep their order along the west edge, south to north, each scan_out
