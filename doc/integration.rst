@@ -182,22 +182,22 @@ block's insertion below, measured from the port with the 5% derates.
 ======================================  ===============  ===============
 Arrival from the port (ps)              SS               FF
 ======================================  ===============  ===============
-partition ``core_clk`` pins, mid        263.0 to 270.3   170.1 to 176.2
-partition registers, late               458.3 to 467.1   288.9 to 295.6
-top registers, late                     424.2 to 472.1   265.9 to 300.0
-``pipe_clk_N`` registers, late          at most 177.7    at most 102.0
+partition ``core_clk`` pins, mid        266.6 to 273.7   172.1 to 178.5
+partition registers, late               461.4 to 470.1   290.5 to 297.8
+top registers, late                     425.0 to 474.1   263.4 to 302.9
+``pipe_clk_N`` registers, late          at most 177.8    at most 102.0
 ======================================  ===============  ===============
 
 A pin's mid arrival is the mean of its early and late arrival. The insertion
-is within the 595 ps limit with 472.1 ps at SS, and the skew across both
-levels is 47.9 ps against 100 ps. The port delays are set against the clock
+is within the 595 ps limit with 474.1 ps at SS, and the skew across both
+levels is 49.1 ps against 100 ps. The port delays are set against the clock
 at the block's registers, taken at their mean arrival, and the Liberty views
 carry each clock port's insertion as minimum and maximum clock tree paths.
 ``cfg_clk`` is balanced to the top's ``core_clk`` registers by the clock
 stage; the target scripts do not measure it separately.
 
 In shift mode the block delivers ``scan_clk`` at each partition's
-``pipe_clk`` pin 3.8 to 10.5 ps after its ``core_clk`` pin, within the 0 to
+``pipe_clk`` pin 3.5 to 10.0 ps after its ``core_clk`` pin, within the 0 to
 40 ps window for which the partition's shift hold is closed.
 
 ``cfg_clk`` must be ``core_clk`` divided by two, with every rising edge on a
@@ -299,17 +299,17 @@ specification.
 ===================  ==========================  =====================================  ===================
 Check                Corner                      Conditions                             Result
 ===================  ==========================  =====================================  ===================
-setup, both modes    SS, 0.63 V, 100 C           5% derate on cells and nets, setup     +11.7 ps top,
-                                                 uncertainty 32 ps ``core_clk``, 64 ps  +92.5 ps partition
+setup, both modes    SS, 0.63 V, 100 C           5% derate on cells and nets, setup     +63.5 ps top,
+                                                 uncertainty 32 ps ``core_clk``, 64 ps  +92.7 ps partition
                                                  ``cfg_clk``, 38.4 ps ``pipe_clk_N``,
                                                  300 ps ``scan_clk``
-hold, both modes     FF, 0.77 V, 0 C             the same derates, 8 ps uncertainty     +10.1 ps top,
-                                                                                        +12.2 ps partition
-power                TT, 0.7 V, 25 C             workload activity                      78.0 mW block
-flat, functional     SS and FF                   both levels' netlists and parasitics   setup +6.6 ps at SS,
-                                                                                        hold +10.1 ps at FF
-flat, shift          SS and FF                   as above                               hold +30.6 ps at SS,
-                                                                                        +10.1 ps at FF
+hold, both modes     FF, 0.77 V, 0 C             the same derates, 8 ps uncertainty     +5.4 ps top,
+                                                                                        +9.6 ps partition
+power                TT, 0.7 V, 25 C             workload activity                      77.75 mW block
+flat, functional     SS and FF                   both levels' netlists and parasitics   setup +60.1 ps at SS,
+                                                                                        hold +5.4 ps at FF
+flat, shift          SS and FF                   as above                               hold +27.9 ps at SS,
+                                                                                        +5.4 ps at FF
 ===================  ==========================  =====================================  ===================
 
 Slack at every corner comes from the top sign-off and the partition sign-off,
@@ -366,13 +366,11 @@ Open at hand-off
 Both levels are signed off and pass the release bars, and no item stands
 open in the block's sign-off.
 The calendar SRAM has only a typical model, so figures through it are
-estimates. The top keeps 3,148 hold buffers and each partition 369, and 552 of
+estimates. The top keeps 1,246 hold buffers and each partition 215, and 188 of
 the top's sit on scan paths. Their causes, class by class, are in
-``runs/hold_recovery.rst``.
+``runs/release_1.3.rst`` and ``runs/hold_recovery.rst``.
 
-The calendar region trees are built without a bound on their depth, and in
-this layout the calendar 3 and 5 trees end latest. At SS their last registers
-are clocked 13.9 and 16.1 ps after the partitions' mean register arrival of
-419.1 ps, while the calendar 0, 1 and 7 registers arrive about 20 ps before
-it. The ``core_clk`` skew of 47.9 ps runs from slice 7's merge registers to
-calendar 5's registers.
+The top's 16 ``core_clk`` regions are balanced to the partitions' mean register
+arrival on placement estimates. Routed, their median registers lie from 18.1 ps
+before it (the free tree of column 0) to 9.2 ps after it (the crosspoint gates
+of column 2) at SS, and the ``core_clk`` skew across both levels is 49.1 ps.

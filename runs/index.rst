@@ -269,3 +269,21 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - n/a
      - n/a
      - 1,140 and 1,147 hold cells (3,148 in release 1.2)
+   * - `release_1.3 <release_1.3.rst>`_, 5a63f9b
+     - kudu_port
+     - GDS, whole sign-off and release bars, SIGNOFF PASS
+     - +92.7 (sign-off, SS)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 3,269.6 um2 cells, 215 hold cells
+   * - `release_1.3 <release_1.3.rst>`_, 5a63f9b
+     - kudu_edf
+     - GDS, whole sign-off and release bars, SIGNOFF PASS
+     - +63.5 (sign-off, SS)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 14,157 um2 cells, 1,246 hold cells

@@ -61,6 +61,9 @@ K      J, with repair after the tree aimed at 25 ps of setup           final set
 L      K, with the trim stage on the sign-off's extraction at both     final setup +72.7 ps; 1,147 hold
        levels                                                          cells; sign-off setup +74.5 ps,
                                                                        hold +6.8 ps
+M      L, with the top's scan chains shortened within each gate's      final setup +60.1 ps; 1,246 hold
+       flops (scan wire 63.0 to 58.8 mm)                               cells; sign-off setup +63.5 ps,
+                                                                       hold +5.4 ps
 =====  ==============================================================  ==================================
 
 Trial E showed that a region built alone ends where its own placement puts it, so the clock stage now
@@ -78,40 +81,45 @@ changes upstream (here the partition's timing views after its trim stage). Trial
 25 ps, the top's setup target, which the repair reached at global route (+39.4 ps) and kept. Its sign-off
 hold of 2.7 ps, under the 5 ps margin, came from the trim stage, which judged hold on the layout tool's
 extraction (``runs/hold_trim.rst``). Trial L times the trim on the sign-off's extraction, and the trim's
-removals then also gave the top's setup 20 ps (+52.1 ps at its input, +72.7 ps at its output). Trial L is
-the layout of release 1.3.
+removals then also gave the top's setup 20 ps (+52.1 ps at its input, +72.7 ps at its output). Trial M
+changes the top's scan order only, for the scan wire target, and is the layout of release 1.3. A first
+version of it reordered the partition's chains too, which moved the partition's clock tree and raised
+its power at TT from 3.177 to 3.190 mW, over release 1.2's, so the partition keeps its order.
 
 Region table
 ------------
 
-The trunk report's region table on release 1.2's routed top and on trial L's, at SS on the layout
-tool's extraction. Each median and maximum is given against the target, the partitions' registers at
-419.1 and 420.3 ps.
+The trunk report's region table on release 1.2's routed top and on trial M's (the release), at SS on the
+layout tool's extraction. Each median and maximum is given against the target, the partitions' registers
+at 419.1 and 421.8 ps.
 
 ==========  ==================  ==================  ==================  ==================
-Region      1.2 median          1.2 maximum         L median            L maximum
+Region      1.2 median          1.2 maximum         1.3 median          1.3 maximum
 ==========  ==================  ==================  ==================  ==================
-calendar_0  -20.6               -10.5               -4.5                +5.9
-calendar_1  -21.6               -15.0               -9.8                -1.1
-calendar_2  -7.6                -1.5                +2.4                +8.7
-calendar_3  +7.4                +13.9               +1.2                +11.1
-calendar_4  -11.9               -6.7                -7.8                -2.8
-calendar_5  +8.0                +16.1               -5.4                +5.6
-calendar_6  -7.9                -4.4                -8.6                -5.5
-calendar_7  -22.0               -11.7               -9.1                +0.1
-gates_0     not built           not built           -3.0                +6.7
-gates_1     -13.8               -4.0                -11.7               -1.6
-gates_2     -15.8               -1.5                +10.5               +20.3
-gates_3     -14.1               -5.7                +2.2                +10.4
-free_0      -5.5                -1.6                -11.7               -9.0
-free_1      +10.0               +15.2               +6.1                +18.2
-free_2      -10.0               +4.8                -10.6               +1.4
-free_3      +8.2                +13.1               -9.4                -2.8
+calendar_0  -20.6               -10.5               -14.6               -7.6
+calendar_1  -21.6               -15.0               -8.0                +3.1
+calendar_2  -7.6                -1.5                -5.4                +3.0
+calendar_3  +7.4                +13.9               +0.9                +7.1
+calendar_4  -11.9               -6.7                -5.8                -0.1
+calendar_5  +8.0                +16.1               -12.6               -0.9
+calendar_6  -7.9                -4.4                -9.6                +0.1
+calendar_7  -22.0               -11.7               -9.8                -1.8
+gates_0     not built           not built           +0.0                +11.2
+gates_1     -13.8               -4.0                +0.9                +10.1
+gates_2     -15.8               -1.5                +9.2                +14.4
+gates_3     -14.1               -5.7                -0.8                +9.3
+free_0      -5.5                -1.6                -18.1               -7.5
+free_1      +10.0               +15.2               +2.6                +13.8
+free_2      -10.0               +4.8                -7.2                +9.9
+free_3      +8.2                +13.1               -13.6               -3.1
 ==========  ==================  ==================  ==================  ==================
 
-The calendars, which release 1.2 left from -22.0 to +8.0 ps, lie from -9.8 to +2.4 ps. The latest region
-is now gates_2 (+10.5 ps), whose two delay buffers at the clock stage took it 9.4 ps past the target, and the
-medians of all 16 regions span 22.2 ps against 32.0 ps. On trial K's layout calendar 0 had ended 18.3 ps
+The calendars, which release 1.2 left from -22.0 to +8.0 ps, lie from -14.6 to +0.9 ps, so no calendar
+ends late. The latest region is gates_2 (+9.2 ps), whose two delay buffers at the clock stage took it
+9.2 ps past the target, and the earliest free_0 (-18.1 ps), which its two delay buffers left 9.5 ps
+short at the clock stage, a third being the worse miss, and which routed wire then made faster than
+estimated. The medians of all 16
+regions span 27.3 ps against 32.0 ps in release 1.2. On trial K's layout calendar 0 had ended 18.3 ps
 early once routed, against 2.5 ps early on the clock stage's placement estimates. The region verdict of
 the trunk report allows 20 ps, half the standard build's skew bound.
 

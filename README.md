@@ -9,12 +9,11 @@ merge arbiters and eight SRAM calendars.
 
 ![Routed top: partitions north and south, SRAM calendars and slice logic in the middle band](runs/pictures/kudu_edf_routed.png)
 
-Both levels are **signed off**, and this is **release 1.2** (commit d1b2f35). The release run, `make signoff`
-on a clean checkout of d1b2f35 (see [runs/release_1.2.rst](runs/release_1.2.rst)), gives SIGNOFF PASS for
+Both levels are **signed off**, and this is **release 1.3** (commit 5a63f9b). The release run, `make signoff`
+on a clean checkout of 5a63f9b (see [runs/release_1.3.rst](runs/release_1.3.rst)), gives SIGNOFF PASS for
 `kudu_port` and for `kudu_edf`, every own check passes on the same two databases, and `signoff run --release`
 passes at both levels on that build. signoff/pending is empty. The figures below come from the release run
-unless a row names another. Release 1.2 changes the testbench and its build only, and its layouts equal
-release 1.1's byte for byte.
+unless a row names another.
 
 ## RTL freeze and size
 
@@ -33,31 +32,50 @@ only an inverted output. The specification gives the reasons in full.
 | Sign-off, kudu_edf | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release run, runs/excerpts/kudu_edf_signoff.txt | met |
 | Cells | 13,000 per partition, 67,000 at the top (1.5 times allowed) | 12,613 and 67,021 synthesized, 167,687 in both levels | sign-off size | met |
 | Die area | at most 6,000 um2 partition, 103,000 um2 top | 5,956 um2, 102,876 um2 | sign-off placement | met |
-| Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack | partition +92.5 ps setup, +12.2 ps hold; top +11.7 ps setup, +10.1 ps hold | sign-off slack | met |
-| Port skew at port registers | within the sign-off's bound | 34.7 ps partition, 45.9 ps top, the largest of every mode and corner | sign-off clocks | met |
-| Flat timing, both modes, SS and FF | no negative slack | functional setup +6.6 ps, hold +10.1 ps at FF; shift hold +30.6 ps at SS, +10.1 ps at FF | make targets | met |
-| core_clk insertion, skew across both levels | at most 595 ps, 100 ps | 472.1 ps, 47.9 ps at SS | make targets | met |
-| pipe_clk insertion, skew, every clock | at most 350 ps, 80 ps | 177.6 to 177.7 ps, 6.1 ps at SS | make targets | met |
-| Partition clock pins | within 30 ps of the plan and of each other | 263.0 to 270.3 ps against 250 at SS, 20.3 ps from the plan, 7.3 ps apart, on the trunk report's own extraction (23.4 and 7.9 ps on the sign-off parasitics, make targets) | make trunk-kudu_edf, runs/trunk_plan.rst | met |
+| Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack; top setup at least +25 ps in release 1.3 | partition +92.7 ps setup, +9.6 ps hold; top +63.5 ps setup, +5.4 ps hold (+11.7 and +10.1 in release 1.2) | sign-off slack | met |
+| Port skew at port registers | within the sign-off's bound | 34.7 ps partition, 54.7 ps top, the largest of every mode and corner | sign-off clocks | met |
+| Flat timing, both modes, SS and FF | no negative slack; functional setup at least +20 ps in release 1.3 | functional setup +60.1 ps (+6.6 in release 1.2), hold +5.4 ps at FF; shift hold +27.9 ps at SS, +5.4 ps at FF | make targets | met |
+| core_clk insertion, skew across both levels | at most 595 ps, 100 ps | 474.1 ps, 49.1 ps at SS | make targets | met |
+| pipe_clk insertion, skew, every clock | at most 350 ps, 80 ps | 177.6 to 177.8 ps, 6.1 ps at SS | make targets | met |
+| Partition clock pins | within 30 ps of the plan and of each other | 266.6 to 273.7 ps against 250 at SS, 23.7 ps from the plan, 7.1 ps apart, on the trunk report's own extraction (26.2 and 7.9 ps on the sign-off parasitics, make targets) | make trunk-kudu_edf, runs/trunk_plan.rst | met |
+| Top core_clk regions against the partitions' registers | median within 20 ps (release 1.3) | -18.1 ps (free_0) to +9.2 ps (gates_2); calendars -14.6 to +0.9 ps (-22.0 to +8.0 in release 1.2) | make trunk-kudu_edf, runs/region_trees.rst | met |
+| Flow's final timing against sign-off, worst path | within 3 ps, or the cause stated | top 3.4 ps, the two timers on the same parasitics; partition 1.1 ps on its worst register path | make timing-compare, runs/release_1.3.rst | cause stated |
+| Top scan wire | at most 60.3 mm (release 1.2) | 58.8 mm | make scan-wire | met |
 | Gated core_clk flops | at least 90% | 98.5% of both levels, on the trunk report's database | make trunk-kudu_edf, make targets | met |
 | SLVT share | at most 32% | 0% | make targets | met |
 | Partition utilization, channels | 58%, at most 12 um | 57.6% placed, channels 11.988 um | make layout-check-kudu_port, layout-check-kudu_edf | met |
 | Supply layers | M5 partition, M7 top | grids end on M5 and M7; the top is fed at 996 points on its M7 straps | sign-off routing and grid | met |
-| Static IR drop at 0.7 V (TT) | 0.5% partition, 1.5% top (0.56% and 1.67% of 0.63 V) | 0.23% (1.6 mV, 0.26% of 0.63 V), 0.74% (5.2 mV, 0.83% of 0.63 V) | sign-off ir | met |
+| Static IR drop at 0.7 V (TT) | 0.5% partition, 1.5% top (0.56% and 1.67% of 0.63 V) | 0.23% (1.6 mV, 0.26% of 0.63 V), 0.78% (5.4 mV, 0.86% of 0.63 V) | sign-off ir | met |
 | Intake FIFO to calendar write, no contention | at most 10 core cycles | 10, on 381 measured descriptors | testbench, goal bench_max_intake_to_calendar_cycles | met, no margin |
 | Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000 | +test=workload | met |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 30/30 and 19/20, top 29/30 and 20/20 (29/30, 18/20, 29/30 and 16/20 in release 1.1) | sign-off mutants, runs/mutant_survivors.rst | met |
 | Coverage | 90% of lines and branches | partition 98.9% and 98.5%, top 100% and 99.6% | sign-off coverage | met |
-| Hold buffers, both levels with eight partitions | at most 19,000, half of release 1.0's 38,467 | 6,100: 3,148 at the top and 369 in each partition (10,563 and 3,488 in release 1.0) | make hold-buffers-kudu_edf, hold-buffers-kudu_port, on release 1.1's netlists, which release 1.2's equal | met |
-| Shift-only hold buffers at the top | at most 800 | 552 on scan hops and chain ports (7,811 in release 1.0) | make hold-buffers-kudu_edf, as above | met |
-| Cell area at TT, below release 1.0 | partition 3,517.7 um2, top 15,173 um2 | 3,278.5 um2, 14,371 um2 | sign-off power | met |
-| Power at TT, below release 1.0 | partition 3.2 mW, top 79.4 mW | 3.18 mW, 78.0 mW | sign-off power | met |
+| Hold buffers, both levels with eight partitions | at most 19,000, half of release 1.0's 38,467; at most 2,400 at the top and 300 in a partition in release 1.3 | 2,966: 1,246 at the top and 215 in each partition (3,148 and 369 in release 1.2); 0 on crosspoint heads into merge registers (693 in release 1.2) | make hold-buffers-kudu_edf, hold-buffers-kudu_port, hold-buffers-crosspoint | met |
+| Shift-only hold buffers at the top | at most 552 (release 1.2) | 188 on scan hops and chain ports | make hold-buffers-kudu_edf | met |
+| Cell area at TT, at most release 1.2's | partition 3,278.5 um2, top 14,371 um2 | 3,269.6 um2, 14,157 um2 | sign-off power | met |
+| Power at TT, at most release 1.2's | partition 3.18 mW, top 78.0 mW | 3.171 mW, 77.75 mW | sign-off power | met |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 and 84 chains; 4 and 25 control outputs known | make scan-shift-*, four-state-* | met |
-| CI on a clean clone | about 20 minutes | 666 s on a clean clone of d1b2f35 with the machine otherwise idle; 811 s in the landing CI of 95a347d (release 1.1) | .ci/run | met |
+| CI on a clean clone | about 20 minutes | 705 s on a clean clone of 5a63f9b with a release run beside it | .ci/run | met |
 
 The SRAM has only a typical timing model, derated by 10% at SS and FF, so every slack through it is an
 estimate, and its 3 mW per instance is assumed. The supply the chip must provide, with its feed points,
 is in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.3
+
+Release 1.3 is commit 5a63f9b. It reworks the top's `core_clk` region trees with the RTL and the
+testbench of release 1.2: each of the 16 regions is built to the partitions' register arrival in a call of
+its own, with a depth bound and a rebuild with strong cells, each slice's crosspoint gates hang on its
+calendar gate's trunk branch, and repair after the tree aims at 25 ps of setup
+([runs/region_trees.rst](runs/region_trees.rst)). A trim stage after routing takes out the hold cells that
+no longer serve, timed on the sign-off's extraction ([runs/hold_trim.rst](runs/hold_trim.rst)), and the
+final timing of both levels reads that extraction too
+([runs/flow_signoff_timing.rst](runs/flow_signoff_timing.rst)). The top's sign-off setup slack went from
++11.7 to +63.5 ps, and its hold cells from 3,148 to 1,246. On a clean checkout of 5a63f9b, `make signoff
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS at both levels with every own check passing, `signoff run
+--release` gave SIGNOFF PASS at both levels on the same build, and `make views views-check` read back 29 of
+29. The record is [runs/release_1.3.rst](runs/release_1.3.rst). Release 1.2 is rebuilt from commit
+d1b2f35, release 1.1 from 994c7a9 and release 1.0 from 99ed414.
 
 ## Release 1.2
 
@@ -93,13 +111,14 @@ report excerpts, what was run and what was not, is [runs/release_1.0.rst](runs/r
 
 - The intake-to-calendar latency meets 10 cycles with none to spare, and only descriptors that meet nothing
   on their link or output while time steps once a cycle are measured.
-- The calendar region trees are built without a bound on their depth, and the balance can only delay a
-  tree, not hasten it. Which calendar tree ends late changes with small changes upstream. In release 1.1
-  slice 3's crosspoint gates and its calendar gate hang on different trunk branches, which sets the top's
-  setup slack (+11.7 ps) and about 700 of its hold cells (runs/hold_recovery.rst).
-- The top keeps 3,148 hold cells and each partition 369. The ingress inputs at both levels need theirs for
-  the input budget's zero minimum delay, and the SRAM inputs for the memory's 50 ps hold time; some added at
-  global route are no longer needed on extracted wires and were not removed (runs/hold_recovery.rst).
+- The top's regions are balanced on placement estimates and not again on the routed database, and one
+  delay buffer moves a region by 15 to 30 ps, so the region medians lie from -18.1 to +9.2 ps about the
+  partitions' register arrival (runs/region_trees.rst).
+- The top keeps 1,246 hold cells and each partition 215. The ingress inputs at both levels need theirs for
+  the input budget's zero minimum delay, and the SRAM inputs for the memory's 50 ps hold time. The top's
+  hold margin at FF is 5.4 ps, the flow's 5 ps margin with little over (runs/hold_trim.rst).
+- The layout tool's timer reads the top's worst setup path 3.4 ps worse than the sign-off's on the same
+  parasitics (runs/release_1.3.rst).
 - Two mutants survive the sign-off's draw and no input reaches them: the read side's not-empty term of the
   partition's gate enable, which the link's wake term always covers, and a write data bit of the
   configuration bridge, which every unit samples in a cycle in which it is still correct
@@ -119,7 +138,7 @@ their versions. `build/` is a working folder and is never committed.
 | `make ci` | sign-off groups lock, design, bench, mutants and coverage at both levels, the partition through global placement, equivalence of its placed netlist with the RTL, early sign-off of both levels, and the floorplan and scan target check |
 | `make bench` | every testbench run in Verilator |
 | `make place-kudu_port`, `make place-kudu_edf` | a level through global placement, with a database after each stage |
-| `make final-kudu_port`, `make final-kudu_edf` | a level through clock trees, routing, the shift-mode hold ECO, fill and GDS, then its extraction and final timing at SS and FF |
+| `make final-kudu_port`, `make final-kudu_edf` | a level through clock trees, routing, the shift-mode hold ECO, the trim of idle hold cells, fill and GDS, then its extraction and final timing at SS and FF |
 | `make timing-compare` | the sign-off's worst 50 endpoints of setup at SS and hold at FF, both modes, beside the flow's final timing, from `COMPARE_BUILD`, `COMPARE_PORT_SIGNOFF` and `COMPARE_EDF_SIGNOFF` |
 | `make signoff` | every level from the checkout to GDS, the sign-off command on both (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then the scan shift, four-state, target, trunk, clock arrival, layout and feed point checks |
 | `make views` | the hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes |
@@ -127,6 +146,8 @@ their versions. `build/` is a working folder and is never committed.
 | `make clocks-kudu_edf` | core_clk arrivals by tree and gate kind, and scan_clk at each partition's two clock pins, from the routed top |
 | `make views-check` | reads the hand-off views back against the databases and the top's timing through the partition view against flat timing |
 | `make hold-buffers-kudu_edf`, `make hold-buffers-kudu_port` | each level's hold buffers by source and endpoint, and its scan hops by where their clocks part, from the sign-off netlists |
+| `make hold-buffers-crosspoint` | the top's hold buffers on paths from crosspoint heads into merge registers |
+| `make scan-wire` | the Manhattan length of every chain between consecutive scan flops, on each placed level |
 | `make check-feed-points-kudu_edf` | the committed feed points of the drop analysis against those the floorplan writes |
 | `make targets` | clock insertion and skew across both levels, partition clock pins, gating and SLVT shares, and flat timing in both modes at SS and FF, from the sign-off runs' netlists and parasitics |
 | `make scan-shift-kudu_port`, `make scan-shift-kudu_edf`, `make four-state-kudu_port`, `make four-state-kudu_edf` | a shift through every scan chain, and a reset from X with every control output checked |
