@@ -28,13 +28,13 @@ All on one clean checkout of 5a63f9b with ``build/`` empty, in this order, one s
    from the RTL to GDS, ran the sign-off command on the partition and then on the top, and then every own
    check. It took 71.9 minutes on an otherwise idle machine, exited 0, and renewed ``runs/signoff.csv``.
 2. ``signoff run signoff/kudu_port.toml --release`` and then ``signoff run signoff/kudu_edf.toml
-   --release`` on the same build, twelve jobs each, each with a folder of its own: 17.7 and RELEASE_EDF_MIN
+   --release`` on the same build, twelve jobs each, each with a folder of its own: 17.7 and 35.2
    minutes. Each adds the ``record`` check, which compared every main figure with the renewed
    ``runs/signoff.csv``: 19 of 19 at each level. ``.ci/run`` ran on another clean clone of 5a63f9b, with
    an empty home folder, beside the partition's release run, and passed in 705 s.
 3. ``make views views-check views-check-fails``, ``make pictures``, ``make hold-buffers-kudu_edf
    hold-buffers-kudu_port hold-buffers-crosspoint``, ``make scan-wire`` and ``make timing-compare`` on the
-   databases of step 1, during the top's release run. They only read those databases and the sign-off
+   databases of step 1, during the two release runs. They only read those databases and the sign-off
    folders, and wrote the top's timing views and LEF, which the top's sign-off does not read.
 
 No target was forced (``make -B``) in this build. Its routed DEF of both levels equals byte for byte that
@@ -47,7 +47,7 @@ Verdicts
 Run on the build of 5a63f9b                        kudu_port                             kudu_edf
 =================================================  ====================================  ====================================
 ``make signoff``, the sign-off command             SIGNOFF PASS, 27 checks               SIGNOFF PASS, 29 checks
-``signoff run --release``                          SIGNOFF PASS, 28 checks               RELEASE_EDF_VERDICT
+``signoff run --release``                          SIGNOFF PASS, 28 checks               SIGNOFF PASS, 30 checks
 own checks within ``make signoff``                 all pass                              all pass
 =================================================  ====================================  ====================================
 
@@ -56,7 +56,7 @@ own checks within ``make signoff``                 all pass                     
     SIGNOFF PASS kudu_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS kudu_edf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS kudu_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    RELEASE_EDF_LINE
+    SIGNOFF PASS kudu_edf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     scan shift: 8 passed, 0 failed
     scan shift: 84 passed, 0 failed
     four-state: 4 passed, 0 failed
