@@ -644,3 +644,52 @@ The top's estimate counts 8,320 crosspoint flops (64 x 2 x 65), 1,792 bucket
 state flops (8 x 32 x 7), 1,040 egress flops, 768 counter flops, the release
 buffers, settings and configuration path. At least one top chain holds the
 ``cfg_clk`` flops. The estimates leave 15% to the limit.
+
+ECO 1
+-----
+
+ECO 1 changes the reset value of ``release_gap`` in every output slice from 32
+to 101, so that an output enabled without a pacing write is paced for its
+100G port. Nothing else changes, the register map and every other reset value
+included. Release 1.4 is release 1.3 with ECO 1 applied to the routed top.
+The partition is not touched.
+
+32 and 101 differ in bits 0, 2 and 6, so 24 flops change from a reset to 0 to
+a reset to 1. The slice reset is synchronous, so synthesis feeds each
+``release_gap`` flop from a two-input gate of the write data bit and the
+slice reset, an AND2 with the active-low reset where the bit resets to 0 and
+an OR2 with the active-high reset where it resets to 1 (bit 5), and opens the
+register's clock gate for the reset as well as for the write. Slices 0 and 1,
+2 and 3, 4 and 5, and 6 and 7 share their reset buffers and column write data,
+so synthesis gave each pair one gate per bit, and the 24 flops hang on 12
+gates.
+
+======  ================================  ===================================================
+Bits    Gate in release 1.3               Change
+======  ================================  ===================================================
+2, 6    AND2, drives only the pair's two  The cell's master becomes an OR2 of the same
+        flops of that bit                 footprint in the same place, and its reset input
+                                          moves to the active-high reset
+0       AND2, also drives other logic     A new OR2 of the data bit and the active-high reset
+        of the pair                       is placed beside the two flops and takes their D
+                                          pins. The AND2 keeps its other loads
+======  ================================  ===================================================
+
+That is 8 cells changed and 4 added in the four pairs, with no cell removed or
+moved. The ECO stage starts from the routed top database that ``make``
+rebuilds from the release 1.3 scripts, which stay as they are. It finds the
+flops by name and the changed bits from the two reset values, the gates from
+the flops' D pins, and the reset nets by tracing each gate's reset input back
+through buffers and inverters to the reset register, where an odd number of
+inversions gives the active-high nets. A new cell goes into free sites in
+the row of its flops, after the fill cells in that place are taken out, and
+every other cell stays locked. Only the nets whose pins changed are routed
+again, incrementally, the fill is put back, and timing is repaired only on
+the cells of the change. The stage writes its database, netlist, DEF, GDS and
+SPEF into a build folder of its own, and the ECO has its own sign-off
+configuration, whose frozen comparison holds the ports, pins, pin order,
+outline, clock tree and placement of release 1.3.
+
+The RTL, the reference model and the testbench of release 1.3 stay as they
+are. The change to each is a patch in ``eco/``, which ``make`` applies to a
+copy of the sources under the build folder.
