@@ -8,7 +8,10 @@ from the second. T1 to T3 came from the first full pass through layout and
 sign-off, which changed the clock structure. U1 to U5 come from the review
 of the region trees of release 1.3, by a reviewer who had only the
 requirements, the specification's clocking and floorplan sections and the
-change. Each fix is in the specification, and none relaxes a target.
+change. V1 to V11 come from the review of ECO 1, by a reviewer who had only
+the requirements, the interface's release, configuration, reset and
+throughput sections, the pacer's description and the ECO plan. Each fix is in
+the specification, and none relaxes a target.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +222,93 @@ change. Each fix is in the specification, and none relaxes a target.
      - minor
      - The parasitics are estimated again before the first figure.
      - clock stage report, ``balance`` lines
+   * - V1 pacing bounds read the register, not the value of the release
+     - A release at edge 0 at 32, then a write of 101 that lands at edge 1,
+       gives the next release at edge 2, 2 cycles apart where the text asked
+       for floor(101 / 16) = 6. The other way round, 101 then 32, the next
+       release comes at 7 where the text said it releases at once.
+     - serious
+     - Each release uses the value in use at its own edge, and the bound on
+       the next one follows from that value. A write that lands at a release
+       edge applies from the next release.
+     - testbench ``pacing`` run, outputs enabled before and after a
+       ``release_gap`` write; the model checks every spacing against the
+       values in use since the last release
+   * - V2 spacings at 101 misstated
+     - The spacings are 7, 6, 6 five times over and then 6, so 16 spacings
+       make 101 cycles. "7, 6, 6 and so on" gives 102 for the 17th release.
+     - minor
+     - The period of 16 spacings is stated with ceil(101 n / 16).
+     - testbench ``resets`` run, first releases after a core reset against
+       ceil(101 n / 16)
+   * - V3 "no faster than a 100G port" only holds on average
+     - 11 of every 16 spacings are 6 cycles, and 159 releases fit in 1,000
+       cycles where the mean gives 158.4.
+     - minor
+     - The text says on average, and that the output can run one release
+       ahead of the mean over a short window.
+     - testbench ``resets`` run, as V2
+   * - V4 workload run pacing not stated
+     - A run that relied on the reset value would read out at most 159
+       entries in 1,000 cycles, and one that wrote 32 after enabling would
+       count a window that started at 101.
+     - minor
+     - The run writes 32 on every output before each window and prints the
+       pacing it measures at.
+     - testbench ``workload`` run output
+   * - V5 the patches were not described
+     - A 1.3 check of 32 after a core reset fails on 1.4, and the plan did
+       not say which checks change or are added. A reset value of 100 or 102
+       had no test that must catch it.
+     - minor
+     - The specification lists what each patch changes. The ECO's sign-off
+       configuration plants a reset value of 102 in the RTL patch as a fault
+       that the testbench must catch.
+     - ``kudu_edf_eco1`` sign-off, bench and faults
+   * - V6 frozen comparison and sign-off set-up not in the plan
+     - The plan named neither the limits, the ECO's own targets, the patched
+       copy as the design under check, nor ``make signoff``, and a frozen
+       placement that reads the rebuilt database would compare it with
+       itself.
+     - minor
+     - The ECO's configuration includes the top's limits, adds goals on the
+       frozen figures, names the patched copy and starts from the routed
+       release 1.3 DEF in the same build. ``make signoff`` runs it. The
+       command's own frozen check is not tested here, as for every check
+       that the command makes.
+     - ``kudu_edf_eco1`` sign-off, frozen
+   * - V7 no hand-off views of the ECO top
+     - The plan wrote a database, netlist, DEF, GDS and SPEF only.
+     - minor
+     - The top's views are written from the ECO database as for the frozen
+       top, and the views check compares them.
+     - ``make views views-check``
+   * - V8 reset polarity taken on trust
+     - If the reset register held the active-low value, an odd count of
+       inversions would pick the active-low net, and a write of 32 would
+       read back as 101.
+     - minor
+     - The stage stops unless each AND2's reset input is odd and bit 5's
+       OR2 input is even, counted from the register's state. Equivalence
+       against the patched RTL proves the result.
+     - ECO stage log, eqcheck, sign-off ``equiv`` and ``rtl``
+   * - V9 swap or new cell chosen per bit
+     - Had a rebuilt bit-2 gate also fed another flop, the swap would make
+       that flop reset to 1.
+     - minor
+     - The choice is made for each gate from its loads, and the stage stops
+       on any other gate.
+     - ECO stage log and cell report
+   * - V10 nets rerouted after a swap undefined
+     - The OR2's pins need not lie where the AND2's did.
+     - minor
+     - Every net on a pin of a changed or new cell is routed again, and the
+       swapped master must have the same width.
+     - ECO stage cell report, sign-off frozen figures
+   * - V11 idle path bound at the reset value
+     - An entry filed one edge after a release at 101 waits for the pacing
+       until edge 7, 3 cycles past the idle path's 23.
+     - minor
+     - An idle path is one to an output that has released nothing for
+       ceil(g / 16) cycles, and the added wait after a release is stated.
+     - testbench idle latency checks, which run on idle outputs

@@ -179,23 +179,25 @@ counting from the current bucket. At the release edge the entry is checked
 once more, and if late it is dropped and counted in the late drop counter
 instead of being sent. A late drop waits for the pacing and uses up the gap.
 
-Pacing is set by ``release_gap`` in sixteenths of a core cycle. Let g be the
-larger of ``release_gap`` and 32. Two releases are at least floor(g / 16)
-cycles apart, and while the calendar holds entries the mean spacing is g / 16
-cycles (101 gives 6.3125 cycles, a 100G port). An output that has released
-nothing for ceil(g / 16) cycles releases at once, and a burst never follows an
-idle period. A new ``release_gap`` applies from the next release.
+Pacing is set by ``release_gap`` in sixteenths of a core cycle. Each release
+uses the value in use at its own edge, and a write that lands at that edge
+applies from the next release. Let g be the larger of that value and 32. The
+next release comes at least floor(g / 16) cycles later, and while the
+calendar holds entries the mean spacing is g / 16 cycles (101 gives 6.3125
+cycles, a 100G port). An output that has released nothing for ceil(g / 16)
+cycles releases at once, and a burst never follows an idle period.
 
 A core reset sets ``release_gap`` of every output to 101, so an output that
-software enables without writing its pacing releases no faster than a 100G
-port. Its pacing is ready after the reset, so its first release is not held.
-Under a backlog, release n after the first comes exactly ceil(101 n / 16)
-cycles after it: the spacings run 7, 6, 6, 7, 6, 6 and so on, the 17th release
-comes 101 cycles after the first, and no 1,000 consecutive core cycles hold
-more than 159 releases. Once idle for 7 cycles the output releases at once.
-Releases 1.0 to 1.3 reset ``release_gap`` to 32, which gives 2 cycles between
-releases and up to 500 in 1,000 cycles. A ``cfg_rst_n`` alone keeps the
-value in use.
+software enables without writing its pacing releases on average no faster
+than a 100G port. Its pacing is ready after the reset, so its first release is
+not held. Under a backlog, release n after the first comes exactly
+ceil(101 n / 16) cycles after it. Each period of 101 cycles then holds 16
+spacings, 7, 6, 6 five times over and a last 6, so the 17th release comes 101
+cycles after the first, and no 1,000 consecutive core cycles hold more than
+159 releases. Over a short window the output can run one release ahead of the
+mean. Once idle for 7 cycles it releases at once. Releases 1.0 to 1.3 reset
+``release_gap`` to 32, which gives 2 cycles between releases and up to 500 in
+1,000 cycles. A ``cfg_rst_n`` alone keeps the value in use.
 
 Entries of one bucket leave in filing order, so release order can differ from
 deadline order by less than 2^s ticks. Descriptors of one link to one output
@@ -214,8 +216,11 @@ is not defined. If ``egr_valid_N`` rises at edge n, the deadline is not before
 the value ``time_now`` had at edge n-4. Egress has no ready.
 
 An enabled output whose calendar is empty and whose pacing is ready raises
-``egr_valid_N`` 4 core edges after the SRAM write. An idle path takes at most
-23 core cycles from ingress transfer to ``egr_valid_N``.
+``egr_valid_N`` 4 core edges after the SRAM write. An idle path, to such an
+output that has released nothing for ceil(g / 16) cycles, takes at most 23
+core cycles from ingress transfer to ``egr_valid_N``. A descriptor that
+reaches the calendar sooner after a release waits for the pacing as well,
+which at the reset value of 101 can add up to 3 cycles.
 
 
 Conservation
@@ -278,7 +283,7 @@ Register           Behaviour
 budget             Stored as written. The design does not check the software rules.
 control            Bit 0 enables the output. From the edge after the write lands, a disabled output reads and releases nothing, and the entry chosen for release goes back to its bucket. It still takes what the partitions send, returns their credits and drops it with a count. Filed entries expire with their buckets, and release resumes once the output is enabled again.
 ``bucket_shift``   A value above 10 stores 10. A written value is pending from the edge at which the write lands, and a later write replaces it. It applies at the first later edge at which the output is disabled and its calendar empty, so a write to an idle output applies one core edge after it lands. A read returns the value in use.
-``release_gap``    Values below 32 act as 32. The reset value is 101, and 32 in releases 1.0 to 1.3. A read in the first ready cycle after a core reset returns 101.
+``release_gap``    Stored and read back as written. Values below 32 act as 32. The reset value is 101, and 32 in releases 1.0 to 1.3. A read in the first ready cycle after a core reset returns 101.
 counters           32 bits, stopping at ``0xFFFFFFFF``. A write of 0 clears and other values are ignored. After a clear an output counter holds the events from the core edge on K+2 on, and the staging drop counter those from the core edge after it. An event is dated at the filing decision edge for a drop at filing, at the expiry edge, at the release edge for a late drop at release, and at E3 for a staging drop. The late drop counter can gain several counts at one edge.
 status             Bit 0 is set while no entry is filed and no filing is in flight, bit 1 while a ``bucket_shift`` write is pending. Bits 12:4 give the number of filed entries (0 to 256), one chosen for release included.
 =================  ==============================================================
@@ -351,8 +356,10 @@ Throughput
 
 The workload run measures these figures with ``bucket_shift`` 5,
 ``release_gap`` 32 and budgets spread over the buckets, and prints each as
-``FIGURE name value``. It writes ``release_gap`` 32 itself, since at the reset
-value of 101 an output reads out at most 159 entries in 1,000 cycles.
+``FIGURE name value``. It writes ``release_gap`` 32 on every output before
+each measurement window starts, since at the reset value of 101 an output
+reads out at most 159 entries in 1,000 cycles, and prints the pacing that
+it measures at.
 
 ========================  ========  ===============================================================
 Figure                    Required  Definition

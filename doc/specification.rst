@@ -680,16 +680,39 @@ moved. The ECO stage starts from the routed top database that ``make``
 rebuilds from the release 1.3 scripts, which stay as they are. It finds the
 flops by name and the changed bits from the two reset values, the gates from
 the flops' D pins, and the reset nets by tracing each gate's reset input back
-through buffers and inverters to the reset register, where an odd number of
-inversions gives the active-high nets. A new cell goes into free sites in
-the row of its flops, after the fill cells in that place are taken out, and
-every other cell stays locked. Only the nets whose pins changed are routed
-again, incrementally, the fill is put back, and timing is repaired only on
-the cells of the change. The stage writes its database, netlist, DEF, GDS and
-SPEF into a build folder of its own, and the ECO has its own sign-off
-configuration, whose frozen comparison holds the ports, pins, pin order,
-outline, clock tree and placement of release 1.3.
+through buffers and inverters to the reset register. The AND2's reset input
+must lie an odd number of inversions from the register's state, counting its
+QN, and the reset input of bit 5's OR2 an even number, or the stage stops.
+The active-high net nearest the gate is taken from the nets of that
+register's tree with an even number. Each gate is checked on its own. It must
+be an AND2 whose loads are the pair's two flops of one bit, which gives the
+swap, or those flops and other logic, which gives a new cell, and a swapped
+master must have the width of the old one.
+
+A new cell goes into the nearest run of fill cells around its flops that is
+wide enough. The fill cells under it are taken out and no other cell moves.
+Every net on a pin of a changed or new cell is routed again, incrementally,
+and the fill is put back. The stage then times the changed flops and the
+whole top on the sign-off's extraction and stops if a changed flop misses the
+flow's setup or hold margin, so timing is repaired only on the cells of the
+change. It writes its database, netlist, DEF, GDS and SPEF into a build
+folder of its own, and the top's views (LEF, Liberty at SS, TT and FF,
+netlist, SPEF and the constraints of both modes) are written from it as for
+the frozen top. The ECO has its own sign-off configuration, with the limits
+of the top and its own targets, whose frozen comparison holds the ports,
+pins, pin order, outline, clock tree and placement of release 1.3's routed
+top, and ``make signoff`` builds and signs off the ECO after the frozen
+design.
 
 The RTL, the reference model and the testbench of release 1.3 stay as they
 are. The change to each is a patch in ``eco/``, which ``make`` applies to a
-copy of the sources under the build folder.
+copy of the sources under the build folder. The RTL patch changes the reset
+value in the slice configuration, and the model patch the model's reset
+value. The testbench patch turns each check of 32 after a core reset into one
+of 101, reads 101 at every output after every core reset (the first, one
+alone, one in mid-traffic, and one with a read of ``release_gap`` offered
+during the reset and taken in the first ready cycle), checks the first
+releases of an output enabled without a pacing write against
+ceil(101 n / 16), and checks outputs enabled before and after a
+``release_gap`` write. Every run that measures a rate writes the pacing it
+measures at and prints it.
