@@ -2,23 +2,37 @@ lassign $argv top folder clocks
 set libraries [lrange $argv 3 end]
 set block [file dirname $folder]
 
+# The netlist, the synthesis hints and the held inputs default to the placed block's.
+set netlist_file $block/place.v
+if {[info exists ::env(EQCHECK_NETLIST)]} {
+    set netlist_file $::env(EQCHECK_NETLIST)
+}
+set hints $block/stages
+if {[info exists ::env(EQCHECK_HINTS)]} {
+    set hints $::env(EQCHECK_HINTS)
+}
+set constants {scan_en: 0}
+if {[info exists ::env(EQCHECK_CONSTANTS)]} {
+    set constants $::env(EQCHECK_CONSTANTS)
+}
+
 # netlist without the scan outputs
-set channel [open $block/place.v]
+set channel [open $netlist_file]
 set netlist [read $channel]
 close $channel
 if {![regsub {(\n\s*)output\s+(\[\d+:\d+\]\s+)?scan_out;} $netlist {\1wire \2scan_out;} netlist]} {
-    puts stderr "eqcheck_job: no scan_out declaration in $block/place.v"
+    puts stderr "eqcheck_job: no scan_out declaration in $netlist_file"
     exit 1
 }
 if {![regsub {(module\s+\S+\s*\([^)]*?),\s*scan_out\s*([,)])} $netlist {\1\2} netlist]} {
-    puts stderr "eqcheck_job: no scan_out in the port list of $block/place.v"
+    puts stderr "eqcheck_job: no scan_out in the port list of $netlist_file"
     exit 1
 }
 set channel [open $folder/in/net.v w]
 puts -nonewline $channel $netlist
 close $channel
 
-file copy -force $block/stages $folder/in/stages
+file copy -force $hints $folder/in/stages
 
 # keys that the hints of synthesis ask for, such as the clock gates it inferred
 set needs {}
@@ -48,7 +62,7 @@ puts $channel "golden_x: $golden_x"
 puts $channel "coarse_cells: true"
 puts $channel "clock: \[[join $clocks {, }]\]"
 puts $channel "control_rule: off"
-puts $channel "constants: {scan_en: 0}"
+puts $channel "constants: {$constants}"
 foreach need $needs {
     puts $channel $need
 }

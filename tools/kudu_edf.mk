@@ -68,12 +68,13 @@ abstract-kudu_edf: $(EDF_VIEWS)
 # database, with the partition's routed netlist. Both corners run before the target fails, and a failed
 # report is kept for reading but dated back, so that the next run makes it again.
 TRUNK_STAGE ?= final
-TRUNK_OUT ?= build/kudu_edf
+TRUNK_BUILD ?= build/kudu_edf
+TRUNK_OUT ?= $(TRUNK_BUILD)
 TRUNK_TARGETS ?= scripts/targets/levels.toml
 TRUNK_PORT_NETLIST := build/kudu_port/final.v
 
 define trunk_session
-	CORNER=$(1) STAGE=$(TRUNK_STAGE) BLOCK_BUILD=build/kudu_edf TRUNK_OUT=$(2) TARGETS=$(3) PIN_PLAN_PS="$(PIN_PLAN_PS)" \
+	CORNER=$(1) STAGE=$(TRUNK_STAGE) BLOCK_BUILD=$(TRUNK_BUILD) TRUNK_OUT=$(2) TARGETS=$(3) PIN_PLAN_PS="$(PIN_PLAN_PS)" \
 	PYTHON="$(PYTHON)" PORT_NETLIST=$(TRUNK_PORT_NETLIST) GATING_LIBERTY="$(TARGET_LIBERTY)" \
 	$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/kudu_edf/trunk_report.tcl > $(2)/trunk_$(TRUNK_STAGE)_$(1).log 2>&1
 endef
@@ -88,7 +89,7 @@ endef
 
 TRUNK_REPORTS = $(foreach corner,ss ff,$(TRUNK_OUT)/trunk_$(TRUNK_STAGE)_$(corner).rpt)
 
-$(TRUNK_REPORTS) &: build/kudu_edf/$(TRUNK_STAGE).odb flow/kudu_edf/trunk_report.tcl flow/kudu_edf/trunk_plan.tcl $(KUDU_EDF_FLOW) \
+$(TRUNK_REPORTS) &: $(TRUNK_BUILD)/$(TRUNK_STAGE).odb flow/kudu_edf/trunk_report.tcl flow/kudu_edf/trunk_plan.tcl $(KUDU_EDF_FLOW) \
 		$(KUDU_PORT_FAST) $(TRUNK_PORT_NETLIST) scripts/gating.py $(TRUNK_TARGETS)
 	$(run_trunk_report)
 
@@ -110,13 +111,13 @@ trunk-kudu_edf-fails: build/kudu_edf/$(TRUNK_STAGE).odb
 # session for each corner
 define run_clock_report
 	@echo "clocks of kudu_edf at $(1) on $(TRUNK_STAGE)"
-	@CORNER=$(1) STAGE=$(TRUNK_STAGE) BLOCK_BUILD=$(@D) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/kudu_edf/clocks.tcl \
+	@CORNER=$(1) STAGE=$(TRUNK_STAGE) BLOCK_BUILD=$(TRUNK_BUILD) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/kudu_edf/clocks.tcl \
 		> $(@D)/clocks_$(TRUNK_STAGE)_$(1).log 2>&1 || { grep -h "FLOW-FAIL\|ERROR\|Error" $(@D)/clocks_$(TRUNK_STAGE)_$(1).log | head -20; exit 1; }
 endef
 
-CLOCK_REPORTS = $(foreach corner,ss ff,build/kudu_edf/clocks_$(TRUNK_STAGE)_$(corner).rpt)
+CLOCK_REPORTS = $(foreach corner,ss ff,$(TRUNK_BUILD)/clocks_$(TRUNK_STAGE)_$(corner).rpt)
 
-$(CLOCK_REPORTS) &: build/kudu_edf/$(TRUNK_STAGE).odb flow/kudu_edf/clocks.tcl flow/kudu_edf/clock_report.tcl flow/kudu_edf/trunk_plan.tcl $(KUDU_EDF_FLOW) $(KUDU_PORT_FAST)
+$(CLOCK_REPORTS) &: $(TRUNK_BUILD)/$(TRUNK_STAGE).odb flow/kudu_edf/clocks.tcl flow/kudu_edf/clock_report.tcl flow/kudu_edf/trunk_plan.tcl $(KUDU_EDF_FLOW) $(KUDU_PORT_FAST)
 	$(call run_clock_report,SS)
 	$(call run_clock_report,FF)
 

@@ -6,7 +6,6 @@ VIEWS_CHECK_OUT ?= build/views_check
 VIEWS_TARGETS ?= scripts/targets/views.toml
 VIEWS_LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 VIEWS_PYTHON = PYTHONDONTWRITEBYTECODE=1 $(or $(PYTHON_EXE),$(PYTHON))
-VIEWS_LEVELS := kudu_port kudu_edf
 
 # one session: name, inputs, script
 define views_session
@@ -22,9 +21,8 @@ views_read_back = $(VIEWS_PYTHON) scripts/views_check.py --views build/views --c
 
 views-check:
 	@mkdir -p $(VIEWS_CHECK_OUT) && rm -f $(VIEWS_CHECK_OUT)/*.txt; status=0; \
-	for level in $(VIEWS_LEVELS); do \
-		$(call views_session,$${level}_database,LEVEL=$$level DATABASE=build/$$level/final.odb,views_database) || status=1; \
-	done; \
+	$(call views_session,kudu_port_database,LEVEL=kudu_port DATABASE=build/kudu_port/final.odb,views_database) || status=1; \
+	$(call views_session,kudu_edf_database,LEVEL=kudu_edf DATABASE=$(VIEWS_TOP_BUILD)/final.odb,views_database) || status=1; \
 	for corner in SS FF; do for analysis in view flat; do \
 		$(call views_session,timing_$${analysis}_$${corner}_func,ANALYSIS=$$analysis CORNER=$$corner MODE=func,views_timing) || status=1; \
 	done; done; \
