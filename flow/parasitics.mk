@@ -3,7 +3,7 @@
 # runs from the same rules, so the final timing takes its parasitics from OpenROAD instead.
 OPENROAD ?= openroad
 
-extract_lefs = $(if $(filter kudu_edf,$(1)),$(TOP_LEFS),$(PORT_LEFS))
+extract_lefs = $(if $(filter kudu_edf%,$(1)),$(TOP_LEFS),$(PORT_LEFS))
 
 build/%/extract.stamp: build/%/final.odb tools-always
 	$(call content_stamp,build/$*/final.def flow/extract.tcl $(call extract_lefs,$*),$(OPENROAD) -version)

@@ -97,7 +97,9 @@ def read_def(path):
         if not match:
             continue
         net = match[1].replace("\\", "")
-        design["nets"][net] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+        # connections come before the first property, so the points of routed wires are not read as pins
+        connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+        design["nets"][net] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     for entry in (section[1].split(";") if section else []):
         kind = re.search(r"-\s+(LAYER\s+\S+|PLACEMENT)", entry)
