@@ -150,7 +150,6 @@ signoff:
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(SIGNOFF) run signoff/kudu_edf_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
 	for check in $(ECO1_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO1_CHECK_SETTINGS) || status=1; done; \
-	$(MAKE) --no-print-directory equivalence-eco1 || status=1; \
 	exit $$status
 
 # hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of

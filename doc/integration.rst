@@ -10,13 +10,17 @@ the specification the design. ``make views`` writes the hand-off views: GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both
 modes.
 
-These notes go with release 1.1, commit 994c7a9. Measured figures below come
-from its release run: ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of that commit, which gave SIGNOFF PASS at both levels with every own
-check and the trunk report passing, the views read-back and ``signoff run
---release`` on the same databases, which passed at both levels
-(``runs/release_1.1.rst``). Release 1.0 is rebuilt from commit
-99ed414.
+These notes go with release 1.4. Its top is the ECO 1 top, release 1.3's
+routed top with ``release_gap`` resetting to 101, built in
+``build/kudu_edf_eco1/`` and signed off by ``signoff/kudu_edf_eco1.toml``,
+beside release 1.3's partition. The database to integrate is
+``build/kudu_edf_eco1/final.odb``, and ``make views`` writes its views (and
+the partition's) into ``build/views/``. The LEF of the ECO top has the outline
+and pins of release 1.3's (``make eco1-lef-check``), so a floorplan made for
+release 1.3 takes it unchanged. Measured figures below come from release
+runs, as ``runs/release_1.4.rst`` and the earlier release records say.
+Release 1.3 is rebuilt from commit 5a63f9b, 1.2 from d1b2f35, 1.1 from
+994c7a9 and 1.0 from 99ed414.
 
 
 Outline and pins
@@ -262,9 +266,10 @@ transfer while logic behind it is in reset.
        reset alone at the nominal clocks), and a transfer in its first high
        cycle is taken.
 
-After a core reset every output is disabled and every budget is 0, so
-software writes the budgets, ``bucket_shift`` and ``release_gap`` before it
-enables an output. A descriptor that reaches a disabled output is dropped and
+After a core reset every output is disabled, every budget is 0 and every
+``release_gap`` is 101, the pacing of a 100G port (32 in releases 1.0 to 1.3),
+so software writes the budgets, ``bucket_shift`` and, for another port rate,
+``release_gap`` before it enables an output. A descriptor that reaches a disabled output is dropped and
 counted as a disabled drop. An AXI transaction whose handshake falls close to
 the assertion of ``core_rst_n`` can be answered SLVERR, as the interface
 states. Each reset port meets only its synchronizer, and the path to it is

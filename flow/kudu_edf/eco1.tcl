@@ -323,7 +323,7 @@ proc place_in_fill {inst point} {
 
 # the edits
 global_route -start_incremental
-set touched {}
+set touched [dict create]
 set added {}
 set changed {}
 set removed_fill {}
@@ -333,7 +333,7 @@ dict for {name step} $plan {
     set members [dict get $step members]
     set high [dict get $step high]
     set member_names [lmap member $members {$member getName}]
-    lappend touched [[dict get $step output] getName] [[dict get $step data] getName] [[dict get $step low] getName] [$high getName]
+    set members_text [join [lmap member $member_names {regsub {\$_DFFE_PP_$} $member ""}] " and "]
     if {[dict get $step others] == 0} {
         # the gate feeds only these registers: it becomes an OR2 of the same footprint in place
         set old_master [$gate getMaster]
@@ -345,6 +345,10 @@ dict for {name step} $plan {
         set pin [$gate findITerm [dict get $step reset_pin]]
         $pin disconnect
         $pin connect $high
+        dict lappend touched [[dict get $step data] getName] "data input of $name"
+        dict lappend touched [$high getName] "active-high reset into $name"
+        dict lappend touched [[dict get $step output] getName] "output of $name into $members_text"
+        dict lappend touched [[dict get $step low] getName] "active-low reset, no longer into $name"
         lappend changed [list $name [$old_master getName] [$master getName] [$high getName] $member_names]
     } else {
         # the gate has other loads: a new OR2 beside the registers takes over their D pins
@@ -367,12 +371,14 @@ dict for {name step} $plan {
         }
         set centre [lmap value $centre {expr {$value / [llength $members]}}]
         lappend removed_fill {*}[place_in_fill $inst $centre]
-        lappend touched [$net getName]
+        dict lappend touched [[dict get $step data] getName] "data input of $cell_name"
+        dict lappend touched [$high getName] "active-high reset into $cell_name"
+        dict lappend touched [$net getName] "new, output of $cell_name into $members_text"
+        dict lappend touched [[dict get $step output] getName] "output of $name, no longer into $members_text"
         lappend added [list $cell_name $or_cell [$high getName] $member_names [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]]
     }
 }
-set touched [lsort -unique $touched]
-foreach name $touched {
+foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -442,11 +448,11 @@ foreach name $removed_fill {
     puts $channel "  $name"
 }
 puts $channel "nets routed again"
-foreach name $touched {
-    puts $channel "  $name"
+foreach name [lsort [dict keys $touched]] {
+    puts $channel "  $name: [join [lsort -unique [dict get $touched $name]] {; }]"
 }
 close $channel
-puts "eco1: [llength $changed] cells changed, [llength $added] added, [llength $removed_fill] fill cells taken out, [llength $touched] nets routed again"
+puts "eco1: [llength $changed] cells changed, [llength $added] added, [llength $removed_fill] fill cells taken out, [dict size $touched] nets routed again"
 
 save_stage $build final
 write_verilog -remove_cells [list $tap] $build/final.v

@@ -1,0 +1,96 @@
+ECO 1: release_gap resets to 101
+================================
+
+ECO 1 makes every output come out of a core reset paced for its 100G port. The ``release_gap``
+register of each of the eight output slices resets to 101 in place of 32, and nothing else changes
+(doc/specification.rst, ECO 1). The change is made on the routed top of release 1.3 by the stage
+``flow/kudu_edf/eco1.tcl`` (``make eco1``), whose start is ``build/kudu_edf/final.odb`` as ``make``
+rebuilds it from the release 1.3 scripts. The partition and its views are those of release 1.3.
+
+What changed, cell by cell
+--------------------------
+
+32 and 101 differ in bits 0, 2 and 6, each from 0 to 1, so 24 flops change. Synthesis gave each pair of
+slices one gate per bit, an AND2 of the column's write data bit and the active-low slice reset. The
+stage found the 24 flops by name, their 12 gates from the D pins, and each gate's reset input by tracing
+it back to ``u_reset_pipe.reset_top[0]`` through buffers and inverters. Every AND2 reset input was an odd
+number of inversions from the register's state, and every bit-5 OR2 input an even number, as the stage
+requires. The stage report (``build/kudu_edf_eco1/eco1_cells.rpt``) gives:
+
+========================  ==================  ===========================  =====================  ==================
+Cell                      Release 1.3         ECO 1                        Reset input            Feeds
+========================  ==================  ===========================  =====================  ==================
+``_094197_``              AND2x2_ASAP7_75t_R  OR2x2_ASAP7_75t_R in place   ``_022341_``           bit 2, slices 0, 1
+``_094200_``              AND2x2_ASAP7_75t_R  OR2x2_ASAP7_75t_R in place   ``_022341_``           bit 6, slices 0, 1
+``_090910_``              AND2x2_ASAP7_75t_R  OR2x2_ASAP7_75t_R in place   ``net9517``            bit 2, slices 2, 3
+``_090913_``              AND2x2_ASAP7_75t_R  OR2x2_ASAP7_75t_R in place   ``net9517``            bit 6, slices 2, 3
+``_094207_``              AND2x2_ASAP7_75t_R  OR2x2_ASAP7_75t_R in place   ``_028056_``           bit 2, slices 4, 5
+``_094210_``              AND2x2_ASAP7_75t_R  OR2x2_ASAP7_75t_R in place   ``_028056_``           bit 6, slices 4, 5
+``_090920_``              AND2x2_ASAP7_75t_R  OR2x2_ASAP7_75t_R in place   ``net21107``           bit 2, slices 6, 7
+``_090923_``              AND2x2_ASAP7_75t_R  OR2x2_ASAP7_75t_R in place   ``net21107``           bit 6, slices 6, 7
+``eco1_u_slice_0_...``    none                OR2x2_ASAP7_75t_R at         ``net26009``           bit 0, slices 0, 1
+                                              (65.610, 135.270)
+``eco1_u_slice_2_...``    none                OR2x2_ASAP7_75t_R at         ``net9517``            bit 0, slices 2, 3
+                                              (131.112, 122.040)
+``eco1_u_slice_4_...``    none                OR2x2_ASAP7_75t_R at         ``_028056_``           bit 0, slices 4, 5
+                                              (257.688, 152.820)
+``eco1_u_slice_6_...``    none                OR2x2_ASAP7_75t_R at         ``net21107``           bit 0, slices 6, 7
+                                              (364.554, 139.050)
+========================  ==================  ===========================  =====================  ==================
+
+The bit-0 gates (``_094174_``, ``_090736_``, ``_094175_``, ``_090746_``) also feed other logic of their
+pair, so they stay, and each new OR2 (full names ``eco1_u_slice_N_u_calendar_u_config_release_gap_0``)
+takes over the two bit-0 D pins with a new net of its own name and ``_d``. The new cells took the places
+of 7 fill cells, and 12 fill cells closed the rest of those gaps. Every net on a pin of a changed or new
+cell was routed again, 38 in all, 4 of them new: per pair, the data bits 0, 2 and 6, the outputs of the
+swapped gates and of the bit-0 AND2 that lost two loads, the active-low reset nets that lost the swapped
+gates and the active-high reset nets that gained three loads. The report lists each net with its purpose.
+
+Frozen figures
+--------------
+
+The ECO's sign-off configuration (``signoff/kudu_edf_eco1.toml``) compares the final layout with
+``build/kudu_edf/final.def`` of the same build and keeps ports, pins, pin order, outline, clock tree and
+placement, each passing with 0 changes. Its goals bound the figures to what the change derives:
+
+==================  =====  ====  ==================================================================
+Figure              Value  Goal  Derived from
+==================  =====  ====  ==================================================================
+``cells_moved``     0      0     no start cell moves
+``cells_removed``   0      0     the change replaces no cell, and fill is not counted
+``cells_resized``   8      8     the 8 AND2 that become OR2 in place
+``cells_added``     4      4     one OR2 for bit 0 in each pair
+``nets_rerouted``   34     34    38 nets routed again, of which 4 are new and not in the start
+==================  =====  ====  ==================================================================
+
+Trials
+------
+
+The first run of the stage stopped at once: no instance matched ``release_gap[0]``, because the
+database keeps the escaped names (``release_gap\[0\]``), so the pattern now holds the backslashes. The
+second run passed in 53 s on 4 threads and routed 39 nets again, its DEF the same file in a third run.
+Its sign-off passed with ``nets_rerouted`` 35, and showed that one of those nets, the active-low reset
+of a bit-0 AND2 that stays as it was, had been routed again for nothing. The stage now routes again only
+the nets whose pins changed, 38, and lists the purpose of each. The sense
+check was seen to fail once, on a copy of the stage told to cross-check bit 1 in place of bit 5 (a bit
+that resets to 0): ``_093695_ of u_slice_0...release_gap\[1\]$_DFFE_PP_ does not read an active-high
+reset``.
+
+The in-place swap was chosen over a new OR2 per bit because it moves nothing and adds nothing where the
+gate serves only the changed flops: 8 swaps and 4 new cells, against 12 new cells and 8 dead AND2 to
+remove. AND2x2 and OR2x2 have the same width (0.324 um), and the stage checks that before each swap.
+
+Timing before and after
+-----------------------
+
+The stage timed the 24 changed flops on the sign-off's extraction (``eco1_timing.rpt``): setup at SS
+597.5 to 785.6 ps, hold at FF 33.3 to 93.4 ps, all above the flow's 25 ps and 5 ps margins, so no
+repair was needed. The whole top's worst setup at SS stayed at 60.11 ps and its worst hold at FF at
+5.41 ps on the same extraction.
+
+What was not run
+----------------
+
+The stage does not rerun timing repair, so a path that the change slowed outside the changed flops
+would only show in the sign-off. No such path appeared.
+
