@@ -47,9 +47,21 @@ $(ECO1_BUILD)/eqcheck/in/ref.v: $(ECO1_BUILD)/final.odb $(ECO1_SRC)/applied.stam
 	@EQCHECK_NETLIST=$(ECO1_BUILD)/final.v EQCHECK_HINTS=build/kudu_edf/stages EQCHECK_CONSTANTS="scan_en: 0, scan_mode: 0" \
 		tclsh tools/eqcheck_job.tcl kudu_edf $(realpath $(ECO1_BUILD))/eqcheck "$(call block_clocks,kudu_edf)" $(call block_libs,kudu_edf)
 
-.PHONY: equivalence-eco1
+.PHONY: equivalence-eco1 equivalence-eco1-synth
 equivalence-eco1: $(ECO1_BUILD)/eqcheck/in/ref.v
 	$(call run_eqcheck,kudu_edf_eco1)
+
+# the ECO netlist against the synthesis of the patched sources, register by register
+$(ECO1_BUILD)/eqcheck_synthesis/job.yaml: $(ECO1_BUILD)/eqcheck/in/ref.v $(ECO1_BUILD)/synth.v tools/eqcheck_job.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	@cp $(ECO1_BUILD)/eqcheck/in/ref.v.boxes $(@D)/in/
+	@EQCHECK_NETLIST=$(ECO1_BUILD)/final.v EQCHECK_GOLDEN=$(ECO1_BUILD)/synth.v EQCHECK_CONSTANTS="scan_en: 0, scan_mode: 0" \
+		tclsh tools/eqcheck_job.tcl kudu_edf $(realpath $(ECO1_BUILD))/eqcheck_synthesis "$(call block_clocks,kudu_edf)" $(call block_libs,kudu_edf)
+
+equivalence-eco1-synth: $(ECO1_BUILD)/eqcheck_synthesis/job.yaml
+	@echo "equivalence of kudu_edf_eco1 with the synthesis of the patched sources"
+	@cd $(realpath $(ECO1_BUILD))/eqcheck_synthesis && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	status=$$?; tail -3 eqcheck.log; exit $$status
 
 # hand-off views of the ECO top, one session for each corner's timing view
 $(ECO1_BUILD)/abstract.stamp: $(ECO1_BUILD)/final.odb tools-always
@@ -64,3 +76,15 @@ $(ECO1_VIEWS) &: $(ECO1_BUILD)/abstract.stamp
 
 .PHONY: abstract-eco1
 abstract-eco1: $(ECO1_VIEWS)
+
+# the same comparison against release 1.3's synthesis, whose release_gap resets to 32, must find a difference
+.PHONY: equivalence-eco1-synth-fails
+equivalence-eco1-synth-fails: $(ECO1_BUILD)/eqcheck/in/ref.v build/kudu_edf/synth.v tools/eqcheck_job.tcl
+	@rm -rf $(ECO1_BUILD)/eqcheck_fails && mkdir -p $(ECO1_BUILD)/eqcheck_fails/in
+	@cp $(ECO1_BUILD)/eqcheck/in/ref.v.boxes $(ECO1_BUILD)/eqcheck_fails/in/
+	@EQCHECK_NETLIST=$(ECO1_BUILD)/final.v EQCHECK_GOLDEN=build/kudu_edf/synth.v EQCHECK_CONSTANTS="scan_en: 0, scan_mode: 0" \
+		tclsh tools/eqcheck_job.tcl kudu_edf $(realpath $(ECO1_BUILD))/eqcheck_fails "$(call block_clocks,kudu_edf)" $(call block_libs,kudu_edf)
+	@echo "expected to fail: the ECO netlist against release 1.3's synthesis"
+	@cd $(realpath $(ECO1_BUILD))/eqcheck_fails && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	grep -h "Verdict" eqcheck.log | cut -c1-300; \
+	[ $$status -eq 1 ] || { echo "the comparison exits $$status, 1 (a difference) expected"; exit 1; }

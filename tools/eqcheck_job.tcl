@@ -16,21 +16,49 @@ if {[info exists ::env(EQCHECK_CONSTANTS)]} {
     set constants $::env(EQCHECK_CONSTANTS)
 }
 
-# netlist without the scan outputs
-set channel [open $netlist_file]
-set netlist [read $channel]
-close $channel
-if {![regsub {(\n\s*)output\s+(\[\d+:\d+\]\s+)?scan_out;} $netlist {\1wire \2scan_out;} netlist]} {
-    puts stderr "eqcheck_job: no scan_out declaration in $netlist_file"
-    exit 1
+# netlists without the scan outputs
+proc strip_scan_out {source target} {
+    set channel [open $source]
+    set netlist [read $channel]
+    close $channel
+    if {![regsub {(\n\s*)output\s+(\[\d+:\d+\]\s+)?scan_out;} $netlist {\1wire \2scan_out;} netlist]} {
+        puts stderr "eqcheck_job: no scan_out declaration in $source"
+        exit 1
+    }
+    if {![regsub {(module\s+\S+\s*\([^)]*?),\s*scan_out\s*([,)])} $netlist {\1\2} netlist]} {
+        puts stderr "eqcheck_job: no scan_out in the port list of $source"
+        exit 1
+    }
+    set channel [open $target w]
+    puts -nonewline $channel $netlist
+    close $channel
 }
-if {![regsub {(module\s+\S+\s*\([^)]*?),\s*scan_out\s*([,)])} $netlist {\1\2} netlist]} {
-    puts stderr "eqcheck_job: no scan_out in the port list of $netlist_file"
-    exit 1
+strip_scan_out $netlist_file $folder/in/net.v
+
+# Against a netlist synthesized from the same RTL, such as a functional ECO's patched sources, the
+# registers keep their names, so they are paired one to one and no hints are needed.
+if {[info exists ::env(EQCHECK_GOLDEN)]} {
+    strip_scan_out $::env(EQCHECK_GOLDEN) $folder/in/golden.v
+    set channel [open $folder/job.yaml w]
+    puts $channel "input_paths:"
+    puts $channel "  - \['in/golden.v', 'in/ref.v.boxes'\]"
+    puts $channel "  - \['in/net.v', 'in/ref.v.boxes'\]"
+    puts $channel "verilog_design1_top: '$top'"
+    puts $channel "verilog_design2_top: '$top'"
+    puts $channel "liberty_files: \[[join [lmap file $libraries {string cat ' $file '}] {, }]\]"
+    puts $channel "registers: paired"
+    puts $channel "golden_x: free"
+    puts $channel "coarse_cells: true"
+    puts $channel "clock: \[[join $clocks {, }]\]"
+    puts $channel "control_rule: off"
+    puts $channel "constants: {$constants}"
+    puts $channel "clock_gates: as_enables"
+    puts $channel "report_json: report.json"
+    puts $channel "budget_wall_s: 1800"
+    puts $channel "threads: 4"
+    close $channel
+    exit 0
 }
-set channel [open $folder/in/net.v w]
-puts -nonewline $channel $netlist
-close $channel
 
 file copy -force $hints $folder/in/stages
 
