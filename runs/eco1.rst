@@ -88,6 +88,31 @@ The stage timed the 24 changed flops on the sign-off's extraction (``eco1_timing
 repair was needed. The whole top's worst setup at SS stayed at 60.11 ps and its worst hold at FF at
 5.41 ps on the same extraction.
 
+Equivalence
+-----------
+
+The equivalence checker proves the ECO netlist equal to the synthesis of the patched sources
+(``build/kudu_edf_eco1/synth.v``), register by register, with scan held off and the partitions and SRAMs
+compared at their pins (``make equivalence-eco1-synth``)::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by
+    register, assuming inputs held at constants: scan_en=0, scan_mode=0; ...
+
+The same comparison against release 1.3's synthesis, whose ``release_gap`` resets to 32, must find a
+difference (``make equivalence-eco1-synth-fails``). It does, and the 16 differences that it reports (it
+stops there) are all D inputs of ``release_gap`` bits 0, 2 and 6.
+
+The checker gave no answer (exit 2) on the ECO netlist against the patched RTL itself
+(``make equivalence-eco1``), in five jobs: the placed partition's job with the top's clocks, scan and
+partitions (no relation between the registers found, 12 minutes); with the ten reset inputs named and
+held for 24 cycles (the same, budget of 2,400 s used up); registers paired by name (12,679 without a
+partner, since the reference names registers by their cells); mode ``settled`` (no relation found, 12
+minutes); and the resets named with crossings searched at best effort (budget used up). The first job
+gives the same on release 1.3's own synthesized top against its RTL, and on the patched synthesis
+against the patched RTL with that synthesis's hints, so the limit lies in the checker's search on this
+top, with its ten clocks and 15,723 registers, and not in the change. The sign-off's ``equiv`` (final netlist against the patched synthesis)
+and ``rtl`` (final netlist against the patched RTL) checks pass on the ECO top. This item stays open.
+
 What was not run
 ----------------
 

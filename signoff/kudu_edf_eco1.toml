@@ -113,8 +113,8 @@ module = "kudu_port_config"
 text = ["end else if (drop_count_address) begin"]
 reason = "The register file forwards partition word addresses 0 to 32 only, and slice requests on the same column carry 0 to 7, so a partition's request address never lies between 33 and 63."
 
-# frozen figures of ECO 1 (runs/eco1.rst): 8 gates change master in place and 4 are added, and 38 nets are
-# routed again, 4 of them new
+# frozen figures of ECO 1 (runs/eco1.rst): 8 gates change master in place and 4 are added, and the stage
+# routes 38 nets again, 4 of them new, so at most 38 nets can differ from the start
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -133,7 +133,7 @@ max = 4
 
 [[goal]]
 figure = "nets_rerouted"
-max = 34
+max = 38
 
 # a reset value of 102 in the RTL patch must fail the testbench
 [[fault]]
