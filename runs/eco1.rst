@@ -88,6 +88,18 @@ The stage timed the 24 changed flops on the sign-off's extraction (``eco1_timing
 repair was needed. The whole top's worst setup at SS stayed at 60.11 ps and its worst hold at FF at
 5.41 ps on the same extraction.
 
+Area and power
+--------------
+
+The sign-off puts the ECO top's cell area at 14,157.5 um2 against 14,157.2 um2 for release 1.3's top, the
+4 new OR2 cells (0.087 um2 each), and its power at TT on the workload run at 77.98 mW against 77.75 mW
+(+0.22 mW, +0.29%). The 12 cells of the change draw 0.02 uW of that. The rest is the workload run itself:
+the patched testbench reads back ``release_gap`` on every output before the dequeue window, so its release
+phase runs 112 cycles longer with the traffic still on, and it carries 21,574 transfers and 12,985
+releases against 20,680 and 12,444. The calendar SRAMs account for 0.10 mW of the difference and the
+logic and buffers around them for the other 0.12 mW (``instances.tsv`` of both sign-off runs, instance by
+instance).
+
 Equivalence
 -----------
 

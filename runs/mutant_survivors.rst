@@ -164,6 +164,17 @@ machine: the first build of the new rule, with less beside it, took 2 min 23 s. 
 back. With the new checks the 11 runs take 32.2 s under the same load. In the sign-off's own bench check of the
 partition's release runs they took 22.6 s in release 1.2 and 17.6 s in release 1.1, each beside other work.
 
+ECO 1
+-----
+
+The ECO top's configuration (``signoff/kudu_edf_eco1.toml``) draws its mutants from the patched copy of the
+RTL, which differs from release 1.3's in one reset value. In the release 1.4 run the draw was the top's
+own, mutant by mutant, and so was the result: 29 of 30 and 20 of 20 control mutants caught, with mutant
+104 judged equivalent by the sign-off as before. The one survivor is No. 14 above, bit 16 of column 2's
+write data register, which no input reaches. No mutant of the draw touches the changed reset value.
+A reset value of 102 in the RTL patch is planted as a fault of that configuration, and the testbench
+catches it (sign-off ``faults``).
+
 What was not done
 -----------------
 

@@ -16,6 +16,23 @@ kudu_edf,setup_slack_ns,0.063546
 kudu_edf,synth_cells,67021
 kudu_edf,timed_endpoints,68960
 kudu_edf,wire_length_um,967578
+kudu_edf_eco1,bench_admits_per_kcycle,1000
+kudu_edf_eco1,bench_dequeues_per_kcycle,500
+kudu_edf_eco1,bench_enqueues_per_kcycle,500
+kudu_edf_eco1,bench_intake_to_calendar_cycles,10
+kudu_edf_eco1,cell_area_um2,14157.5
+kudu_edf_eco1,core_area_um2,102192
+kudu_edf_eco1,die_area_um2,102876
+kudu_edf_eco1,excepted_endpoints,56
+kudu_edf_eco1,exceptions,11
+kudu_edf_eco1,hold_slack_ns,0.005352
+kudu_edf_eco1,max_delays_ns,1.8
+kudu_edf_eco1,period_ns,1.0667
+kudu_edf_eco1,power_mw,77.975
+kudu_edf_eco1,setup_slack_ns,0.063546
+kudu_edf_eco1,synth_cells,66568
+kudu_edf_eco1,timed_endpoints,68960
+kudu_edf_eco1,wire_length_um,967636
 kudu_port,bench_admits_per_kcycle,1000
 kudu_port,bench_dequeues_per_kcycle,500
 kudu_port,bench_enqueues_per_kcycle,500
