@@ -369,7 +369,10 @@ Open at hand-off
 ----------------
 
 Both levels are signed off and pass the release bars, and no item stands
-open in the block's sign-off.
+open in the block's sign-off. The equivalence checker proves the ECO top's
+netlist equal to the synthesis of the patched RTL, register by register, but
+gives no answer against the patched RTL itself, as it gives none for release
+1.3's top. The sign-off's own comparisons with both pass.
 The calendar SRAM has only a typical model, so figures through it are
 estimates. The top keeps 1,246 hold buffers and each partition 215, and 188 of
 the top's sit on scan paths. Their causes, class by class, are in
