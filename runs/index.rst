@@ -287,3 +287,39 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - 0
      - 0
      - 14,157 um2 cells, 1,246 hold cells
+   * - `eco1 <eco1.rst>`_, cbd0257
+     - kudu_edf_eco1
+     - ECO stage on the routed top, whole sign-off, SIGNOFF FAIL on the goal nets_rerouted (35, at most 34)
+     - +63.5 (sign-off, SS)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 8 cells swapped, 4 added, 38 nets routed again
+   * - `release_1.4 <release_1.4.rst>`_, 2bd354e
+     - kudu_port
+     - GDS equal to release 1.3's, whole sign-off and release bars, SIGNOFF PASS
+     - +92.7 (sign-off, SS)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 3,269.6 um2 cells, 215 hold cells
+   * - `release_1.4 <release_1.4.rst>`_, 2bd354e
+     - kudu_edf
+     - GDS equal to release 1.3's, whole sign-off and release bars, SIGNOFF PASS
+     - +63.5 (sign-off, SS)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 14,157 um2 cells, 1,246 hold cells
+   * - `release_1.4 <release_1.4.rst>`_, 2bd354e
+     - kudu_edf_eco1
+     - ECO top, whole sign-off and release bars, SIGNOFF PASS
+     - +63.5 (sign-off, SS)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 14,157.5 um2 cells, 1,246 hold cells

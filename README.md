@@ -9,11 +9,17 @@ merge arbiters and eight SRAM calendars.
 
 ![Routed top: partitions north and south, SRAM calendars and slice logic in the middle band](runs/pictures/kudu_edf_routed.png)
 
-Both levels are **signed off**, and this is **release 1.3** (commit 5a63f9b). The release run, `make signoff`
-on a clean checkout of 5a63f9b (see [runs/release_1.3.rst](runs/release_1.3.rst)), gives SIGNOFF PASS for
-`kudu_port` and for `kudu_edf`, every own check passes on the same two databases, and `signoff run --release`
-passes at both levels on that build. signoff/pending is empty. The figures below come from the release run
-unless a row names another.
+Both levels are **signed off**, and this is **release 1.4** (commit 2bd354e). Its top is the ECO 1 top:
+release 1.3's routed top with every output's `release_gap` resetting to 101, the pacing of its 100G port,
+made by a scripted stage on that database ([runs/eco1.rst](runs/eco1.rst)), beside release 1.3's
+partition. The release run, `make signoff` on a clean checkout of cbd0257, gave SIGNOFF PASS for
+`kudu_port` and `kudu_edf` with every own check passing on the frozen and the ECO top, and failed the ECO
+top's sign-off on one goal whose bound left out the new nets. With that bound corrected in 2bd354e, the
+ECO top's sign-off gave SIGNOFF PASS on the same build, and `signoff run --release` passed for all three
+configurations ([runs/release_1.4.rst](runs/release_1.4.rst)). signoff/pending is empty. The top's
+figures below are those of the ECO top (`kudu_edf_eco1`) with the release 1.3 partitions, from the
+release run unless a row names another. One item stays open: the equivalence checker proves the ECO
+netlist equal to the patched synthesis but not to the patched RTL.
 
 ## RTL freeze and size
 
@@ -29,37 +35,58 @@ only an inverted output. The specification gives the reasons in full.
 | Target | Specified | Measured | Run | Status |
 |---|---|---|---|---|
 | Sign-off, kudu_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release run, runs/excerpts/kudu_port_signoff.txt | met |
-| Sign-off, kudu_edf | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release run, runs/excerpts/kudu_edf_signoff.txt | met |
-| Cells | 13,000 per partition, 67,000 at the top (1.5 times allowed) | 12,613 and 67,021 synthesized, 167,687 in both levels | sign-off size | met |
+| Sign-off, kudu_edf (the frozen top of release 1.3) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release run, runs/excerpts/kudu_edf_signoff.txt | met |
+| Sign-off, kudu_edf_eco1 (the ECO 1 top) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, after one failed goal on the first run (runs/release_1.4.rst) | release run, runs/excerpts/kudu_edf_eco1_signoff.txt | met |
+| Frozen design rebuilt unchanged | routed DEF and GDS of both levels equal to release 1.3's | equal byte for byte, netlists too | release run against the release 1.3 build | met |
+| `[frozen]` keep of the ECO top | ports, pins, pin_order, outline, clock_tree, placement | 0 changes in each | sign-off frozen | met |
+| Frozen figures of the ECO | cells_moved 0; cells_added and nets_rerouted at most 100 and 200, each cell and net listed with its purpose | cells_moved 0, cells_removed 0, cells_resized 8, cells_added 4, nets_rerouted 35 (38 routed again, 4 of them new) | sign-off frozen and goals, build/kudu_edf_eco1/eco1_cells.rpt, runs/eco1.rst | met |
+| `release_gap` after every core reset | 101 at every output, read back and in the first releases' spacing | 101 at every output after every core reset; first releases at ceil(101 n / 16), 17th at 101 cycles, at most 159 in 1,000 cycles; in RTL, gate-level and the ECO netlist runs | testbench resets and pacing runs, sign-off bench and gatesim | met |
+| Equivalence of the ECO netlist | proved equal to the patched RTL | equal to the patched synthesis, register by register; against the patched RTL no answer (exit 2); the sign-off's equiv and rtl pass | make equivalence-eco1-synth, equivalence-eco1, runs/eco1.rst | open |
+| Cells | 13,000 per partition, 67,000 at the top (1.5 times allowed) | 12,613 and 66,568 synthesized from the patched sources (67,021 in release 1.3), 167,263 in both levels by the ECO top's sign-off | sign-off size | met |
 | Die area | at most 6,000 um2 partition, 103,000 um2 top | 5,956 um2, 102,876 um2 | sign-off placement | met |
-| Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack; top setup at least +25 ps in release 1.3 | partition +92.7 ps setup, +9.6 ps hold; top +63.5 ps setup, +5.4 ps hold (+11.7 and +10.1 in release 1.2) | sign-off slack | met |
+| Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack; top setup at least +25 ps | partition +92.7 ps setup, +9.6 ps hold; ECO top +63.5 ps setup (func), +727.3 ps (shift), +5.4 ps hold, as release 1.3's top | sign-off slack | met |
 | Port skew at port registers | within the sign-off's bound | 34.7 ps partition, 54.7 ps top, the largest of every mode and corner | sign-off clocks | met |
-| Flat timing, both modes, SS and FF | no negative slack; functional setup at least +20 ps in release 1.3 | functional setup +60.1 ps (+6.6 in release 1.2), hold +5.4 ps at FF; shift hold +27.9 ps at SS, +5.4 ps at FF | make targets | met |
-| core_clk insertion, skew across both levels | at most 595 ps, 100 ps | 474.1 ps, 49.1 ps at SS | make targets | met |
-| pipe_clk insertion, skew, every clock | at most 350 ps, 80 ps | 177.6 to 177.8 ps, 6.1 ps at SS | make targets | met |
-| Partition clock pins | within 30 ps of the plan and of each other | 266.6 to 273.7 ps against 250 at SS, 23.7 ps from the plan, 7.1 ps apart, on the trunk report's own extraction (26.2 and 7.9 ps on the sign-off parasitics, make targets) | make trunk-kudu_edf, runs/trunk_plan.rst | met |
-| Top core_clk regions against the partitions' registers | median within 20 ps (release 1.3) | -18.1 ps (free_0) to +9.2 ps (gates_2); calendars -14.6 to +0.9 ps (-22.0 to +8.0 in release 1.2) | make trunk-kudu_edf, runs/region_trees.rst | met |
-| Flow's final timing against sign-off, worst path | within 3 ps, or the cause stated | top 3.4 ps, the two timers on the same parasitics; partition 1.1 ps on its worst register path | make timing-compare, runs/release_1.3.rst | cause stated |
-| Top scan wire | at most 60.3 mm (release 1.2) | 58.8 mm | make scan-wire | met |
-| Gated core_clk flops | at least 90% | 98.5% of both levels, on the trunk report's database | make trunk-kudu_edf, make targets | met |
-| SLVT share | at most 32% | 0% | make targets | met |
+| Flat timing, both modes, SS and FF | no negative slack; functional setup at least +20 ps | ECO top with the partitions: functional setup +60.1 ps, hold +5.4 ps at FF; shift hold +28.0 ps at SS, +5.4 ps at FF | make targets on the ECO top | met |
+| core_clk insertion, skew across both levels | at most 595 ps, 100 ps | 474.1 ps, 49.1 ps at SS | make targets on the ECO top | met |
+| pipe_clk insertion, skew, every clock | at most 350 ps, 80 ps | 177.6 to 177.8 ps, 6.1 ps at SS | make targets on the ECO top | met |
+| Partition clock pins | within 30 ps of the plan and of each other | 23.7 ps from the plan and 7.1 ps apart on the trunk report's own extraction, 26.2 and 7.9 ps on the sign-off parasitics | make trunk-kudu_edf and make targets on the ECO top | met |
+| Top core_clk regions against the partitions' registers | median within 20 ps | -18.1 ps (free_0) to +9.2 ps (gates_2) | make trunk-kudu_edf on the ECO top, runs/region_trees.rst | met |
+| Flow's final timing against sign-off, worst path | within 3 ps, or the cause stated | top 3.4 ps, the two timers on the same parasitics; partition 1.1 ps on its worst register path (release 1.3's databases, unchanged) | make timing-compare, runs/release_1.3.rst | cause stated |
+| Top scan wire | at most 60.3 mm (release 1.2) | 58.8 mm, unchanged by the ECO | make scan-wire | met |
+| Gated core_clk flops | at least 90% | 98.5% of both levels | make trunk-kudu_edf, make targets on the ECO top | met |
+| SLVT share | at most 32% | 0% | make targets on the ECO top | met |
 | Partition utilization, channels | 58%, at most 12 um | 57.6% placed, channels 11.988 um | make layout-check-kudu_port, layout-check-kudu_edf | met |
 | Supply layers | M5 partition, M7 top | grids end on M5 and M7; the top is fed at 996 points on its M7 straps | sign-off routing and grid | met |
-| Static IR drop at 0.7 V (TT) | 0.5% partition, 1.5% top (0.56% and 1.67% of 0.63 V) | 0.23% (1.6 mV, 0.26% of 0.63 V), 0.78% (5.4 mV, 0.86% of 0.63 V) | sign-off ir | met |
-| Intake FIFO to calendar write, no contention | at most 10 core cycles | 10, on 381 measured descriptors | testbench, goal bench_max_intake_to_calendar_cycles | met, no margin |
-| Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000 | +test=workload | met |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 30/30 and 19/20, top 29/30 and 20/20 (29/30, 18/20, 29/30 and 16/20 in release 1.1) | sign-off mutants, runs/mutant_survivors.rst | met |
-| Coverage | 90% of lines and branches | partition 98.9% and 98.5%, top 100% and 99.6% | sign-off coverage | met |
-| Hold buffers, both levels with eight partitions | at most 19,000, half of release 1.0's 38,467; at most 2,400 at the top and 300 in a partition in release 1.3 | 2,966: 1,246 at the top and 215 in each partition (3,148 and 369 in release 1.2); 0 on crosspoint heads into merge registers (693 in release 1.2) | make hold-buffers-kudu_edf, hold-buffers-kudu_port, hold-buffers-crosspoint | met |
+| Static IR drop at 0.7 V (TT) | 0.5% partition, 1.5% top (0.56% and 1.67% of 0.63 V) | 0.23% (1.6 mV), ECO top 0.78% (5.4 mV) | sign-off ir | met |
+| Intake FIFO to calendar write, no contention | at most 10 core cycles | 10 | testbench, goal bench_max_intake_to_calendar_cycles | met, no margin |
+| Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000, measured at release_gap 32, which the run writes | +test=workload | met |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 30/30 and 19/20, ECO top 29/30 and 20/20, the same draw and survivor as release 1.3's top | sign-off mutants, runs/mutant_survivors.rst | met |
+| Coverage | 90% of lines and branches | partition 98.9% and 98.5%, ECO top 100% and 99.6% | sign-off coverage | met |
+| Hold buffers, both levels with eight partitions | at most 19,000; at most 2,400 at the top and 300 in a partition; ECO top no more than release 1.3's 1,246 | 2,966: 1,246 at the ECO top, none added by the ECO, and 215 in each partition; 0 on crosspoint heads into merge registers | make hold-buffers-kudu_edf on the ECO top, hold-buffers-kudu_port, hold-buffers-crosspoint | met |
 | Shift-only hold buffers at the top | at most 552 (release 1.2) | 188 on scan hops and chain ports | make hold-buffers-kudu_edf | met |
-| Cell area at TT, at most release 1.2's | partition 3,278.5 um2, top 14,371 um2 | 3,269.6 um2, 14,157 um2 | sign-off power | met |
-| Power at TT, at most release 1.2's | partition 3.18 mW, top 78.0 mW | 3.171 mW, 77.75 mW | sign-off power | met |
-| Scan shift, four-state reset | every chain, no unknown control output | 8 and 84 chains; 4 and 25 control outputs known | make scan-shift-*, four-state-* | met |
-| CI on a clean clone | about 20 minutes | 705 s on a clean clone of 5a63f9b with a release run beside it | .ci/run | met |
+| Cell area and TT power of the top | within 0.5% of release 1.3's 14,157 um2 and 77.75 mW | 14,157.5 um2 (+0.35 um2, the 4 new OR2), 77.98 mW (+0.29%) | sign-off power, runs/eco1.rst | met |
+| Partition cell area and TT power, at most release 1.2's | 3,278.5 um2, 3.18 mW | 3,269.6 um2, 3.171 mW | sign-off power | met |
+| Scan shift, four-state reset | every chain, no unknown control output | 8 and 84 chains; 4 and 25 control outputs known, on the frozen and the ECO top | make scan-shift-*, four-state-* | met |
+| CI on a clean clone | about 20 minutes | 543 s on a clean clone of 2bd354e beside the partition's release run; 495 s at the landing of release 1.3's record | .ci/run | met |
 
 The SRAM has only a typical timing model, derated by 10% at SS and FF, so every slack through it is an
 estimate, and its 3 mW per instance is assumed. The supply the chip must provide, with its feed points,
 is in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.4
+
+Release 1.4 is commit 2bd354e. It is release 1.3 with functional ECO 1 on the routed top: every output's
+`release_gap` resets to 101, so that an output enabled without a pacing write releases no faster on
+average than its 100G port. The frozen design's RTL, testbench and scripts are those of release 1.3, and
+`make` rebuilds its databases unchanged, byte for byte. The change to the RTL, the model and the
+testbench is a set of patches in `eco/`, applied to a copy; `flow/kudu_edf/eco1.tcl` swaps 8 AND2 gates
+for OR2 in place and adds 4 OR2 in fill sites beside their flops, moving no cell and routing 38 nets
+again; `signoff/kudu_edf_eco1.toml` signs the ECO top off with the top's limits and a frozen table
+([runs/eco1.rst](runs/eco1.rst)). The top to integrate is the ECO top, `build/kudu_edf_eco1`, whose LEF
+has release 1.3's outline and pins ([doc/integration.rst](doc/integration.rst)). The record, with what
+was run, the verdicts and the open items, is [runs/release_1.4.rst](runs/release_1.4.rst). Release 1.3 is
+rebuilt from commit 5a63f9b, release 1.2 from d1b2f35, release 1.1 from 994c7a9 and release 1.0 from
+99ed414.
 
 ## Release 1.3
 
@@ -109,6 +136,10 @@ report excerpts, what was run and what was not, is [runs/release_1.0.rst](runs/r
 
 ## Open items and known weaknesses
 
+- The equivalence checker proves the ECO netlist equal to the synthesis of the patched sources, but gives
+  no answer on it against the patched RTL in any of five jobs, and none either on release 1.3's own
+  synthesized top against its RTL (runs/eco1.rst). The sign-off's equiv and rtl checks pass on the ECO
+  top.
 - The intake-to-calendar latency meets 10 cycles with none to spare, and only descriptors that meet nothing
   on their link or output while time steps once a cycle are measured.
 - The top's regions are balanced on placement estimates and not again on the routed database, and one
@@ -135,13 +166,18 @@ their versions. `build/` is a working folder and is never committed.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command of CI: it runs `make ci` |
-| `make ci` | sign-off groups lock, design, bench, mutants and coverage at both levels, the partition through global placement, equivalence of its placed netlist with the RTL, early sign-off of both levels, and the floorplan and scan target check |
+| `make ci` | sign-off groups lock, design, bench, mutants and coverage at both levels, lock, design and bench of ECO 1 on its patched sources, the partition through global placement, equivalence of its placed netlist with the RTL, early sign-off of both levels, and the floorplan and scan target check |
 | `make bench` | every testbench run in Verilator |
 | `make place-kudu_port`, `make place-kudu_edf` | a level through global placement, with a database after each stage |
 | `make final-kudu_port`, `make final-kudu_edf` | a level through clock trees, routing, the shift-mode hold ECO, the trim of idle hold cells, fill and GDS, then its extraction and final timing at SS and FF |
 | `make timing-compare` | the sign-off's worst 50 endpoints of setup at SS and hold at FF, both modes, beside the flow's final timing, from `COMPARE_BUILD`, `COMPARE_PORT_SIGNOFF` and `COMPARE_EDF_SIGNOFF` |
-| `make signoff` | every level from the checkout to GDS, the sign-off command on both (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then the scan shift, four-state, target, trunk, clock arrival, layout and feed point checks |
-| `make views` | the hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes |
+| `make signoff` | every level from the checkout to GDS and ECO 1 on the routed top, the sign-off command on both levels (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), the scan shift, four-state, target, trunk, clock arrival, layout and feed point checks, then the sign-off command on the ECO top and the top's checks again on it |
+| `make eco1-sources` | the RTL, model and testbench copied to build/eco1/src and patched by eco/*.patch, failing on a patch that does not apply cleanly |
+| `make eco1` | ECO 1 on the routed top of release 1.3 (flow/kudu_edf/eco1.tcl) into build/kudu_edf_eco1: database, netlist, DEF, GDS, SPEF, the cell and timing reports of the change and the final timing |
+| `make synth-eco1`, `make abstract-eco1` | the patched sources synthesized for the sign-off's comparison, and the ECO top's LEF and timing views |
+| `make equivalence-eco1-synth`, `make equivalence-eco1-synth-fails`, `make equivalence-eco1` | the ECO netlist against the synthesis of the patched sources in the equivalence checker, the same against release 1.3's synthesis, which must differ, and against the patched RTL, which ends without an answer |
+| `make eco1-lef-check`, `make eco1-lef-check-fails` | the ECO top's LEF against release 1.3's, outline and pins, and the same comparison on a LEF with one pin moved, which must fail |
+| `make views` | the hand-off views of both levels in build/views, the top's from the ECO 1 top: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes |
 | `make trunk-kudu_edf` | the trunk plan against the routed trunk: wire and arrival at every trunk buffer, tap branch, regional, crosspoint and egress gate and partition clock pin, at SS and FF, with the pin and gating verdicts on that database |
 | `make clocks-kudu_edf` | core_clk arrivals by tree and gate kind, and scan_clk at each partition's two clock pins, from the routed top |
 | `make views-check` | reads the hand-off views back against the databases and the top's timing through the partition view against flat timing |
