@@ -4,7 +4,6 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 VERILATOR ?= verilator
 BENCH_THREADS ?= 4
-ECO1_SRC := build/eco1/src
 
 include tools/tools.mk
 include tools/kudu_edf.mk
@@ -13,7 +12,6 @@ include flow/parasitics.mk
 include tools/checks.mk
 include tools/targets.mk
 include tools/views.mk
-include tools/eco1.mk
 
 KUDU_ALL_RTL := rtl/common/kudu_pkg.sv $(filter-out rtl/common/kudu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
 	$(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -28,26 +26,6 @@ all: bench place-kudu_port
 # lint
 lint:
 	$(VERILATOR) --lint-only -Wall -Wno-fatal --top-module kudu_edf $(KUDU_ALL_RTL) tb/models/fakeram_256x64.v
-
-# sources of ECO 1
-# The RTL, the model and the testbench are copied and patched under the build folder. A patch that needs
-# an offset or fuzz, or fails, stops the build, since it was written against other sources.
-ECO1_PATCHES := eco/rtl.patch eco/model.patch eco/testbench.patch
-
-$(ECO1_SRC)/applied.stamp: $(ECO1_PATCHES) $(KUDU_ALL_RTL) $(BENCH_FILES) $(BENCH_MODELS) tb/kudu_tb.f
-	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	@cp -r rtl model tb $(ECO1_SRC)/
-	@for patch in $(ECO1_PATCHES); do \
-		patch -d $(ECO1_SRC) -p1 -F0 --no-backup-if-mismatch < $$patch > $(ECO1_SRC)/patch.log 2>&1 \
-			|| { cat $(ECO1_SRC)/patch.log; echo "$$patch does not apply"; exit 1; }; \
-		if grep -qiE 'offset|fuzz|reject|reversed' $(ECO1_SRC)/patch.log; then \
-			cat $(ECO1_SRC)/patch.log; echo "$$patch does not apply cleanly"; exit 1; fi; \
-		sed "s|^|$$patch: |" $(ECO1_SRC)/patch.log; \
-	done
-	@touch $@
-
-.PHONY: eco1-sources
-eco1-sources: $(ECO1_SRC)/applied.stamp
 
 # testbench, every run of designs/kudu_edf.json, as the sign-off tool builds it
 # The testbench's coroutines come out as one source file of about 19 MB, which the compiler needs 40
@@ -76,22 +54,17 @@ bench: build/bench/obj/Vkudu_tb
 # levels and the layout targets
 # The top's mutants are the longest part (about 14 minutes on six cores, beside the rest), so the top's
 # group gets the most cores and the partition's, which ended nine minutes earlier, the fewest.
-# ECO 1's configuration runs its own testbench on the patched sources beside them.
 CI_EDF_CORES ?= 8
 CI_PORT_CORES ?= 3
-CI_ECO1_CORES ?= 2
-.PHONY: ci ci-function ci-function-kudu_edf ci-function-kudu_port ci-function-eco1 ci-layout
+.PHONY: ci ci-function ci-function-kudu_edf ci-function-kudu_port ci-layout
 ci: tools-check
-	$(MAKE) --no-print-directory -j 4 ci-function-kudu_edf ci-function-kudu_port ci-function-eco1 ci-layout
+	$(MAKE) --no-print-directory -j 4 ci-function-kudu_edf ci-function-kudu_port ci-layout
 
 ci-function-kudu_edf:
 	$(SIGNOFF) run signoff/kudu_edf.toml --only lock,design,bench,mutants,coverage -j $(CI_EDF_CORES) --out build/ci/kudu_edf
 
 ci-function-kudu_port:
 	$(SIGNOFF) run signoff/kudu_port.toml --only lock,design,bench,mutants,coverage -j $(CI_PORT_CORES) --out build/ci/kudu_port
-
-ci-function-eco1: eco1-sources
-	$(SIGNOFF) run signoff/kudu_edf_eco1.toml --only lock,design,bench -j $(CI_ECO1_CORES) --out build/ci/kudu_edf_eco1
 
 ci-layout:
 	$(MAKE) --no-print-directory place-kudu_port
@@ -131,31 +104,17 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-kudu_port scan-shift-kudu_edf four-state-kudu_port four-state-kudu_edf targets \
 	trunk-kudu_edf clocks-kudu_edf layout-check-kudu_port layout-check-kudu_edf check-feed-points-kudu_edf
 
-# ECO 1 is built after the frozen design and signed off after it, and the top's own checks run again on
-# the ECO top with the same partitions.
-ECO1_SIGNOFF_OUT := build/signoff/kudu_edf_eco1
-ECO1_CHECKS := scan-shift-kudu_edf four-state-kudu_edf targets trunk-kudu_edf clocks-kudu_edf layout-check-kudu_edf
-ECO1_CHECK_SETTINGS := SCAN_EDF_NETLIST=$(ECO1_BUILD)/final.v SCAN_EDF_OUT=$(CHECKS_BUILD)/scan_kudu_edf_eco1 \
-	RESET_EDF_NETLIST=$(ECO1_BUILD)/final.v RESET_EDF_OUT=$(CHECKS_BUILD)/four_state_kudu_edf_eco1 \
-	TOP_NETLIST=$(ECO1_SIGNOFF_OUT)/layout/final.v TOP_SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/CORNER.spef \
-	TARGETS_OUT=build/targets_eco1 TRUNK_BUILD=$(ECO1_BUILD) TRUNK_OUT=$(ECO1_BUILD) \
-	LAYOUT_CHECK_EDF_DEF=$(ECO1_BUILD)/final.def
-
 signoff:
 	$(MAKE) --no-print-directory final-kudu_port abstract-kudu_port final-kudu_edf
-	$(MAKE) --no-print-directory eco1 synth-eco1
 	@status=0; \
 	$(SIGNOFF) run signoff/kudu_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/kudu_port || status=1; \
 	$(SIGNOFF) run signoff/kudu_edf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/kudu_edf || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	$(SIGNOFF) run signoff/kudu_edf_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
-	for check in $(ECO1_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO1_CHECK_SETTINGS) || status=1; done; \
 	exit $$status
 
 # hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of
 # both modes
-# From release 1.4 on, the top's views are those of the ECO 1 top.
-VIEWS_TOP_BUILD ?= $(ECO1_BUILD)
+VIEWS_TOP_BUILD ?= build/kudu_edf
 VIEWS_TOP_FILES := $(VIEWS_TOP_BUILD)/kudu_edf.lef $(foreach corner,ss tt ff,$(VIEWS_TOP_BUILD)/kudu_edf_$(corner).lib)
 views: $(PORT_VIEWS) $(VIEWS_TOP_FILES) build/kudu_port/final.spef $(VIEWS_TOP_BUILD)/final.spef
 	@for pair in kudu_port:build/kudu_port kudu_edf:$(VIEWS_TOP_BUILD); do \
@@ -170,19 +129,6 @@ views: $(PORT_VIEWS) $(VIEWS_TOP_FILES) build/kudu_port/final.spef $(VIEWS_TOP_B
 		echo "$$level views from $$folder"; \
 	done
 	@ls build/views/*
-
-# the ECO top's LEF has the outline and pins of release 1.3's, and the comparison fails on a moved pin
-LEF_COMPARE = $(PYTHON) scripts/lef_compare.py --macro kudu_edf
-.PHONY: eco1-lef-check eco1-lef-check-fails
-eco1-lef-check: $(ECO1_BUILD)/kudu_edf.lef $(EDF_VIEWS)
-	$(LEF_COMPARE) build/kudu_edf/kudu_edf.lef $(ECO1_BUILD)/kudu_edf.lef
-
-eco1-lef-check-fails: $(ECO1_BUILD)/kudu_edf.lef
-	@awk '/PIN egr_valid_0$$/ {pin = 1} pin && /^ *RECT / && !done {sub(/RECT +[0-9.]+/, "RECT 1.000"); done = 1} {print}' \
-		$(ECO1_BUILD)/kudu_edf.lef > $(ECO1_BUILD)/kudu_edf_pin_moved.lef
-	@if $(LEF_COMPARE) build/kudu_edf/kudu_edf.lef $(ECO1_BUILD)/kudu_edf_pin_moved.lef > $(ECO1_BUILD)/lef_compare_fails.log 2>&1; then \
-		echo "the LEF comparison passed a moved pin"; exit 1; \
-	else grep -h "^FAIL" $(ECO1_BUILD)/lef_compare_fails.log; fi
 
 clean:
 	rm -rf build/*

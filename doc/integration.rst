@@ -10,14 +10,13 @@ the specification the design. ``make views`` writes the hand-off views: GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both
 modes.
 
-These notes go with release 1.4. Its top is the ECO 1 top, release 1.3's
-routed top with ``release_gap`` resetting to 101, built in
-``build/kudu_edf_eco1/`` and signed off by ``signoff/kudu_edf_eco1.toml``,
-beside release 1.3's partition. The database to integrate is
-``build/kudu_edf_eco1/final.odb``, and ``make views`` writes its views (and
-the partition's) into ``build/views/``. The LEF of the ECO top has the outline
-and pins of release 1.3's (``make eco1-lef-check``), so a floorplan made for
-release 1.3 takes it unchanged. Measured figures below come from release
+These notes go with release 1.4 and are being renewed for release 1.5, whose
+sources hold the change of ECO 1 themselves. Release 1.4's top is the ECO 1
+top, release 1.3's routed top with ``release_gap`` resetting to 101, and is
+rebuilt from release 1.4's own commit, 2bd354e, which builds it in
+``build/kudu_edf_eco1/``. From release 1.5 on, the database to integrate is
+``build/kudu_edf/final.odb``, and ``make views`` writes its views (and the
+partition's) into ``build/views/``. Measured figures below come from release
 runs, as ``runs/release_1.4.rst`` and the earlier release records say.
 Release 1.3 is rebuilt from commit 5a63f9b, 1.2 from d1b2f35, 1.1 from
 994c7a9 and 1.0 from 99ed414.

@@ -187,10 +187,10 @@ calendar holds entries the mean spacing is g / 16 cycles (101 gives 6.3125
 cycles, a 100G port). An output that has released nothing for ceil(g / 16)
 cycles releases at once, and a burst never follows an idle period.
 
-A core reset sets ``release_gap`` of every output to 101, so an output that
-software enables without writing its pacing releases on average no faster
-than a 100G port. Its pacing is ready after the reset, so its first release is
-not held. Under a backlog, release n after the first comes exactly
+From release 1.4 on, a core reset sets ``release_gap`` of every output to
+101, so an output that software enables without writing its pacing releases
+on average no faster than a 100G port. Its pacing is ready after the reset,
+so its first release is not held. Under a backlog, release n after the first comes exactly
 ceil(101 n / 16) cycles after it. Each period of 101 cycles then holds 16
 spacings, 7, 6, 6 five times over and a last 6, so the 17th release comes 101
 cycles after the first, and no 1,000 consecutive core cycles hold more than

@@ -645,74 +645,22 @@ state flops (8 x 32 x 7), 1,040 egress flops, 768 counter flops, the release
 buffers, settings and configuration path. At least one top chain holds the
 ``cfg_clk`` flops. The estimates leave 15% to the limit.
 
-ECO 1
------
+Reset value of ``release_gap``
+------------------------------
 
-ECO 1 changes the reset value of ``release_gap`` in every output slice from 32
-to 101, so that an output enabled without a pacing write is paced for its
-100G port. Nothing else changes, the register map and every other reset value
-included. Release 1.4 is release 1.3 with ECO 1 applied to the routed top.
-The partition is not touched.
-
-32 and 101 differ in bits 0, 2 and 6, so 24 flops change from a reset to 0 to
-a reset to 1. The slice reset is synchronous, so synthesis feeds each
-``release_gap`` flop from a two-input gate of the write data bit and the
-slice reset, an AND2 with the active-low reset where the bit resets to 0 and
-an OR2 with the active-high reset where it resets to 1 (bit 5), and opens the
-register's clock gate for the reset as well as for the write. Slices 0 and 1,
-2 and 3, 4 and 5, and 6 and 7 share their reset buffers and column write data,
-so synthesis gave each pair one gate per bit, and the 24 flops hang on 12
-gates.
-
-======  ================================  ===================================================
-Bits    Gate in release 1.3               Change
-======  ================================  ===================================================
-2, 6    AND2, drives only the pair's two  The cell's master becomes an OR2 of the same
-        flops of that bit                 footprint in the same place, and its reset input
-                                          moves to the active-high reset
-0       AND2, also drives other logic     A new OR2 of the data bit and the active-high reset
-        of the pair                       is placed beside the two flops and takes their D
-                                          pins. The AND2 keeps its other loads
-======  ================================  ===================================================
-
-That is 8 cells changed and 4 added in the four pairs, with no cell removed or
-moved. The ECO stage starts from the routed top database that ``make``
-rebuilds from the release 1.3 scripts, which stay as they are. It finds the
-flops by name and the changed bits from the two reset values, the gates from
-the flops' D pins, and the reset nets by tracing each gate's reset input back
-through buffers and inverters to the reset register. The AND2's reset input
-must lie an odd number of inversions from the register's state, counting its
-QN, and the reset input of bit 5's OR2 an even number, or the stage stops.
-The active-high net nearest the gate is taken from the nets of that
-register's tree with an even number. Each gate is checked on its own. It must
-be an AND2 whose loads are the pair's two flops of one bit, which gives the
-swap, or those flops and other logic, which gives a new cell, and a swapped
-master must have the width of the old one.
-
-A new cell goes into the nearest run of fill cells around its flops that is
-wide enough. The fill cells under it are taken out and no other cell moves.
-Every net on a pin of a changed or new cell is routed again, incrementally,
-and the fill is put back. The stage then times the changed flops and the
-whole top on the sign-off's extraction and stops if a changed flop misses the
-flow's setup or hold margin, so timing is repaired only on the cells of the
-change. It writes its database, netlist, DEF, GDS and SPEF into a build
-folder of its own, and the top's views (LEF, Liberty at SS, TT and FF,
-netlist, SPEF and the constraints of both modes) are written from it as for
-the frozen top. The ECO has its own sign-off configuration, with the limits
-of the top and its own targets, whose frozen comparison holds the ports,
-pins, pin order, outline, clock tree and placement of release 1.3's routed
-top, and ``make signoff`` builds and signs off the ECO after the frozen
-design.
-
-The RTL, the reference model and the testbench of release 1.3 stay as they
-are. The change to each is a patch in ``eco/``, which ``make`` applies to a
-copy of the sources under the build folder. The RTL patch changes the reset
-value in the slice configuration, and the model patch the model's reset
-value. The testbench patch turns each check of 32 after a core reset into one
-of 101, reads 101 at every output after every core reset (the first, one
-alone, one in mid-traffic, and one with a read of ``release_gap`` offered
-during the reset and taken in the first ready cycle), checks the first
-releases of an output enabled without a pacing write against
+The reset value of ``release_gap`` is 101 from release 1.4 on, and was 32 in
+releases 1.0 to 1.3, so that an output enabled without a pacing write is paced
+for its 100G port. Nothing else changed, the register map and every other
+reset value included. Release 1.4 made the change as ECO 1, a metal and cell
+edit of release 1.3's routed top that changed 8 gates in place and added 4,
+signed off at release 1.4 and rebuilt from its commit. From release 1.5 the
+RTL, the reference model and the testbench hold the change themselves, as an
+RTL change after freeze whose reason is ECO 1, and both levels are laid out
+again from them. The testbench reads 101 at every output after every core
+reset (the first, one alone, one in mid-traffic, and one with a read of
+``release_gap`` offered during the reset and taken in the first ready cycle),
+checks the first releases of an output enabled without a pacing write against
 ceil(101 n / 16), and checks outputs enabled before and after a
 ``release_gap`` write. Every run that measures a rate writes the pacing it
-measures at and prints it.
+measures at and prints it. A reset value of 102 in the RTL is a fault of the
+top's sign-off that the testbench must catch.

@@ -3,7 +3,6 @@ OPENROAD ?= openroad
 PICTURE_WIDTH ?= 800
 picture_lefs_kudu_port =
 picture_lefs_kudu_edf = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef build/kudu_port/kudu_port.lef
-picture_lefs_kudu_edf_eco1 = $(picture_lefs_kudu_edf)
 
 build/%/place.png: build/%/place.odb flow/picture.tcl
 	@rm -f $@
@@ -20,4 +19,3 @@ build/%/final.png: build/%/final.odb flow/picture.tcl
 	@test -s $@ || { tail -5 build/$*/picture_final.log; echo "no picture of $*"; exit 1; }
 
 .PHONY: pictures
-pictures: build/kudu_port/place.png build/kudu_edf/place.png build/kudu_port/final.png build/kudu_edf/final.png build/kudu_edf_eco1/final.png

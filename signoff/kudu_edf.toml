@@ -107,3 +107,8 @@ reason = "The register file answers slice word address 7 with SLVERR and never f
 module = "kudu_port_config"
 text = ["end else if (drop_count_address) begin"]
 reason = "The register file forwards partition word addresses 0 to 32 only, and slice requests on the same column carry 0 to 7, so a partition's request address never lies between 33 and 63."
+
+# a reset value of 102 for release_gap in the RTL must fail the testbench
+[[fault]]
+patch = "tests/cases/release_gap_reset_102.patch"
+fails = "bench"

@@ -9,6 +9,11 @@ merge arbiters and eight SRAM calendars.
 
 ![Routed top: partitions north and south, SRAM calendars and slice logic in the middle band](runs/pictures/kudu_edf_routed.png)
 
+Main is on its way to release 1.5: the change of ECO 1 (`release_gap` resets to 101) is now in the RTL,
+the reference model and the testbench, and both levels are being laid out again with spare cells. The
+figures below are still those of release 1.4 until the release 1.5 run renews them. Release 1.4 is
+rebuilt from its own commit, 2bd354e.
+
 Both levels are **signed off**, and this is **release 1.4** (commit 2bd354e). Its top is the ECO 1 top:
 release 1.3's routed top with every output's `release_gap` resetting to 101, the pacing of its 100G port,
 made by a scripted stage on that database ([runs/eco1.rst](runs/eco1.rst)), beside release 1.3's
