@@ -72,7 +72,7 @@ ci-layout:
 	$(SIGNOFF) run signoff/kudu_port.toml --early build/kudu_port/place.def -j 2 --out build/ci/early_kudu_port
 	$(MAKE) --no-print-directory place-kudu_edf PORT_VIEW_STAGE=place
 	$(SIGNOFF) run signoff/kudu_edf.toml --early build/kudu_edf/place.def -j 2 --out build/ci/early_kudu_edf
-	$(MAKE) --no-print-directory layout-check-kudu_port layout-check-kudu_edf layout-check-fails
+	$(MAKE) --no-print-directory layout-check-kudu_port layout-check-kudu_edf layout-check-fails spares-fails
 
 # floorplan and scan targets of the placed partition, and the same check seen to fail on wrong targets
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -102,7 +102,8 @@ layout-check-fails: build/kudu_port/place.odb
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift-kudu_port scan-shift-kudu_edf four-state-kudu_port four-state-kudu_edf targets \
-	trunk-kudu_edf clocks-kudu_edf layout-check-kudu_port layout-check-kudu_edf check-feed-points-kudu_edf
+	trunk-kudu_edf clocks-kudu_edf layout-check-kudu_port layout-check-kudu_edf check-feed-points-kudu_edf \
+	spares-kudu_port spares-kudu_edf
 
 signoff:
 	$(MAKE) --no-print-directory final-kudu_port abstract-kudu_port final-kudu_edf
@@ -126,9 +127,50 @@ views: $(PORT_VIEWS) $(VIEWS_TOP_FILES) build/kudu_port/final.spef $(VIEWS_TOP_B
 		cp $$folder/$$level.lef $$folder/$${level}_ss.lib $$folder/$${level}_tt.lib \
 			$$folder/$${level}_ff.lib build/views/$$level/; \
 		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views/$$level/; \
+		$(PYTHON) scripts/spare_cells.py --def $$folder/final.def --lef $(TOP_LEFS) \
+			--targets scripts/targets/$$level.toml --list build/views/$$level/$${level}_spares.tsv > /dev/null \
+			|| { echo "no spare cell list of $$level"; exit 1; }; \
 		echo "$$level views from $$folder"; \
 	done
 	@ls build/views/*
+
+# spare cells of each routed level against the spare plan: kinds in every island, ties, open outputs,
+# clocks, the distance bound, share, area and leakage at TT
+SPARE_OUT ?= build/targets
+SPARE_TT_LIBS := $(foreach group,INVBUF AO OA SIMPLE SEQ,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_RVT_TT_nldm_2*.lib*))
+SPARE_SS_LIBS := $(foreach group,INVBUF AO OA SIMPLE SEQ,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib*))
+spare_report = $(PYTHON) scripts/spare_cells.py --def $(1) --lef $(TOP_LEFS) --targets $(2) --liberty $(SPARE_TT_LIBS) \
+	--liberty-ss $(SPARE_SS_LIBS)
+.PHONY: spares-kudu_port spares-kudu_edf spares-fails
+spares-kudu_port: build/kudu_port/final.odb
+	@mkdir -p $(SPARE_OUT)
+	$(call spare_report,build/kudu_port/final.def,scripts/targets/kudu_port.toml) --report $(SPARE_OUT)/spares_kudu_port.rpt
+	@cat $(SPARE_OUT)/spares_kudu_port.rpt | head -13
+
+spares-kudu_edf: build/kudu_edf/final.odb
+	@mkdir -p $(SPARE_OUT)
+	$(call spare_report,build/kudu_edf/final.def,scripts/targets/kudu_edf.toml) --report $(SPARE_OUT)/spares_kudu_edf.rpt
+	@cat $(SPARE_OUT)/spares_kudu_edf.rpt | head -13
+
+# bad copies of the placed partition, each made by a sed script, on which the report must fail for the
+# reason given
+define spare_failure
+	@sed '$(2)' build/kudu_port/place.def > $(SPARE_OUT)/spares_$(1).def
+	@if $(call spare_report,$(SPARE_OUT)/spares_$(1).def,$(if $(4),$(4),scripts/targets/kudu_port.toml)) \
+		> $(SPARE_OUT)/spares_fails.log 2>&1; then \
+		cat $(SPARE_OUT)/spares_fails.log; echo "the spare report passed a partition with $(1)"; exit 1; \
+	else grep -h '^FAIL spares/$(3)' $(SPARE_OUT)/spares_fails.log \
+		|| { cat $(SPARE_OUT)/spares_fails.log; echo "the spare report failed on $(1) for another reason"; exit 1; }; fi
+endef
+
+spares-fails: build/kudu_port/place.odb
+	@mkdir -p $(SPARE_OUT)
+	@sed 's/^distance_um = .*/distance_um = 10.0/' scripts/targets/kudu_port.toml > $(SPARE_OUT)/spares_tight.toml
+	$(call spare_failure,missing_kind,/^ *- spare_r1c3_xor2 /d,kinds)
+	$(call spare_failure,untied_input,s/( spare_r0c0_inv A ) //,ties)
+	$(call spare_failure,loaded_output,s/^\( *- _00001_ \)/\1( spare_r0c0_nand2 Y ) /,outputs)
+	$(call spare_failure,far_spare,,distance/inv,$(SPARE_OUT)/spares_tight.toml)
+	@echo "the spare report fails on all four bad inputs"
 
 clean:
 	rm -rf build/*

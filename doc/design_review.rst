@@ -10,8 +10,10 @@ of the region trees of release 1.3, by a reviewer who had only the
 requirements, the specification's clocking and floorplan sections and the
 change. V1 to V11 come from the review of ECO 1, by a reviewer who had only
 the requirements, the interface's release, configuration, reset and
-throughput sections, the pacer's description and the ECO plan. Each fix is in
-the specification, and none relaxes a target.
+throughput sections, the pacer's description and the ECO plan. W1 to W12 come
+from the review of the spare-cell plan of release 1.5, by a reviewer who had
+only the requirements and the plan. Each fix is in the specification, and none
+relaxes a target.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +314,101 @@ the specification, and none relaxes a target.
      - An idle path is one to an output that has released nothing for
        ceil(g / 16) cycles, and the added wait after a release is stated.
      - testbench idle latency checks, which run on idle outputs
+   * - W1 distance bound counts one net and no gate
+     - A fix that ORs a qualifier into the top's worst path (38.5 ps above target)
+       with the ``ao21`` at 30 um adds two nets and the gate, about 101 ps, and
+       76 ps at 20 um in a partition.
+     - serious
+     - The bounds are stated as limits of reach, wire and pin load, and the added
+       delay of a fix as t_gate + 2 t(d). A fix on a path with less slack than
+       that takes a nearer island or is not a metal-only fix.
+     - ``make spares-kudu_port spares-kudu_edf`` (fix delay at SS for each kind at its
+       farthest distance)
+   * - W2 islands made before later buffers
+     - A margin tile without logic at global placement got no island, and a clock leaf
+       buffer put there later was 31.7 um from the nearest ``xor2`` in a trial
+       of the top (bound 30 um).
+     - serious
+     - A tile with rows but no logic yet gets an island at the row point nearest its
+       centre (24 more at the top), and the bound is measured on the routed
+       database.
+     - ``make spares-kudu_edf`` on the routed top in ``make signoff``
+   * - W3 top spare flops on the root net
+     - The plan put a ``dff_core`` on the root after the scan clock mux and also on a
+       tap's free tree, and a spare beside gated logic is free-running.
+     - serious
+     - The root net is where a flop is connected when made; the clock stage moves
+       every ungated sink of it, spares included, to the nearest free tree,
+       which is balanced to the same target as the gated regions. A fix to
+       gated logic builds the enable into D with the island's ``ao21`` and
+       ``nor2``.
+     - sign-off ``clocks``, ``make targets`` (core_clk skew over both levels), trunk
+       report region medians
+   * - W4 a flop in every top island
+     - Margin islands near no ``core_clk`` register took a ``dff_core`` each, with at
+       least 58.86 um of clock wire to the die edge.
+     - minor
+     - Every flop kind goes only to the island nearest each register of its clock, and
+       its reach is measured from those registers.
+     - ``make spares-kudu_edf`` (``distance/dff_core`` over ``core_clk`` registers)
+   * - W5 gating figure with spares
+     - Counting spare flops as ungated lowers the gated share, and the plan gave no
+       figure.
+     - minor
+     - The gating figure counts them as ungated flops, and the run record gives it
+       with and without them.
+     - ``make targets``, ``runs/spare_cells.rst``
+   * - W6 power of the spares
+     - Clock pins of the spare flops, their tree share and leakage were not given a
+       figure.
+     - minor
+     - TT power of both levels is compared with release 1.4 on the sign-off's
+       workload, and the spares' leakage comes from the report.
+     - sign-off ``power``, ``make spares-*``, ``runs/spare_cells.rst``
+   * - W7 ``cfg_clk`` in a partition
+     - If a partition's settings port ran on ``cfg_clk``, a fix there would have no
+       flop on its clock.
+     - minor
+     - None needed: the partition has no ``cfg_clk`` port, and its settings are
+       written over the ``core_clk`` configuration port. The plan says so.
+     - sign-off ``crossings`` of the partition (two clocks)
+   * - W8 spare flops without reset or enable
+     - A cycle of control state needs a reset, and a setting a load enable, which a
+       DFFHQNx1 lacks.
+     - minor
+     - The design's resets are synchronous, so a fix builds reset and enable into D
+       from the island's gates; the flop with asynchronous set and reset is
+       barred from the flow. A four-state run belongs to the ECO that uses a
+       spare flop.
+     - none until such an ECO (not run here)
+   * - W9 no tie-high
+     - A fix that needs a constant 1 would take the island's ``inv``.
+     - minor
+     - Each island gets a TIEHIx1 with its output open. The tie-low drives up to 17
+       pins; neither Liberty nor the constraints limit fanout, and its slew and
+       load are checked.
+     - ``make spares-*`` (kinds), sign-off ``electrical``
+   * - W10 tile argument short of the bound
+     - An island is about 4 um wide, and the tile whose centre lies in the keep-out
+       has its island 7.8 um away from it.
+     - minor
+     - The bound rests on its measurement on the routed database for every kind, which
+       fails the report when broken.
+     - ``make spares-*``, ``make spares-fails``
+   * - W11 flow position, CI and equivalence
+     - Spares made after CI's placement would not be seen by CI, and the non-scan
+       spare flops could fail the scan and structure checks.
+     - minor
+     - The place stage makes them, with their clock pins connected, and CI runs it.
+       The placed partition is proved equivalent to the RTL with them, the
+       floorplan and scan check holds them to the plan, and only flops of the
+       plan pass as plain flops.
+     - CI ``ci-layout`` (``equivalence-kudu_port``, ``layout-check-*``, ``spares-fails``), sign-off ``structure``, ``equiv``, ``rtl``
+   * - W12 figures and names
+     - The top's count did not add up, the tie's name was not given and the tile
+       origin not stated.
+     - minor
+     - Counts come from the run, the ties are ``tie_lo`` and ``tie_hi`` and answer the
+       spares' query, r0c0 is the south-west tile, and the reason for spares is
+       stated.
+     - ``make spares-*``, ``make views-check`` (spare list)

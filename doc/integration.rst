@@ -364,6 +364,38 @@ Chain 83's ports lie beside its ends, between those of chains 80 and 81,
 with ``scan_out`` (y = 146.32 um) just north of ``scan_in`` (y = 145.64 um).
 
 
+Spare cells
+-----------
+
+Both levels carry islands of spare cells for metal-only changes, named
+``spare_r<row>c<column>_<kind>`` with the tile's row and column, and each
+island's tie-low net ``spare_r<row>c<column>_tie_lo``. The kinds are ``inv``
+(INVx2), ``nand2`` (NAND2x1), ``nor2`` (NOR2x1), ``ao21`` (AO21x1), ``oa21``
+(OA21x2), ``xor2`` (XOR2x1), ``buf`` (BUFx4) and ``dff_core`` (DFFHQNx1 on
+``core_clk``) in every island, ``dff_pipe`` on ``pipe_clk`` in the partition
+islands nearest the intake's registers and ``dff_cfg`` on ``cfg_clk`` in the
+top islands nearest the register file. ``make views`` writes each level's list
+(``LEVEL_spares.tsv``: instance, kind, island, cell, x and y in um,
+orientation), and ``make views-check`` holds it against the database.
+
+=============  =======  =======  =========================================
+Level          Grid     Islands  Farthest logic cell from each kind
+=============  =======  =======  =========================================
+``kudu_port``  7 x 3    21       at most 20 um
+``kudu_edf``   21 x 9   158      at most 30 um
+=============  =======  =======  =========================================
+
+Every spare input is on its island's tie net and every output is open. The
+spares are fixed in place and the gates and ties are ``dont_touch``. The
+spare flops are on their clock's tree and on no scan chain. A metal-only
+change finds the spares it needs by query (``get_cells spare_*``, the kind by
+suffix), disconnects the inputs it uses from the tie net, connects them and
+the output to the logic, and routes only the nets it changed, incrementally,
+from the routed database. No cell moves, so the base layers stay as they are.
+The wire that such a change adds at the bound distance costs about 36 ps at
+SS with an x1 spare at the top (1.13 d + 0.0028 d^2 ps for d um), which the
+specification derives against the top's setup margin.
+
 Open at hand-off
 ----------------
 

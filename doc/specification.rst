@@ -645,6 +645,157 @@ state flops (8 x 32 x 7), 1,040 egress flops, 768 counter flops, the release
 buffers, settings and configuration path. At least one top chain holds the
 ``cfg_clk`` flops. The estimates leave 15% to the limit.
 
+Spare cells
+-----------
+
+From release 1.5 both levels carry spare cells, as a production block does,
+so that a fix found late can be made in the metal layers alone, without
+moving a cell. A metal-only change connects spare inputs and outputs to the
+logic and cuts them from their tie. It cannot add, move, resize or swap a
+cell.
+
+Kinds
+~~~~~
+
+A late fix to this logic is most often an inverted condition, an enable or
+qualifier added to a decision (the filing, late and horizon checks, credit
+and pacing terms), a term added to or taken from an OR of conditions, a
+changed reset or compare bit, a longer or reloaded net, or one more cycle of
+state. That gives these kinds, one of each gate per island:
+
+==========  ===================  =====  ========================================
+Kind        Cell                 um2    What a fix uses it for
+==========  ===================  =====  ========================================
+``inv``     INVx2                0.058  an inverted condition or a lost polarity
+``nand2``   NAND2x1              0.087  an AND-sense term (with ``inv``, an AND2)
+``nor2``    NOR2x1               0.087  an OR-sense term (with ``inv``, an OR2)
+``ao21``    AO21x1               0.087  a qualified term ORed into a condition
+``oa21``    OA21x2               0.102  an alternative ANDed into an enable
+``xor2``    XOR2x1               0.175  a compare bit or a conditional inversion
+``buf``     BUFx4                0.102  a longer or more heavily loaded net
+``dff_*``   DFFHQNx1             0.292  one more cycle of state on a clock
+``tie_lo``  TIELOx1              0.044  drives every spare input of the island
+``tie_hi``  TIEHIx1              0.044  a constant 1 that a fix may need
+==========  ===================  =====  ========================================
+
+Flops are needed on each clock whose logic a fix may change. A partition has
+``core_clk`` and ``pipe_clk`` registers and no ``cfg_clk`` (its settings are
+written over the ``core_clk`` configuration port). The top has ``core_clk``
+and ``cfg_clk`` registers and none of its own on a ``pipe_clk``. The island
+nearest each register of a clock holds one flop on that clock (``dff_core``,
+``dff_pipe``, ``dff_cfg``), so the flops stand where their clock's logic is
+and no tree is stretched into the outer margins for them. The resets of this
+design are synchronous, so a fix that needs a reset or a load enable builds
+it into D from the island's gates, as synthesis does (the flop with
+asynchronous set and reset is barred from the flow). Nine gates and ties make
+1.079 um2 per island.
+
+Islands
+~~~~~~~
+
+The die of each level is cut into a grid of tiles, row 0 and column 0 at the
+south-west corner. Every tile that holds logic cells after global placement
+gets one island, at the logic cell nearest the tile's centre, so the island
+lands on rows that placement already fills, never in a partition, an SRAM or
+its halo, the keep-out, the SRAMs' pin channels or a trunk site, which
+placement keeps empty. A tile that has rows but no logic yet gets its island
+at the row point nearest its centre, because the clock tree and repair later
+put buffers there. Tiles without rows (wholly inside a partition or an SRAM)
+get none.
+
+- Partition: 7 x 3 tiles of 14.46 x 19.62 um over the 101.196 x 58.86 um die.
+  Logic fills the whole core, so all 21 tiles hold an island.
+- Top: 21 x 9 tiles of 21.6 x 25.2 um over the 453.6 x 226.8 um die. The
+  top's logic lies in the middle band and also in the channels between the
+  partitions (in release 1.4 about 3,600 of its 99,000 logic cells, 2,700 of
+  them in the channel at the die's centre) and in the outer margins along the
+  ingress ports (about 1,800, mostly port and hold buffers). Islands follow
+  the logic there, since a cell in a channel needs a spare within reach as
+  much as one in the band. About 134 tiles hold logic after global placement
+  and 24 more have rows only (outer margins and die ends), 158 in all.
+
+A tile of 14.46 x 19.62 um puts every point within 17.0 um of its centre, and
+one of 21.6 x 25.2 um within 23.4 um (Manhattan). The island's spread (about
+4 um of cells in two rows) and the anchor's offset from the centre add a few
+um, and an island whose tile centre lies in the keep-out or an SRAM stands
+off it. The bound below therefore rests on its measurement in the routed
+database, which the spare report makes for every kind.
+
+Ties, outputs and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each island's ``tie_lo`` drives every input of its gates and the D input of
+its flops (up to 17 pins), so each spare output is a constant and nothing
+reads it: outputs are left unconnected, and so is ``tie_hi``. Gates, ties and
+the tie nets (``spare_r<row>c<column>_low``) are marked ``dont_touch``, so no
+repair removes, resizes or buffers them. Spare flops are left free, since a
+``dont_touch`` flop stops the clock tree builder. Each flop's clock pin is put
+on its clock's root net when it is made (``core_clk`` after the top's scan
+clock mux, ``cfg_clk`` after its mux, the partition's ports). At the top the
+clock stage then moves every ungated sink of that net, spares included, to
+the free tree of the nearest column tap, which is balanced to the same
+target as the gated regions, and a ``dff_cfg`` joins the ``cfg_clk`` tree. In
+a partition the builder's own tree takes them. A fix then finds a flop
+already clocked and balanced, and a fix to logic behind a regional gate builds
+the gate's enable into D (``ao21`` and ``nor2``), since a free-running flop
+must hold its state itself.
+
+Spare flops are plain DFFHQNx1 and join no scan chain: stitching one in would
+move the chains' SI wiring for a cell that does nothing until a fix, and a
+metal fix that uses one leaves it outside the chains. Their stuck-at faults
+are untested by scan. They are not behind a clock gate at the top, so they
+count as ungated flops in the gating figure. QN is open, so no control output
+sees their unknown state after reset, and the scan shift and four-state
+checks are unchanged.
+
+Names and placement
+~~~~~~~~~~~~~~~~~~~
+
+Every spare is ``spare_r<row>c<column>_<kind>``, row and column being its
+tile's, so a change finds them by query (``get_cells spare_*``, the kind by
+suffix, the island by ``r<row>c<column>``). The ties answer the same query and
+are counted with the spares. The place stage makes them after global
+placement and the scan chains, so neither moves for them, beside the island's
+anchor. Detailed placement legalizes them with the rest, and they are then
+fixed in place (FIRM), so no later stage moves them. The rest of the flow
+(clock trees, routing, hold trim, final timing) runs as before.
+
+Distance bound
+~~~~~~~~~~~~~~
+
+An ECO net joins a logic cell and a spare. Of length d (Manhattan), it adds
+0.173 fF and 32.3 ohm per um (the flow's signal wire figures). Driven by an x1
+output of 6.53 ps/fF at SS (AO21x1 rising, the weakest spare; NAND2x1 6.46),
+it adds
+
+  t(d) = 6.53 x 0.173 d + 0.5 x 0.0323 x 0.173 d^2 = 1.13 d + 0.0028 d^2 ps.
+
+The top signs off at +63.5 ps of setup at SS (release 1.4) against a target of
++25 ps, which leaves 38.5 ps. A single ECO net stays within it up to 31.6 um
+(t(30) = 36.4 ps), so the top's bound is 30 um, and a partition's 20 um adds
+23.7 ps. These bounds limit reach, wire and pin load. They are not a timing
+guarantee for every fix: a fix that goes out to a spare and back adds the
+spare's own delay and two nets, t_gate + 2 t(d), about 101 ps for the
+``ao21`` at 30 um and 76 ps at 20 um. Such a fix on a path with less slack
+above its target takes a nearer island, or is not a metal-only fix. The spare
+report gives this figure for every kind at its farthest measured distance.
+
+The bound is measured from the centre of every logic cell of the level (every
+standard cell but spares, taps, fill and decap, clock and hold buffers
+included) to the centre of the nearest spare of each gate kind, at most
+30 um at the top and 20 um in a partition. For a flop kind it is measured
+from each register of its clock.
+
+Share and cost
+~~~~~~~~~~~~~~
+
+Spares are about 1% of each level's logic cells and at most 2%: 21 islands of
+a partition hold about 210 cells of about 14,000 (about 1.5%, 25 um2, which
+takes its utilization from 57.6% to about 58.1%), and 158 islands at the top
+hold about 1,550 of about 99,000 (about 1.6%). Their leakage at TT, the clock
+power of the spare flops and their share of the clock trees are all they add
+to power, within the 1% that the release allows for every change together.
+
 Reset value of ``release_gap``
 ------------------------------
 

@@ -344,7 +344,8 @@ def main():
     if scan:
         plain = [name for name, c in components.items()
                  if any(fnmatch.fnmatchcase(c["master"], pattern) for pattern in scan["plain_flops"])
-                 and not any(fnmatch.fnmatchcase(name, pattern) for pattern in scan["allowed_plain"])]
+                 and not any(fnmatch.fnmatchcase(name, pattern) for pattern in scan["allowed_plain"])
+                 and not ("spares" in targets and name.startswith(targets["spares"]["prefix"]))]
         flops = [name for name, c in components.items() if fnmatch.fnmatchcase(c["master"], scan["scan_flops"])]
         check("scan/flops", not plain and flops, f"{len(flops)} scan flops, {len(plain)} plain flops outside the synchronizers"
               + (f" (first {plain[0]})" if plain else ""))
@@ -370,6 +371,18 @@ def main():
         stitched = sum(len(chain[1]) for chain in chains)
         check("scan/stitched", stitched == len(flops_all := [n for n, c in components.items() if fnmatch.fnmatchcase(c["master"], scan["scan_flops"])]),
               f"{stitched} of {len(flops_all)} scan flops on a chain")
+
+    # spare cells, whose flops are the only plain ones besides the synchronizers
+    if "spares" in targets:
+        import spare_cells
+        results, lines = spare_cells.check_spares(design, sizes, classes, targets["spares"])
+        for name, passed, detail in results:
+            check(name, passed, detail)
+        columns, rows = targets["spares"]["grid"]
+        for setting in arguments.settings:
+            found = re.findall(r"^\s*place_spares\s+(\d+)\s+(\d+)", Path(setting).read_text(), re.M)
+            check("settings/spares", found == [(str(columns), str(rows))],
+                  f"{setting}: place_spares grid {' '.join('x'.join(pair) for pair in found) or 'missing'}, plan {columns}x{rows}")
 
     print(f"{len(failures)} failed" if failures else "all passed")
     return 1 if failures else 0

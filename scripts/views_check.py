@@ -44,7 +44,8 @@ class Results:
 def read_database(path):
     if not path.is_file():
         raise ViewError(f"no database record {path}")
-    record = {"bterms": {}, "pins": {}, "masters": {}, "vias": set(), "layers": {}, "liberty": {}, "ports": {}}
+    record = {"bterms": {}, "pins": {}, "masters": {}, "vias": set(), "layers": {}, "liberty": {}, "ports": {},
+              "spares": {}}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
         if not words:
@@ -68,6 +69,8 @@ def read_database(path):
             record["layers"][words[1]] = words[2]
         elif kind == "liberty":
             record["liberty"][words[1]] = (words[2], words[3], words[4:])
+        elif kind == "spare":
+            record["spares"][words[1]] = (words[2], int(words[3]), int(words[4]), words[5], words[6])
         elif kind == "port":
             record["ports"].setdefault(words[1], {})[words[2]] = words[3]
         else:
@@ -387,6 +390,37 @@ def check_netlist(results, level, views, database, lef_macro):
                   f"spef {level}: design {found.group(1) if found else 'not named'}, read by the timing sessions below")
 
 
+# spare cell list
+# Every spare of the database stands in the list with its cell and place, and the list holds nothing else.
+DEF_ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MYR90", "FE": "MXR90"}
+
+
+def check_spares(results, level, views, database):
+    path = views / f"{level}_spares.tsv"
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t")[:3] != ["instance", "kind", "island"]:
+        raise ViewError(f"{path} has no header line")
+    listed = {}
+    islands = set()
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 7:
+            raise ViewError(f"{path}:{number}: unparsed line: {line}")
+        name, kind, island, master, x, y, orient = fields
+        if not name.endswith(f"_{kind}") or f"_{island}_" not in name:
+            raise ViewError(f"{path}:{number}: {name} is not of kind {kind} in island {island}")
+        dbu = database["dbu"]
+        islands.add(island)
+        listed[name] = (master, round(float(x) * dbu), round(float(y) * dbu), DEF_ORIENTS.get(orient, orient))
+    expected = {name: entry[:4] for name, entry in database["spares"].items()}
+    loose = [name for name, entry in database["spares"].items() if entry[4] not in ("FIRM", "LOCKED")]
+    wrong = sorted(name for name in set(listed) | set(expected) if listed.get(name) != expected.get(name))
+    results.judge(bool(expected) and not wrong and not loose,
+                  f"spares {level}: {len(listed)} listed in {len(islands)} islands against {len(expected)} in the database, "
+                  f"cell, place and orientation" + (f", differ: {' '.join(wrong[:6])}" if wrong else "")
+                  + (f", not fixed: {' '.join(loose[:6])}" if loose else ""))
+
+
 # timing
 # The view analysis times the top with the partition's timing view, the flat one with both levels'
 # netlists and parasitics. They must agree at the top's registers. The output budgets follow the register
@@ -459,6 +493,7 @@ def main():
             layouts[level] = check_gds(results, level, folder / f"{level}.gds", database, layer_map, empty_patterns)
             check_liberty(results, level, folder, database, macro)
             check_netlist(results, level, folder, database, macro)
+            check_spares(results, level, folder, database)
         check_nested_gds(results, {level: cells for level, cells in layouts.items() if cells})
         check_timing(results, check, tolerance)
     except (ViewError, NetlistError, OSError, KeyError, ValueError, IndexError) as error:
@@ -467,7 +502,7 @@ def main():
     results.note("")
     results.note("read back: LEF size, pins, directions, layers, sides and shapes; GDS top cell, cells, instance counts, "
                  "layers and extent; Liberty of every corner parsed, with its ports; netlist ports and instances; "
-                 "the partition's cell in the top's GDS; SPEF design name and annotation; SDC of both modes at both levels, "
+                 "the partition's cell in the top's GDS; SPEF design name and annotation; the spare cell list against the database; SDC of both modes at both levels, "
                  "against the checkout and read strictly; "
                  "top timing with the partition's view against flat timing at SS and FF")
     results.note("not read back: GDS shapes against the database's (no XOR), LEF obstructions, Liberty arcs and "

@@ -38,6 +38,14 @@ dict for {master count} $masters {
     lappend lines "master $master $count"
 }
 
+# spare cells and where they stand
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend lines "spare [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]"
+    }
+}
+
 # vias, which the layout writes as cells of their own
 foreach via [concat [[ord::get_db_tech] getVias] [$block getVias]] {
     lappend lines "via [$via getName]"

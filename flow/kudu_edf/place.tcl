@@ -84,6 +84,11 @@ foreach index [dict get $scan_chains cfg_clk] {
     }
 }
 
+# spare cells, after global placement and the chains, so that neither moves for them
+# (doc/specification.rst, "Spare cells")
+source flow/spares.tcl
+place_spares 21 9 {{dff_core core_clk} {dff_cfg cfg_clk}} $build/spares_place.rpt
+
 # scan_en is held by case analysis, which repair passes over, so it is freed for its buffer tree
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
@@ -96,6 +101,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 
 detailed_placement
+fix_spares
 check_placement -verbose
 check_macros {R0 MX MY}
 check_supplies {VDD VSS}

@@ -11,6 +11,11 @@ set_routing_layers -signal M2-M5
 global_placement -timing_driven -routability_driven -density 0.66
 stitch_scan_chains SDFH* $scan_chains
 
+# spare cells, after global placement and the chains, so that neither moves for them
+# (doc/specification.rst, "Spare cells")
+source flow/spares.tcl
+place_spares 7 3 {{dff_core core_clk} {dff_pipe pipe_clk}} $build/spares_place.rpt
+
 # scan_en is held by case analysis, which repair passes over, so it is freed for its buffer tree
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
@@ -19,6 +24,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
+fix_spares
 check_placement -verbose
 check_macros {R0 MY}
 check_supplies {VDD VSS}
