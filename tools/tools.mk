@@ -55,7 +55,7 @@ build/kudu_edf/synth.v: build/kudu_edf/synth.stamp
 # layout stages
 # Each stage starts from the database of the one before and is rerun when that database, its own
 # scripts or the constraints change.
-LAYOUT_LIBRARY := flow/lib.tcl tools/layout_hooks.tcl
+LAYOUT_LIBRARY := flow/lib.tcl flow/spares.tcl tools/layout_hooks.tcl
 
 define run_layout
 	@echo "$(2) of $(1)"
@@ -91,7 +91,7 @@ build/%/route.odb: build/%/route.stamp
 	@cat $(@D)/groute_slack.rpt
 
 build/%/eco.stamp: build/%/route.odb tools-always
-	$(call content_stamp,$< $(LAYOUT_LIBRARY) flow/$*/setup.tcl flow/$*/eco.tcl constraints/$*.shift.sdc,$(LAYPNR) -version)
+	$(call content_stamp,$< $(LAYOUT_LIBRARY) flow/$*/setup.tcl flow/$*/eco.tcl flow/hold_trim.tcl constraints/$*.shift.sdc,$(LAYPNR) -version)
 
 build/%/eco.odb: build/%/eco.stamp
 	$(call run_layout,$*,eco)
