@@ -172,6 +172,22 @@ spares-fails: build/kudu_port/place.odb
 	$(call spare_failure,far_spare,,distance/inv,$(SPARE_OUT)/spares_tight.toml)
 	@echo "the spare report fails on all four bad inputs"
 
+# both levels' LEF outline and pins against release 1.4's, which the chip's floorplan was made for, and
+# the comparison seen to fail on a LEF with one pin moved
+LEF_COMPARE = $(PYTHON) scripts/lef_compare.py
+.PHONY: lef-check lef-check-fails
+lef-check: $(PORT_VIEWS) build/kudu_edf/kudu_edf.lef
+	$(LEF_COMPARE) --macro kudu_port tests/cases/kudu_port_release_1.4_pins.lef build/kudu_port/kudu_port.lef
+	$(LEF_COMPARE) --macro kudu_edf tests/cases/kudu_edf_release_1.4_pins.lef build/kudu_edf/kudu_edf.lef
+
+lef-check-fails: build/kudu_edf/kudu_edf.lef
+	@awk '/PIN egr_valid_0$$/ {pin = 1} pin && /^ *RECT / && !done {sub(/RECT +[0-9.]+/, "RECT 1.000"); done = 1} {print}' \
+		build/kudu_edf/kudu_edf.lef > build/kudu_edf/kudu_edf_pin_moved.lef
+	@if $(LEF_COMPARE) --macro kudu_edf tests/cases/kudu_edf_release_1.4_pins.lef build/kudu_edf/kudu_edf_pin_moved.lef \
+		> build/kudu_edf/lef_compare_fails.log 2>&1; then \
+		echo "the LEF comparison passed a moved pin"; exit 1; \
+	else grep -h "^FAIL" build/kudu_edf/lef_compare_fails.log; fi
+
 clean:
 	rm -rf build/*
 

@@ -63,16 +63,17 @@ proc spare_domain_registers {net} {
             set inst [$iterm getInst]
             set master [$inst getMaster]
             if {[$master isBlock] || [is_spare $inst]} continue
-            if {[$master isSequential]} {
-                lappend registers $inst
-                continue
-            }
+            # a clock gate counts as sequential, so it is passed through before the register test
             if {[regexp {^(ICG|BUF|INV|CKINV|HB)} [$master getName]]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend queue [$out getNet]
                     }
                 }
+                continue
+            }
+            if {[$master isSequential]} {
+                lappend registers $inst
             }
         }
     }

@@ -25,12 +25,28 @@ def read_macro(path, name):
     return header, pins
 
 
+def write_pins(path, name, output, source):
+    """The macro's outline and pins without obstructions, as a reference for later releases."""
+    text = open(path).read()
+    match = re.search(rf"^MACRO {re.escape(name)}\s*$(.*?)^END {re.escape(name)}\s*$", text, re.M | re.S)
+    if not match:
+        raise SystemExit(f"FAIL lef: no macro {name} in {path}")
+    body = re.sub(r"^\s*OBS\s*$.*?^\s*END\s*$\n?", "", match[1], flags=re.M | re.S)
+    with open(output, "w") as stream:
+        stream.write(f"# outline and pins of {name} from {source}, written by scripts/lef_compare.py --write\n")
+        stream.write(f"MACRO {name}\n{body.strip(chr(10))}\nEND {name}\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--macro", required=True)
+    parser.add_argument("--write", metavar="SOURCE", help="write the reference's outline and pins to the candidate path")
     parser.add_argument("reference")
     parser.add_argument("candidate")
     arguments = parser.parse_args()
+    if arguments.write:
+        write_pins(arguments.reference, arguments.macro, arguments.candidate, arguments.write)
+        return 0
 
     reference_header, reference_pins = read_macro(arguments.reference, arguments.macro)
     candidate_header, candidate_pins = read_macro(arguments.candidate, arguments.macro)

@@ -171,18 +171,15 @@ their versions. `build/` is a working folder and is never committed.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command of CI: it runs `make ci` |
-| `make ci` | sign-off groups lock, design, bench, mutants and coverage at both levels, lock, design and bench of ECO 1 on its patched sources, the partition through global placement, equivalence of its placed netlist with the RTL, early sign-off of both levels, and the floorplan and scan target check |
+| `make ci` | sign-off groups lock, design, bench, mutants and coverage at both levels, the partition through global placement, equivalence of its placed netlist with the RTL, early sign-off of both levels, the floorplan, scan and spare-plan check of both placed levels, and the spare report on its bad inputs |
 | `make bench` | every testbench run in Verilator |
 | `make place-kudu_port`, `make place-kudu_edf` | a level through global placement, with a database after each stage |
 | `make final-kudu_port`, `make final-kudu_edf` | a level through clock trees, routing, the shift-mode hold ECO, the trim of idle hold cells, fill and GDS, then its extraction and final timing at SS and FF |
 | `make timing-compare` | the sign-off's worst 50 endpoints of setup at SS and hold at FF, both modes, beside the flow's final timing, from `COMPARE_BUILD`, `COMPARE_PORT_SIGNOFF` and `COMPARE_EDF_SIGNOFF` |
-| `make signoff` | every level from the checkout to GDS and ECO 1 on the routed top, the sign-off command on both levels (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), the scan shift, four-state, target, trunk, clock arrival, layout and feed point checks, then the sign-off command on the ECO top and the top's checks again on it |
-| `make eco1-sources` | the RTL, model and testbench copied to build/eco1/src and patched by eco/*.patch, failing on a patch that does not apply cleanly |
-| `make eco1` | ECO 1 on the routed top of release 1.3 (flow/kudu_edf/eco1.tcl) into build/kudu_edf_eco1: database, netlist, DEF, GDS, SPEF, the cell and timing reports of the change and the final timing |
-| `make synth-eco1`, `make abstract-eco1` | the patched sources synthesized for the sign-off's comparison, and the ECO top's LEF and timing views |
-| `make equivalence-eco1-synth`, `make equivalence-eco1-synth-fails`, `make equivalence-eco1` | the ECO netlist against the synthesis of the patched sources in the equivalence checker, the same against release 1.3's synthesis, which must differ, and against the patched RTL, which ends without an answer |
-| `make eco1-lef-check`, `make eco1-lef-check-fails` | the ECO top's LEF against release 1.3's, outline and pins, and the same comparison on a LEF with one pin moved, which must fail |
-| `make views` | the hand-off views of both levels in build/views, the top's from the ECO 1 top: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes |
+| `make signoff` | every level from the checkout to GDS, the sign-off command on both levels (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then the scan shift, four-state, target, trunk, clock arrival, layout, feed point and spare checks |
+| `make views` | the hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the constraints of both modes and the spare cell list |
+| `make spares-kudu_port`, `make spares-kudu_edf` | each routed level's spare cells against the plan: kinds in every island, ties, open outputs, clocks, the distance bound, share, area, TT leakage and the delay of a fix at the farthest spare, into build/targets/spares_LEVEL.rpt |
+| `make lef-check` | both levels' LEF outline and pins against release 1.4's, from the committed pin lists in tests/cases |
 | `make trunk-kudu_edf` | the trunk plan against the routed trunk: wire and arrival at every trunk buffer, tap branch, regional, crosspoint and egress gate and partition clock pin, at SS and FF, with the pin and gating verdicts on that database |
 | `make clocks-kudu_edf` | core_clk arrivals by tree and gate kind, and scan_clk at each partition's two clock pins, from the routed top |
 | `make views-check` | reads the hand-off views back against the databases and the top's timing through the partition view against flat timing |
@@ -192,7 +189,7 @@ their versions. `build/` is a working folder and is never committed.
 | `make check-feed-points-kudu_edf` | the committed feed points of the drop analysis against those the floorplan writes |
 | `make targets` | clock insertion and skew across both levels, partition clock pins, gating and SLVT shares, and flat timing in both modes at SS and FF, from the sign-off runs' netlists and parasitics |
 | `make scan-shift-kudu_port`, `make scan-shift-kudu_edf`, `make four-state-kudu_port`, `make four-state-kudu_edf` | a shift through every scan chain, and a reset from X with every control output checked |
-| `make scan-shift-fails`, `make four-state-fails`, `make targets-fails`, `make layout-check-fails`, `make views-check-fails`, `make trunk-kudu_edf-fails`, `make hold-buffers-fails` | each own check on its bad inputs in tests/cases/, which must fail |
+| `make scan-shift-fails`, `make four-state-fails`, `make targets-fails`, `make layout-check-fails`, `make views-check-fails`, `make trunk-kudu_edf-fails`, `make hold-buffers-fails`, `make spares-fails`, `make lef-check-fails` | each own check on its bad inputs in tests/cases/, which must fail |
 
 ## Documents
 
