@@ -19,3 +19,11 @@ build/%/final.png: build/%/final.odb flow/picture.tcl
 	@test -s $@ || { tail -5 build/$*/picture_final.log; echo "no picture of $*"; exit 1; }
 
 .PHONY: pictures
+
+# the routed levels' cells with the spare cells highlighted
+build/%/spares.png: build/%/final.odb flow/picture_spares.tcl
+	@rm -f $@
+	@echo "picture of the spares of $*"
+	@FLOW_HOME=$(FLOW_HOME) PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_DEF=build/$*/final.def PICTURE_PNG=$@ PICTURE_LEFS="$(picture_lefs_$*)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture_spares.tcl > build/$*/picture_spares.log 2>&1
+	@test -s $@ || { tail -5 build/$*/picture_spares.log; echo "no picture of the spares of $*"; exit 1; }
