@@ -178,12 +178,12 @@ LEF_COMPARE = $(PYTHON) scripts/lef_compare.py
 .PHONY: lef-check lef-check-fails
 lef-check: $(PORT_VIEWS) build/kudu_edf/kudu_edf.lef
 	$(LEF_COMPARE) --macro kudu_port tests/cases/kudu_port_release_1.4_pins.lef build/kudu_port/kudu_port.lef
-	$(LEF_COMPARE) --macro kudu_edf tests/cases/kudu_edf_release_1.4_pins.lef build/kudu_edf/kudu_edf.lef
+	$(LEF_COMPARE) --macro kudu_edf flow/kudu_edf/pins.lef build/kudu_edf/kudu_edf.lef
 
 lef-check-fails: build/kudu_edf/kudu_edf.lef
 	@awk '/PIN egr_valid_0$$/ {pin = 1} pin && /^ *RECT / && !done {sub(/RECT +[0-9.]+/, "RECT 1.000"); done = 1} {print}' \
 		build/kudu_edf/kudu_edf.lef > build/kudu_edf/kudu_edf_pin_moved.lef
-	@if $(LEF_COMPARE) --macro kudu_edf tests/cases/kudu_edf_release_1.4_pins.lef build/kudu_edf/kudu_edf_pin_moved.lef \
+	@if $(LEF_COMPARE) --macro kudu_edf flow/kudu_edf/pins.lef build/kudu_edf/kudu_edf_pin_moved.lef \
 		> build/kudu_edf/lef_compare_fails.log 2>&1; then \
 		echo "the LEF comparison passed a moved pin"; exit 1; \
 	else grep -h "^FAIL" build/kudu_edf/lef_compare_fails.log; fi

@@ -235,6 +235,21 @@ proc place_spares {nx ny clocks report} {
                 incr line
             }
         }
+        # two rows centred on the anchor, so that every kind stands within a few sites of it
+        set widths {0 0}
+        set index 0
+        foreach {kind inst} $cells {
+            lset widths [expr {$index % 2}] [expr {[lindex $widths [expr {$index % 2}]] + [[$inst getMaster] getWidth]}]
+            incr index
+        }
+        set cursors [lmap width $widths {expr {$x - $width / 2}}]
+        set index 0
+        foreach {kind inst} $cells {
+            set row [expr {$index % 2}]
+            $inst setLocation [lindex $cursors $row] [expr {$y + $row * $row_height}]
+            lset cursors $row [expr {[lindex $cursors $row] + [[$inst getMaster] getWidth]}]
+            incr index
+        }
         foreach {kind inst} $cells {
             if {![[$inst getMaster] isSequential]} {
                 set_dont_touch [$inst getName]

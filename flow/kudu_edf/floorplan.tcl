@@ -164,35 +164,52 @@ source flow/kudu_edf/trunk_plan.tcl
 reserve_trunk
 
 # pins
-# Each partition's ingress, pipe clock and chains face its outer edge, egress leaves east across the
-# band, and configuration, time, clocks and control come in from the west.
-proc bus {name width {first 0}} {
-    set bits {}
-    for {set bit $first} {$bit < $first + $width} {incr bit} { lappend bits "$name\[$bit\]" }
-    return $bits
+# Every pin stands where release 1.4 put it, which the chip's floorplan was made for: ingress, pipe
+# clocks and chains on each partition's outer edge, egress east across the band, and configuration,
+# time, clocks and control from the west. Each takes its layer and shape from flow/kudu_edf/pins.lef,
+# written from that release's LEF, since placing them again would follow the new netlist.
+proc place_planned_pins {file} {
+    set pin ""
+    set placed 0
+    foreach line [split [read [set channel [open $file]]] "\n"] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            PIN { set pin [lindex $words 1]; set layer ""; set rects 0; set supply 0 }
+            USE { set supply [expr {[lindex $words 1] in {POWER GROUND}}] }
+            LAYER { set layer [lindex $words 1] }
+            RECT {
+                # supply pins come from the grid
+                if {$supply} continue
+                lassign [lrange $words 1 4] x0 y0 x1 y1
+                if {$pin eq "" || $layer eq "" || [incr rects] > 1} {
+                    fail "pins: unexpected shape in $file: $line"
+                }
+                set bterm [[ord::get_db_block] findBTerm $pin]
+                if {$bterm eq "NULL"} {
+                    fail "pins: no port $pin"
+                }
+                foreach bpin [$bterm getBPins] {
+                    odb::dbBPin_destroy $bpin
+                }
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {
+                    ord::microns_to_dbu $value
+                }]
+                $bpin setPlacementStatus FIRM
+                incr placed
+            }
+        }
+    }
+    close $channel
+    set ports 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} { incr ports }
+    }
+    if {$placed != $ports} {
+        fail "pins: $placed placed from $file, $ports ports"
+    }
+    puts "pins: $placed placed from $file"
 }
-set pin_step 2.0
-for {set port 0} {$port < 8} {incr port} {
-    set box [[$block findInst u_port_$port] getBBox]
-    set edge [expr {$port < 4 ? "top" : "bottom"}]
-    set pins [concat ing_valid_$port ing_ready_$port [bus ing_desc_$port 64] pipe_rst_n_$port \
-        [bus scan_in 8 [expr {8 * $port}]] [bus scan_out 8 [expr {8 * $port}]]]
-    set_io_pin_constraint -pin_names $pins -region [format "%s:%.2f-%.2f" $edge \
-        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
-}
-set band_pins [format "%.2f-%.2f" [expr {$band_low + $pin_step}] [expr {$band_high - $pin_step}]]
-set egress {}
-for {set output 0} {$output < 8} {incr output} {
-    lappend egress egr_valid_$output {*}[bus egr_desc_$output 64]
-}
-set_io_pin_constraint -pin_names $egress -region right:$band_pins -group -order
-set west_pins [concat [bus time_now 16] cfg_clk scan_clk core_rst_n cfg_rst_n scan_mode scan_en \
-    [bus scan_in 16 64] [bus scan_out 16 64]]
-foreach port [get_ports axi_*] {
-    lappend west_pins [get_full_name $port]
-}
-set_io_pin_constraint -pin_names $west_pins -region left:$band_pins
-place_pin -pin_name core_clk -layer M4 -location [list 0 [dict get $trunk_sites entry y]] -force_to_die_boundary
 
 # pipe clocks
 # Each pipe_clk port stands on the die edge straight out from its partition's pipe_clk pin, and its scan
@@ -200,12 +217,10 @@ place_pin -pin_name core_clk -layer M4 -location [list 0 [dict get $trunk_sites 
 for {set port 0} {$port < 8} {incr port} {
     set pin [[$block findInst u_port_$port] findITerm pipe_clk]
     set x [ord::dbu_to_microns [[$pin getBBox] xCenter]]
-    set edge_y [expr {$port < 4 ? $die_height : 0}]
     set mux_y [expr {$port < 4 ? $die_height - $outer_margin / 2 : $outer_margin / 2}]
-    place_pin -pin_name pipe_clk_$port -layer M5 -location [list $x $edge_y] -force_to_die_boundary
     place_at_site [$block findInst u_pipe_mux_$port.u_mux] $x $mux_y
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5}
+place_planned_pins flow/kudu_edf/pins.lef
 
 # taps
 tapcell -distance 25 -tapcell_master $tap -endcap_master $tap -halo_width_x $row_halo -halo_width_y $row_halo
