@@ -64,7 +64,7 @@ define run_layout
 endef
 
 build/%/floorplan.stamp: build/%/synth.v tools-always
-	$(call content_stamp,$< $(LAYOUT_LIBRARY) flow/$*/setup.tcl flow/$*/floorplan.tcl constraints/$*.func.sdc,$(LAYPNR) -version)
+	$(call content_stamp,$< $(LAYOUT_LIBRARY) flow/$*/setup.tcl flow/$*/floorplan.tcl $(wildcard flow/$*/pins.lef) constraints/$*.func.sdc,$(LAYPNR) -version)
 
 build/%/floorplan.odb: build/%/floorplan.stamp
 	$(call run_layout,$*,floorplan)
