@@ -19,6 +19,8 @@ build/%/final.png: build/%/final.odb flow/picture.tcl
 	@test -s $@ || { tail -5 build/$*/picture_final.log; echo "no picture of $*"; exit 1; }
 
 .PHONY: pictures
+pictures: build/kudu_port/place.png build/kudu_edf/place.png build/kudu_port/final.png build/kudu_edf/final.png \
+	build/kudu_port/spares.png build/kudu_edf/spares.png
 
 # the routed levels' cells with the spare cells highlighted
 build/%/spares.png: build/%/final.odb flow/picture_spares.tcl
