@@ -10,14 +10,15 @@ the specification the design. ``make views`` writes the hand-off views: GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both
 modes.
 
-These notes go with release 1.4 and are being renewed for release 1.5, whose
-sources hold the change of ECO 1 themselves. Release 1.4's top is the ECO 1
-top, release 1.3's routed top with ``release_gap`` resetting to 101, and is
-rebuilt from release 1.4's own commit, 2bd354e, which builds it in
-``build/kudu_edf_eco1/``. From release 1.5 on, the database to integrate is
-``build/kudu_edf/final.odb``, and ``make views`` writes its views (and the
-partition's) into ``build/views/``. Measured figures below come from release
-runs, as ``runs/release_1.4.rst`` and the earlier release records say.
+These notes go with release 1.5 (commit c5103dc), whose sources hold the
+change of ECO 1 themselves and whose levels carry spare cells. The database to
+integrate is ``build/kudu_edf/final.odb``, and ``make views`` writes its views
+(and the partition's), with each level's spare list, into ``build/views/``.
+Both levels' LEF outline and pins equal release 1.4's (``make lef-check``), so
+a floorplan made for release 1.4 takes them unchanged. Measured figures below
+come from release runs, as ``runs/release_1.5.rst`` and the earlier release
+records say; figures not renewed by the release 1.5 run are release 1.4's.
+Release 1.4 is rebuilt from commit 2bd354e.
 Release 1.3 is rebuilt from commit 5a63f9b, 1.2 from d1b2f35, 1.1 from
 994c7a9 and 1.0 from 99ed414.
 
@@ -382,7 +383,7 @@ orientation), and ``make views-check`` holds it against the database.
 Level          Grid     Islands  Farthest logic cell from each kind
 =============  =======  =======  =========================================
 ``kudu_port``  7 x 3    21       at most 20 um
-``kudu_edf``   21 x 9   158      at most 30 um
+``kudu_edf``   21 x 9   162      at most 30 um
 =============  =======  =======  =========================================
 
 Every spare input is on its island's tie net and every output is open. The

@@ -486,7 +486,11 @@ partition has ingress and ``pipe_clk`` on its outer edge and its ``core_clk``
 pins on its inner edge. Channels are at most 12 um. The middle band holds the
 eight slices from west to east, column c holding slices 2c and 2c+1 between
 ``u_port_c`` and ``u_port_(c+4)``, with the register file and time pipe at the
-west end. Egress leaves the east edge.
+west end. Egress leaves the east edge. From release 1.5 every top pin keeps the layer
+and shape that release 1.4 gave it, which the chip's floorplan was made for.
+The floorplan takes them from a pin list written from that release's LEF in
+place of the pin placer, since placing them again would follow the new
+netlist.
 
 Partition size
 ~~~~~~~~~~~~~~
@@ -711,8 +715,9 @@ get none.
   them in the channel at the die's centre) and in the outer margins along the
   ingress ports (about 1,800, mostly port and hold buffers). Islands follow
   the logic there, since a cell in a channel needs a spare within reach as
-  much as one in the band. About 134 tiles hold logic after global placement
-  and 24 more have rows only (outer margins and die ends), 158 in all.
+  much as one in the band. In the release 1.5 layout 136 tiles hold logic
+  after global placement and 26 more have rows only (outer margins and die
+  ends), 162 in all.
 
 A tile of 14.46 x 19.62 um puts every point within 17.0 um of its centre, and
 one of 21.6 x 25.2 um within 23.4 um (Manhattan). The island's spread (about
@@ -790,9 +795,9 @@ Share and cost
 ~~~~~~~~~~~~~~
 
 Spares are about 1% of each level's logic cells and at most 2%: 21 islands of
-a partition hold about 210 cells of about 14,000 (about 1.5%, 25 um2, which
-takes its utilization from 57.6% to about 58.1%), and 158 islands at the top
-hold about 1,550 of about 99,000 (about 1.6%). Their leakage at TT, the clock
+a partition hold 215 cells of about 14,000 (1.5%, 24 um2, which takes its
+placed utilization from 57.6% to 58.0%), and 162 islands at the top hold
+1,568 of about 99,500 (1.6%). Their leakage at TT, the clock
 power of the spare flops and their share of the clock trees are all they add
 to power, within the 1% that the release allows for every change together.
 

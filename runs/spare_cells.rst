@@ -58,4 +58,13 @@ place stage only (partition 214 spares, top 1,503) before the release run built 
 Figures
 -------
 
-Filled from the release run (``runs/release_1.5.rst``).
+From the release run of c5103dc (``runs/excerpts/spares.txt``): the partition holds 215 spares in 21
+islands (1.54% of 13,963 logic cells, 24.1 um2, 0.028 uW at TT), every kind within 17.4 um of every
+logic cell, and the top 1,568 in 162 islands (1.58% of 99,534, 159.6 um2, 0.195 uW), every gate kind
+within 29.9 um, ``dff_core`` within 23.7 um and ``dff_cfg`` within 20.2 um of their registers. The top's
+setup at SS fell from +63.5 to +39.8 ps and its hold from +5.4 to +4.4 ps; the partition's setup rose
+from +92.7 to +97.8 ps and its hold fell from +9.6 to +5.7 ps. Hold cells fell to 1,184 and 203. TT
+power rose 1.5% at the top and 2.8% in a partition, beyond the 1% allowed (``runs/release_1.5.rst``).
+The release run was the first to build the reviewed plan past placement, with the top's pins of
+release 1.4 (c5103dc): that change moved the pins back after a run of efb3d93 had placed 695 of them
+anew, and packed each island in two rows centred on its anchor.

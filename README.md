@@ -9,22 +9,18 @@ merge arbiters and eight SRAM calendars.
 
 ![Routed top: partitions north and south, SRAM calendars and slice logic in the middle band](runs/pictures/kudu_edf_routed.png)
 
-Main is on its way to release 1.5: the change of ECO 1 (`release_gap` resets to 101) is now in the RTL,
-the reference model and the testbench, and both levels are being laid out again with spare cells. The
-figures below are still those of release 1.4 until the release 1.5 run renews them. Release 1.4 is
-rebuilt from its own commit, 2bd354e.
+This is **release 1.5** (commit c5103dc): ECO 1's change, `release_gap` resetting to 101, is in the RTL,
+the reference model and the testbench, and both levels carry spare cells for metal-only changes, 215 in
+21 islands of each partition and 1,568 in 162 islands of the top ([runs/spare_cells.rst](runs/spare_cells.rst)).
+Both levels were laid out again with the outline and pins of release 1.4. The release run, `make signoff` on a clean checkout of c5103dc, gave SIGNOFF PASS for `kudu_port` (27
+checks) and `kudu_edf` (30), and every own check passed but one: the top's scan shift check stops on
+chain 64, whose last flop its conservative rule takes for a synchronizer's first stage (open items).
+`signoff run --release` was not run in this release. signoff/pending is empty. The figures below
+come from the release run of c5103dc ([runs/release_1.5.rst](runs/release_1.5.rst)) unless a row names
+another. Release 1.4 is rebuilt from 2bd354e, 1.3 from 5a63f9b, 1.2 from d1b2f35, 1.1 from 994c7a9 and
+1.0 from 99ed414.
 
-Both levels are **signed off**, and this is **release 1.4** (commit 2bd354e). Its top is the ECO 1 top:
-release 1.3's routed top with every output's `release_gap` resetting to 101, the pacing of its 100G port,
-made by a scripted stage on that database ([runs/eco1.rst](runs/eco1.rst)), beside release 1.3's
-partition. The release run, `make signoff` on a clean checkout of cbd0257, gave SIGNOFF PASS for
-`kudu_port` and `kudu_edf` with every own check passing on the frozen and the ECO top, and failed the ECO
-top's sign-off on one goal whose bound left out the new nets. With that bound corrected in 2bd354e, the
-ECO top's sign-off gave SIGNOFF PASS on the same build, and `signoff run --release` passed for all three
-configurations ([runs/release_1.4.rst](runs/release_1.4.rst)). signoff/pending is empty. The top's
-figures below are those of the ECO top (`kudu_edf_eco1`) with the release 1.3 partitions, from the
-release run unless a row names another. One item stays open: the equivalence checker proves the ECO
-netlist equal to the patched synthesis but not to the patched RTL.
+![Spare cells of the routed top: islands in the band, the channels and the outer margins](runs/pictures/kudu_edf_spares.png)
 
 ## RTL freeze and size
 
@@ -40,43 +36,55 @@ only an inverted output. The specification gives the reasons in full.
 | Target | Specified | Measured | Run | Status |
 |---|---|---|---|---|
 | Sign-off, kudu_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release run, runs/excerpts/kudu_port_signoff.txt | met |
-| Sign-off, kudu_edf (the frozen top of release 1.3) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release run, runs/excerpts/kudu_edf_signoff.txt | met |
-| Sign-off, kudu_edf_eco1 (the ECO 1 top) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, after one failed goal on the first run (runs/release_1.4.rst) | release run, runs/excerpts/kudu_edf_eco1_signoff.txt | met |
-| Frozen design rebuilt unchanged | routed DEF and GDS of both levels equal to release 1.3's | equal byte for byte, netlists too | release run against the release 1.3 build | met |
-| `[frozen]` keep of the ECO top | ports, pins, pin_order, outline, clock_tree, placement | 0 changes in each | sign-off frozen | met |
-| Frozen figures of the ECO | cells_moved 0; cells_added and nets_rerouted at most 100 and 200, each cell and net listed with its purpose | cells_moved 0, cells_removed 0, cells_resized 8, cells_added 4, nets_rerouted 35 (38 routed again, 4 of them new) | sign-off frozen and goals, build/kudu_edf_eco1/eco1_cells.rpt, runs/eco1.rst | met |
-| `release_gap` after every core reset | 101 at every output, read back and in the first releases' spacing | 101 at every output after every core reset; first releases at ceil(101 n / 16), 17th at 101 cycles, at most 159 in 1,000 cycles; in RTL, gate-level and the ECO netlist runs | testbench resets and pacing runs, sign-off bench and gatesim | met |
-| Equivalence of the ECO netlist | proved equal to the patched RTL | equal to the patched synthesis, register by register; against the patched RTL no answer (exit 2); the sign-off's equiv and rtl pass | make equivalence-eco1-synth, equivalence-eco1, runs/eco1.rst | open |
-| Cells | 13,000 per partition, 67,000 at the top (1.5 times allowed) | 12,613 and 66,568 synthesized from the patched sources (67,021 in release 1.3), 167,263 in both levels by the ECO top's sign-off | sign-off size | met |
+| Sign-off, kudu_edf | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the 102 fault caught | release run, runs/excerpts/kudu_edf_signoff.txt | met |
+| Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | not run in this release | none | open |
+| `release_gap` after every core reset | 101 in the RTL; locked testbench and model pass on RTL and netlists; 102 fails the bench | 101 at every output after every core reset, first releases at ceil(101 n / 16); `signoff lock` passes; a reset value of 102 fails the bench | sign-off lock, bench, gatesim, faults | met |
+| Spare cells | kinds and counts of the plan in every island, about 1% of logic cells, at most 2% | partition 215 in 21 islands (1.54%, 24.1 um2); top 1,568 in 162 islands (1.58%, 159.6 um2); every island holds every gate kind and both ties | make spares-kudu_port, spares-kudu_edf, runs/spare_cells.rst | met |
+| Distance to the nearest spare of each kind | at most 20 um in a partition, 30 um at the top | partition 16.9 to 17.4 um; top 28.3 to 29.9 um (xor2 29.9 um), flops 23.7 um (core_clk), 20.2 um (cfg_clk) | make spares-* on the routed levels | met, 0.1 um to spare at the top |
+| LEF outline and pins | equal to release 1.4's | both levels equal: 252 and 1,371 pins, 101.196 x 58.86 um and 453.6 x 226.8 um | make lef-check, lef-check-fails | met |
+| Cells | 13,000 per partition, 67,000 at the top (1.5 times allowed) | 12,613 and 66,568 synthesized | sign-off size | met |
 | Die area | at most 6,000 um2 partition, 103,000 um2 top | 5,956 um2, 102,876 um2 | sign-off placement | met |
-| Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack; top setup at least +25 ps | partition +92.7 ps setup, +9.6 ps hold; ECO top +63.5 ps setup (func), +727.3 ps (shift), +5.4 ps hold, as release 1.3's top | sign-off slack | met |
-| Port skew at port registers | within the sign-off's bound | 34.7 ps partition, 54.7 ps top, the largest of every mode and corner | sign-off clocks | met |
-| Flat timing, both modes, SS and FF | no negative slack; functional setup at least +20 ps | ECO top with the partitions: functional setup +60.1 ps, hold +5.4 ps at FF; shift hold +28.0 ps at SS, +5.4 ps at FF | make targets on the ECO top | met |
-| core_clk insertion, skew across both levels | at most 595 ps, 100 ps | 474.1 ps, 49.1 ps at SS | make targets on the ECO top | met |
-| pipe_clk insertion, skew, every clock | at most 350 ps, 80 ps | 177.6 to 177.8 ps, 6.1 ps at SS | make targets on the ECO top | met |
-| Partition clock pins | within 30 ps of the plan and of each other | 23.7 ps from the plan and 7.1 ps apart on the trunk report's own extraction, 26.2 and 7.9 ps on the sign-off parasitics | make trunk-kudu_edf and make targets on the ECO top | met |
-| Top core_clk regions against the partitions' registers | median within 20 ps | -18.1 ps (free_0) to +9.2 ps (gates_2) | make trunk-kudu_edf on the ECO top, runs/region_trees.rst | met |
-| Flow's final timing against sign-off, worst path | within 3 ps, or the cause stated | top 3.4 ps, the two timers on the same parasitics; partition 1.1 ps on its worst register path (release 1.3's databases, unchanged) | make timing-compare, runs/release_1.3.rst | cause stated |
-| Top scan wire | at most 60.3 mm (release 1.2) | 58.8 mm, unchanged by the ECO | make scan-wire | met |
-| Gated core_clk flops | at least 90% | 98.5% of both levels | make trunk-kudu_edf, make targets on the ECO top | met |
-| SLVT share | at most 32% | 0% | make targets on the ECO top | met |
-| Partition utilization, channels | 58%, at most 12 um | 57.6% placed, channels 11.988 um | make layout-check-kudu_port, layout-check-kudu_edf | met |
-| Supply layers | M5 partition, M7 top | grids end on M5 and M7; the top is fed at 996 points on its M7 straps | sign-off routing and grid | met |
-| Static IR drop at 0.7 V (TT) | 0.5% partition, 1.5% top (0.56% and 1.67% of 0.63 V) | 0.23% (1.6 mV), ECO top 0.78% (5.4 mV) | sign-off ir | met |
+| Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack; top setup at least +25 ps | partition +97.8 ps setup, +5.7 ps hold; top +39.8 ps setup, +4.4 ps hold | sign-off slack | met |
+| core_clk insertion, skew across both levels | at most 595 ps, 100 ps | 489.5 ps, 51.4 ps at SS | make targets | met |
+| pipe_clk insertion, skew, every clock | at most 350 ps, 80 ps | 178.5 ps and 5.5 ps for pipe_clk_0, every clock within both | make targets | met |
+| Partition clock pins | within 30 ps of the plan and of each other | 29.9 ps from the plan and 8.3 ps apart on the sign-off parasitics, 24.9 and 7.6 ps on the trunk report's | make targets, trunk-kudu_edf | met, 0.1 ps to spare |
+| Top core_clk regions against the partitions' registers | median within 20 ps | farthest 17.6 ps (calendar_1) | make trunk-kudu_edf | met |
+| Flat timing, both modes, SS and FF | no negative slack; functional setup at least +20 ps | functional setup +38.2 ps, hold +5.0 ps at FF; shift hold +28.6 ps at SS, +5.0 ps at FF | make targets | met |
+| Gated core_clk flops | at least 90%, spare flops counted as ungated | 98.2% of both levels (94.4% at the top alone); 98.5% in release 1.4 | make targets | met |
+| SLVT share | at most 32% | 0% | make targets | met |
+| Partition utilization, channels | 58%, at most 12 um, spares counted | 58.0% placed, channels 11.988 um | make layout-check-kudu_port, layout-check-kudu_edf | met |
+| Scan shift, four-state reset | every chain, no unknown control output | partition 8 chains shift; top check stops on chain 64's last flop (see open items); four-state 4 and 25 control outputs known | make scan-shift-*, four-state-* | open |
+| Hold cells | at most 10% more than release 1.4's (1,246 top, 215 partition) | 1,184 at the top, 203 in each partition | routed DEF count, runs/release_1.5.rst | met |
+| Cell area of both levels | grows only by the spares | partition 3,286.2 um2 (+16.6: spares +24.1, fewer hold cells); top 14,346.5 um2 (+189.0: spares +159.6, the rest by the new synthesis and repair) | sign-off power, make spares-* | stated |
+| TT power | within 1% of release 1.4's 77.98 mW top, 3.171 mW partition | top 79.18 mW (+1.5%), partition 3.259 mW (+2.8%) | sign-off power, runs/release_1.5.rst | missed |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 30/30 and 19/20, top 29/30 and 20/20, the same draws and survivors as release 1.4 | sign-off mutants, runs/mutant_survivors.rst | met |
+| Coverage | 90% of lines and branches | both levels pass | sign-off coverage | met |
+| Static IR drop | 0.5% partition, 1.5% top | both levels pass | sign-off ir | met |
 | Intake FIFO to calendar write, no contention | at most 10 core cycles | 10 | testbench, goal bench_max_intake_to_calendar_cycles | met, no margin |
-| Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000, measured at release_gap 32, which the run writes | +test=workload | met |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 30/30 and 19/20, ECO top 29/30 and 20/20, the same draw and survivor as release 1.3's top | sign-off mutants, runs/mutant_survivors.rst | met |
-| Coverage | 90% of lines and branches | partition 98.9% and 98.5%, ECO top 100% and 99.6% | sign-off coverage | met |
-| Hold buffers, both levels with eight partitions | at most 19,000; at most 2,400 at the top and 300 in a partition; ECO top no more than release 1.3's 1,246 | 2,966: 1,246 at the ECO top, none added by the ECO, and 215 in each partition; 0 on crosspoint heads into merge registers | make hold-buffers-kudu_edf on the ECO top, hold-buffers-kudu_port, hold-buffers-crosspoint | met |
-| Shift-only hold buffers at the top | at most 552 (release 1.2) | 188 on scan hops and chain ports | make hold-buffers-kudu_edf | met |
-| Cell area and TT power of the top | within 0.5% of release 1.3's 14,157 um2 and 77.75 mW | 14,157.5 um2 (+0.35 um2, the 4 new OR2), 77.98 mW (+0.29%) | sign-off power, runs/eco1.rst | met |
-| Partition cell area and TT power, at most release 1.2's | 3,278.5 um2, 3.18 mW | 3,269.6 um2, 3.171 mW | sign-off power | met |
-| Scan shift, four-state reset | every chain, no unknown control output | 8 and 84 chains; 4 and 25 control outputs known, on the frozen and the ECO top | make scan-shift-*, four-state-* | met |
-| CI on a clean clone | about 20 minutes | 543 s on a clean clone of 2bd354e beside the partition's release run; 495 s at the landing of release 1.3's record | .ci/run | met |
+| Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000 | +test=workload | met |
+| Hand-off views | read back against the databases, spare list included | 31 of 31 checks pass | make views views-check | met |
+| CI on a clean clone | about 20 minutes | 460 s on a clean clone of c5103dc beside the release run | .ci/run | met |
 
 The SRAM has only a typical timing model, derated by 10% at SS and FF, so every slack through it is an
 estimate, and its 3 mW per instance is assumed. The supply the chip must provide, with its feed points,
 is in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.5
+
+Release 1.5 is commit c5103dc, the next base for metal-only changes. ECO 1 is in the source: the RTL,
+the reference model and the testbench reset `release_gap` to 101, the testbench and model equal the
+locked release 1.4 files, and a reset value of 102 is a fault of the top's sign-off. Both levels carry
+spare cells, planned and derived in the specification's "Spare cells" section and reviewed (W1 to W12
+in [doc/design_review.rst](doc/design_review.rst)): islands of INVx2, NAND2x1, NOR2x1, AO21x1, OA21x2,
+XOR2x1, BUFx4, a tie-low and a tie-high on a 7 x 3 grid in each partition and a 21 x 9 grid at the top,
+with a DFFHQNx1 on each clock in the islands nearest that clock's registers, named
+`spare_r<row>c<column>_<kind>`, made by the place stage, tied, left open and fixed in place. `make
+spares-kudu_port spares-kudu_edf` reports them; `make views` lists them for later changes, and
+[doc/integration.rst](doc/integration.rst) says how a metal-only change reaches them. The top's pins are
+placed from release 1.4's LEF, and the top's shift-mode hold repair now sees the functional scenes. The
+record is [runs/release_1.5.rst](runs/release_1.5.rst), the trials [runs/spare_cells.rst](runs/spare_cells.rst).
+
+![Spare cells of the routed partition, 21 islands](runs/pictures/kudu_port_spares.png)
 
 ## Release 1.4
 
@@ -141,10 +149,24 @@ report excerpts, what was run and what was not, is [runs/release_1.0.rst](runs/r
 
 ## Open items and known weaknesses
 
-- The equivalence checker proves the ECO netlist equal to the synthesis of the patched sources, but gives
-  no answer on it against the patched RTL in any of five jobs, and none either on release 1.3's own
-  synthesized top against its RTL (runs/eco1.rst). The sign-off's equiv and rtl checks pass on the ECO
-  top.
+- `signoff run --release` was not run on release 1.5; `make signoff` passed at both levels.
+- The top's scan shift check stops before simulating: chain 64 ends on
+  `u_slice_0.g_crosspoint[0].u_crosspoint.second_desc[29]`, whose D comes straight from a partition
+  output, which the check's rule counts as a synchronizer's first stage although the partition drives it
+  from a core_clk register. The chains were not shifted at the top in this run. The stitcher does not
+  apply that rule, and in release 1.4 no chain ended on such a flop.
+- TT power rose by more than the 1% allowed: the top to 79.18 mW (+1.5%) and the partition to 3.259 mW
+  (+2.8%). The spares draw 0.12 mW at the top and 0.023 mW in a partition; the rest is clock buffering
+  (+0.33 mW at the top, where the 105 spare core_clk flops extend the free trees, and +0.09 mW in the
+  partition, whose tree came out heavier than in the trial that kept its power within 0.01%). Spare flops
+  behind a clock gate held off would remove their clock power; that is not tried yet (runs/release_1.5.rst).
+- The top's farthest logic cell lies 29.9 um from the nearest `xor2` against the 30 um bound, and the
+  partition clock pins 29.9 ps from the plan against 30 ps.
+- The spare report measures a flop kind's reach from the registers that its trace of the DEF reaches:
+  5,082 of the partition's core_clk registers and 15,472 at the top, fewer than the flops of those
+  clocks; the rest are not measured for `dff_core`.
+- The equivalence checker gave no answer on release 1.4's ECO netlist against the patched RTL
+  (runs/eco1.rst); the sign-off's equiv and rtl checks pass on release 1.5's top.
 - The intake-to-calendar latency meets 10 cycles with none to spare, and only descriptors that meet nothing
   on their link or output while time steps once a cycle are measured.
 - The top's regions are balanced on placement estimates and not again on the routed database, and one
