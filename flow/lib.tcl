@@ -435,9 +435,11 @@ proc subtree_flops {tree node} {
 
 # A hardened block's output counts as a crossing, since its clock can't be traced from here. Inverters and
 # buffers between the two flops are followed, since synthesis often puts one there.
+# Timing-driven global placement leaves chains of rebuffer cells (eight between a partition output and a
+# crosspoint register of the top in release 1.5's run), so the walk is bounded only against loops.
 proc first_sync_stage {inst domains} {
     set net [[$inst findITerm D] getNet]
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
         set next "NULL"
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
@@ -447,11 +449,14 @@ proc first_sync_stage {inst domains} {
             if {[dict exists $domains $driver]} {
                 return [expr {[dict get $domains $driver] ne [dict get $domains $inst]}]
             }
-            if {[regexp {^(INV|BUF)} [$master getName]]} {
+            if {[regexp {^(INV|BUF|HB|CKINV)} [$master getName]]} {
                 set next [[$driver findITerm A] getNet]
             }
         }
         set net $next
+    }
+    if {$net ne "NULL"} {
+        fail "scan: more than 256 buffers and inverters ahead of [$inst getName]"
     }
     return 0
 }
