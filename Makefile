@@ -170,7 +170,8 @@ spares-fails: build/kudu_port/place.odb
 	$(call spare_failure,untied_input,s/( spare_r0c0_inv A ) //,ties)
 	$(call spare_failure,loaded_output,s/^\( *- _00001_ \)/\1( spare_r0c0_nand2 Y ) /,outputs)
 	$(call spare_failure,far_spare,,distance/inv,$(SPARE_OUT)/spares_tight.toml)
-	@echo "the spare report fails on all four bad inputs"
+	$(call spare_failure,untied_clock,s/( spare_r[0-9]*c[0-9]*_dff_core CLK ) //,clocks)
+	@echo "the spare report fails on all five bad inputs"
 
 # both levels' LEF outline and pins against release 1.4's, which the chip's floorplan was made for, and
 # the comparison seen to fail on a LEF with one pin moved

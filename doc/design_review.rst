@@ -337,13 +337,16 @@ relaxes a target.
      - The plan put a ``dff_core`` on the root after the scan clock mux and also on a
        tap's free tree, and a spare beside gated logic is free-running.
      - serious
-     - The root net is where a flop is connected when made; the clock stage moves
-       every ungated sink of it, spares included, to the nearest free tree,
-       which is balanced to the same target as the gated regions. A fix to
-       gated logic builds the enable into D with the island's ``ao21`` and
-       ``nor2``.
-     - sign-off ``clocks``, ``make targets`` (core_clk skew over both levels), trunk
-       report region medians
+     - First built as stated: the flop on the root net, moved by the clock stage to
+       the nearest free tree. That layout's trees grew by 17 buffers in the
+       partition and 74 at the top, and TT power missed its 1% target, so each
+       spare flop's clock pin is now tied low with its D, on no tree. A fix
+       joins it to the leaf net of the nearest register of its clock, behind
+       the same gate where the logic is gated, or builds the enable into D
+       with the island's ``ao21`` and ``nor2`` on a free leaf.
+     - ``make spares-*`` (``clocks``: every spare flop's clock pin on its tie
+       net), ``make spares-fails`` (untied clock), sign-off ``clocks`` and
+       ``constrained``, ``make targets``
    * - W4 a flop in every top island
      - Margin islands near no ``core_clk`` register took a ``dff_core`` each, with at
        least 58.86 um of clock wire to the die edge.
@@ -355,8 +358,9 @@ relaxes a target.
      - Counting spare flops as ungated lowers the gated share, and the plan gave no
        figure.
      - minor
-     - The gating figure counts them as ungated flops, and the run record gives it
-       with and without them.
+     - With their clocks tied they are no ``core_clk`` flops and the gating figure
+       leaves them out; the run record gives the figure of the layout that
+       clocked them as well.
      - ``make targets``, ``runs/spare_cells.rst``
    * - W6 power of the spares
      - Clock pins of the spare flops, their tree share and leakage were not given a
@@ -384,7 +388,7 @@ relaxes a target.
    * - W9 no tie-high
      - A fix that needs a constant 1 would take the island's ``inv``.
      - minor
-     - Each island gets a TIEHIx1 with its output open. The tie-low drives up to 17
+     - Each island gets a TIEHIx1 with its output open. The tie-low drives up to 20
        pins; neither Liberty nor the constraints limit fanout, and its slew and
        load are checked.
      - ``make spares-*`` (kinds), sign-off ``electrical``
@@ -399,7 +403,7 @@ relaxes a target.
      - Spares made after CI's placement would not be seen by CI, and the non-scan
        spare flops could fail the scan and structure checks.
      - minor
-     - The place stage makes them, with their clock pins connected, and CI runs it.
+     - The place stage makes them, with their clock pins tied, and CI runs it.
        The placed partition is proved equivalent to the RTL with them, the
        floorplan and scan check holds them to the plan, and only flops of the
        plan pass as plain flops.

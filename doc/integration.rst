@@ -370,12 +370,12 @@ Spare cells
 
 Both levels carry islands of spare cells for metal-only changes, named
 ``spare_r<row>c<column>_<kind>`` with the tile's row and column, and each
-island's tie-low net ``spare_r<row>c<column>_tie_lo``. The kinds are ``inv``
+island's tie-low net ``spare_r<row>c<column>_low``. The kinds are ``inv``
 (INVx2), ``nand2`` (NAND2x1), ``nor2`` (NOR2x1), ``ao21`` (AO21x1), ``oa21``
-(OA21x2), ``xor2`` (XOR2x1), ``buf`` (BUFx4) and ``dff_core`` (DFFHQNx1 on
-``core_clk``) in every island, ``dff_pipe`` on ``pipe_clk`` in the partition
-islands nearest the intake's registers and ``dff_cfg`` on ``cfg_clk`` in the
-top islands nearest the register file. ``make views`` writes each level's list
+(OA21x2), ``xor2`` (XOR2x1), ``buf`` (BUFx4), ``tie_lo`` and ``tie_hi`` in
+every island, and DFFHQNx1 flops for a clock in the islands nearest that
+clock's registers: ``dff_core`` for ``core_clk`` at both levels, ``dff_pipe``
+for ``pipe_clk`` in the partition and ``dff_cfg`` for ``cfg_clk`` at the top. ``make views`` writes each level's list
 (``LEVEL_spares.tsv``: instance, kind, island, cell, x and y in um,
 orientation), and ``make views-check`` holds it against the database.
 
@@ -383,16 +383,18 @@ orientation), and ``make views-check`` holds it against the database.
 Level          Grid     Islands  Farthest logic cell from each kind
 =============  =======  =======  =========================================
 ``kudu_port``  7 x 3    21       at most 20 um
-``kudu_edf``   21 x 9   162      at most 30 um
+``kudu_edf``   21 x 9   164      at most 30 um
 =============  =======  =======  =========================================
 
-Every spare input is on its island's tie net and every output is open. The
-spares are fixed in place and the gates and ties are ``dont_touch``. The
-spare flops are on their clock's tree and on no scan chain. A metal-only
-change finds the spares it needs by query (``get_cells spare_*``, the kind by
-suffix), disconnects the inputs it uses from the tie net, connects them and
-the output to the logic, and routes only the nets it changed, incrementally,
-from the routed database. No cell moves, so the base layers stay as they are.
+Every spare input is on its island's tie net, the flops' clock pins
+included, and every output is open. The spares are fixed in place and
+``dont_touch``. The spare flops are on no clock tree and no scan chain. A
+metal-only change finds the spares it needs by query (``get_cells spare_*``,
+the kind by suffix), disconnects the inputs it uses from the tie net,
+connects them and the output to the logic, and routes only the nets it
+changed, incrementally, from the routed database. A spare flop's clock pin
+goes to the leaf clock net on the ``CLK`` of the nearest register of its
+clock (behind the same clock gate, where the fix's logic is gated). No cell moves, so the base layers stay as they are.
 The wire that such a change adds at the bound distance costs about 36 ps at
 SS with an x1 spare at the top (1.13 d + 0.0028 d^2 ps for d um), which the
 specification derives against the top's setup margin.

@@ -686,9 +686,9 @@ Flops are needed on each clock whose logic a fix may change. A partition has
 ``core_clk`` and ``pipe_clk`` registers and no ``cfg_clk`` (its settings are
 written over the ``core_clk`` configuration port). The top has ``core_clk``
 and ``cfg_clk`` registers and none of its own on a ``pipe_clk``. The island
-nearest each register of a clock holds one flop on that clock (``dff_core``,
+nearest each register of a clock holds one flop for that clock (``dff_core``,
 ``dff_pipe``, ``dff_cfg``), so the flops stand where their clock's logic is
-and no tree is stretched into the outer margins for them. The resets of this
+and a fix's clock net to them stays short. The resets of this
 design are synchronous, so a fix that needs a reset or a load enable builds
 it into D from the island's gates, as synthesis does (the flop with
 asynchronous set and reset is barred from the flow). Nine gates and ties make
@@ -716,8 +716,8 @@ get none.
   ingress ports (about 1,800, mostly port and hold buffers). Islands follow
   the logic there, since a cell in a channel needs a spare within reach as
   much as one in the band. In the release 1.5 layout 136 tiles hold logic
-  after global placement and 26 more have rows only (outer margins and die
-  ends), 162 in all.
+  after global placement and 28 more have rows only (outer margins and die
+  ends), 164 in all.
 
 A tile of 14.46 x 19.62 um puts every point within 17.0 um of its centre, and
 one of 21.6 x 25.2 um within 23.4 um (Manhattan). The island's spread (about
@@ -729,29 +729,36 @@ database, which the spare report makes for every kind.
 Ties, outputs and clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each island's ``tie_lo`` drives every input of its gates and the D input of
-its flops (up to 17 pins), so each spare output is a constant and nothing
-reads it: outputs are left unconnected, and so is ``tie_hi``. Gates, ties and
-the tie nets (``spare_r<row>c<column>_low``) are marked ``dont_touch``, so no
-repair removes, resizes or buffers them. Spare flops are left free, since a
-``dont_touch`` flop stops the clock tree builder. Each flop's clock pin is put
-on its clock's root net when it is made (``core_clk`` after the top's scan
-clock mux, ``cfg_clk`` after its mux, the partition's ports). At the top the
-clock stage then moves every ungated sink of that net, spares included, to
-the free tree of the nearest column tap, which is balanced to the same
-target as the gated regions, and a ``dff_cfg`` joins the ``cfg_clk`` tree. In
-a partition the builder's own tree takes them. A fix then finds a flop
-already clocked and balanced, and a fix to logic behind a regional gate builds
-the gate's enable into D (``ao21`` and ``nor2``), since a free-running flop
-must hold its state itself.
+Each island's ``tie_lo`` drives every input of its gates and the D and clock
+inputs of its flops (up to 20 pins), so each spare output is a constant and
+nothing reads it: outputs are left unconnected, and so is ``tie_hi``. Every
+spare, the flops included, and the tie nets (``spare_r<row>c<column>_low``)
+are marked ``dont_touch``, so no repair removes, resizes or buffers them.
+
+A spare flop's clock pin is tied low, so that no clock tree reaches it until a
+fix needs it. Release 1.5's first layout hung each flop on its clock's tree
+instead: the partition's tree grew from 85 to 102 buffers and the top's from
+1,893 to 1,967, for 26 and 110 flops scattered over the islands, and TT power
+rose 2.8% and 1.5% (``runs/spare_cells.rst``). A fix that uses a spare flop
+cuts its clock pin from the tie net and joins it to the leaf net of its
+clock that drives the nearest register of that clock, which the flop kind's
+distance bound puts within reach; the flow's clock buffers are not
+``dont_touch``, so the leaf net is found by query (the net on that register's
+``CLK``). One more sink of about 0.6 fF on a leaf net moves that leaf's
+arrival by about 1 ps at SS. A flop for logic behind a regional gate is hung
+on that gate's leaf net, so that it follows the gate; a flop on a free leaf
+must hold its state itself, and builds the gate's enable into D (``ao21``
+and ``nor2``).
 
 Spare flops are plain DFFHQNx1 and join no scan chain: stitching one in would
 move the chains' SI wiring for a cell that does nothing until a fix, and a
 metal fix that uses one leaves it outside the chains. Their stuck-at faults
-are untested by scan. They are not behind a clock gate at the top, so they
-count as ungated flops in the gating figure. QN is open, so no control output
-sees their unknown state after reset, and the scan shift and four-state
-checks are unchanged.
+are untested by scan. With their clock tied they are no ``core_clk`` flops,
+so the gating figure leaves them out, and the timer lists their clock pins as
+unclocked, which the flow's constraint check accepts for a spare flop's pin
+on its island's tie net and for nothing else. QN is open, so no control output
+sees their unknown state, and the scan shift and four-state checks are
+unchanged.
 
 Names and placement
 ~~~~~~~~~~~~~~~~~~~
@@ -796,10 +803,9 @@ Share and cost
 
 Spares are about 1% of each level's logic cells and at most 2%: 21 islands of
 a partition hold 215 cells of about 14,000 (1.5%, 24 um2, which takes its
-placed utilization from 57.6% to 58.0%), and 162 islands at the top hold
-1,568 of about 99,500 (1.6%). Their leakage at TT, the clock
-power of the spare flops and their share of the clock trees are all they add
-to power, within the 1% that the release allows for every change together.
+placed utilization from 57.6% to 58.0%), and 164 islands at the top hold
+1,585 of about 100,300 (1.6%). Their leakage at TT is all they add to
+power, since no clock reaches a spare flop until a fix uses it.
 
 Reset value of ``release_gap``
 ------------------------------

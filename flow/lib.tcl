@@ -58,15 +58,39 @@ proc check_constrained {report} {
 
     # An input port that nothing reads is listed as an endpoint once its delay has a reference pin,
     # though no path ends there.
+    # A spare flop's clock pin is tied low until a change connects it (doc/specification.rst, "Spare
+    # cells"), so it is listed as unclocked; every other pin under that heading stays a gap.
     set gaps {}
     foreach line $lines {
         if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $line]} continue
+        if {[regexp {^Warning: There are [0-9]+ unclocked register/latch pins\.$} $line]} continue
         if {[unread_input [string trim $line]]} continue
+        if {[tied_spare_clock [string trim $line]]} continue
         lappend gaps $line
     }
     if {[llength $gaps]} {
         fail "constraints leave gaps, see $report: [lindex $gaps 0]"
     }
+}
+
+proc tied_spare_clock {name} {
+    if {![regexp {^(spare_r[0-9]+c[0-9]+)_dff_[a-z]+/CLK$} $name -> island]} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst [string range $name 0 end-4]]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getName] ne "${island}_low"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 proc unread_input {name} {

@@ -5,9 +5,10 @@
 # site, and a tile with rows but no logic yet gets one at the row point nearest its centre, for the
 # clock and repair buffers that later stages put there. Every island holds one cell of each gate kind,
 # a tie-low cell that drives every spare input and a tie-high cell, and the island nearest each
-# register of a clock holds a flop on that clock. Outputs stay open. Gates and ties are kept from every
-# later repair; flops are left free, since the clock tree builder must connect them. All names start
-# with the prefix, so a change finds the spares by query.
+# register of a clock holds a flop for that clock. Outputs stay open. A flop's clock pin is tied low
+# with its other inputs, so that no clock tree reaches it until a change connects it to a leaf net of its
+# clock. Every spare and tie net is kept from later repair. All names start with the prefix, so a change
+# finds the spares by query.
 
 set spare_prefix spare_
 set spare_tie_low TIELOx1_ASAP7_75t_R
@@ -172,7 +173,7 @@ proc place_spares {nx ny clocks report} {
     set tiles [dict merge $tiles $empty]
     puts "spares: [dict size $empty] islands in tiles without logic"
 
-    # flops: each register's nearest island takes a flop of its clock
+    # flops: each register's nearest island takes a flop for its clock
     set keys [dict keys $tiles]
     set anchors [lmap key $keys {lrange [dict get $tiles $key] 1 2}]
     set flops [dict create]
@@ -229,7 +230,7 @@ proc place_spares {nx ny clocks report} {
             dict for {kind clock_net} [dict get $flops $key] {
                 set inst [spare_inst $base$kind $spare_flop $cursor [expr {$y + ($line % 2) * $row_height}]]
                 [spare_pin $inst D] connect $tie_net
-                [spare_pin $inst CLK] connect $clock_net
+                [spare_pin $inst CLK] connect $tie_net
                 lappend cells $kind $inst
                 set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
                 incr line
@@ -251,9 +252,7 @@ proc place_spares {nx ny clocks report} {
             incr index
         }
         foreach {kind inst} $cells {
-            if {![[$inst getMaster] isSequential]} {
-                set_dont_touch [$inst getName]
-            }
+            set_dont_touch [$inst getName]
             incr count
         }
         set_dont_touch [$tie_net getName]

@@ -161,10 +161,11 @@ def check_spares(design, sizes, classes, plan, liberty_leakage=None, drive=None)
             for pin, direction in check_layout.directions.get(master, {}).items():
                 net = net_of.get((name, pin))
                 if direction == "INPUT" and pin == "CLK":
-                    clock = plan["clocks"].get(kind)
-                    roots = check_layout.clock_roots(design, name, pin)
-                    if clock is None or clock not in roots:
-                        unclocked.append(f"{name} ({', '.join(sorted(roots)) or 'no clock'})")
+                    # a spare flop's clock pin is tied low with its D, off every clock tree, until a change
+                    # connects it to a leaf net of its plan's clock
+                    if kind not in plan["clocks"] or net is None or net != tie_net:
+                        roots = check_layout.clock_roots(design, name, pin) if net else set()
+                        unclocked.append(f"{name} ({', '.join(sorted(roots)) or net or 'open'})")
                 elif direction == "INPUT":
                     if net is None or net != tie_net:
                         untied.append(f"{name}/{pin}")
@@ -181,7 +182,7 @@ def check_spares(design, sizes, classes, plan, liberty_leakage=None, drive=None)
           + (f"; {len(untied)} not (first {untied[0]})" if untied else ""))
     check("outputs", not loaded, "every spare output open, every tie driving its own island only"
           + (f"; {len(loaded)} not (first {loaded[0]})" if loaded else ""))
-    check("clocks", not unclocked, "every spare flop on its plan's clock"
+    check("clocks", not unclocked, "every spare flop's clock pin tied low, on no clock tree"
           + (f"; {len(unclocked)} not (first {unclocked[0]})" if unclocked else ""))
 
     # distance from every logic cell, and from each register of a further clock
