@@ -88,6 +88,27 @@ class Level:
             raise NetlistError(f"{instance} of {self.module.name} has no net on its {pin}")
         return bits
 
+    def tied(self, bit):
+        """Whether a net is driven by a tie cell, a cell with no input and a constant output."""
+        kind, pin = self.drivers.get(bit, (None, None))
+        if kind in (None, "port", "assign"):
+            return False
+        cell = self.cells.get(self.module.instances[kind][0])
+        return (cell is not None and not cell.inputs
+                and cell.functions.get(pin, "").replace(" ", "").strip("()") in {"0", "1"})
+
+    def clocked_flops(self, spare_prefix):
+        """The flops with a clock, leaving out the spare flops whose clock pin is tied, counted apart."""
+        clocked, spares = [], 0
+        for name, clock in self.flops():
+            if not self.tied(clock):
+                clocked.append((name, clock))
+            elif spare_prefix and name.startswith(spare_prefix):
+                spares += 1
+            else:
+                raise NetlistError(f"flop {name} of {self.module.name} has a tied clock and is no spare")
+        return clocked, spares
+
     def flops(self):
         for name, (master, pins) in self.module.instances.items():
             cell = self.cells.get(master)
@@ -115,7 +136,10 @@ def main():
 
     try:
         with open(arguments.targets, "rb") as stream:
-            least = float(tomllib.load(stream)["gating"]["least_share"])
+            gating = tomllib.load(stream)["gating"]
+        least = float(gating["least_share"])
+        # spare flops wait for a change with their clock pin tied low (doc/specification.rst, "Spare cells")
+        spare_prefix = gating.get("tied_spare_prefix", "")
         cells = read_liberty(arguments.liberty)
         blocks = read_verilog([arguments.block])
         modules = read_verilog([arguments.top])
@@ -130,22 +154,27 @@ def main():
                 raise NetlistError(f"cells of {level.name} without Liberty: {', '.join(missing)}")
 
         counts = []
-        top_flops = [gated_to(top.clock_paths(clock), arguments.clock) for _, clock in top.flops()]
+        tied_spares = 0
+        clocked, spares = top.clocked_flops(spare_prefix)
+        tied_spares += spares
+        top_flops = [gated_to(top.clock_paths(clock), arguments.clock) for _, clock in clocked]
         counts.append(("top", top_flops, top_flops))
         block_levels = {}
         for name, (master, pins) in sorted(top.module.instances.items()):
             if master not in blocks:
                 continue
             level = block_levels.setdefault(master, Level(blocks[master], cells, blocks))
+            clocked, spares = level.clocked_flops(spare_prefix)
+            tied_spares += spares
             roots = {}
-            for _, clock in level.flops():
+            for _, clock in clocked:
                 for port, gated in level.clock_paths(clock):
                     roots.setdefault(port, None)
             for port in roots:
                 roots[port] = gated_to(top.clock_paths(top.single(pins, port, name)[0]), arguments.clock)
             copy_flops = []
             own_flops = []
-            for _, clock in level.flops():
+            for _, clock in clocked:
                 ways = [(gated, roots[port]) for port, gated in level.clock_paths(clock) if roots[port] is not None]
                 copy_flops.append(all(gated or above for gated, above in ways) if ways else None)
                 own_flops.append(all(gated for gated, _ in ways) if ways else None)
@@ -173,6 +202,7 @@ def main():
     share = gated / total
     passed = share >= least
     print(f"{'both':<10} {total:>16,} {gated:>8,} {share:>8.1%} {own:>10,}")
+    print(f"spares     {tied_spares:>16,} flops with their clock tied, on no clock and not counted")
     print(f"{'PASS' if passed else 'FAIL'} gating: {share:.1%} of {arguments.clock} flops behind a clock gate, "
           f"at least {least:.0%}")
     return 0 if passed else 1
