@@ -119,6 +119,10 @@ targets-fails:
 		$(call gating_check,tests/cases/gating_top_ungated.v,tests/cases/gating_port.v,$(TARGETS_FILE)),^FAIL gating)
 	$(call expect_failure,gating with an AND cell on a clock,\
 		$(call gating_check,tests/cases/gating_top_clock_logic.v,tests/cases/gating_port.v,$(TARGETS_FILE)),which is no buffer)
+	$(call expect_pass,gating of the small case with a tied spare flop,\
+		$(call gating_check,tests/cases/gating_top_spare.v,tests/cases/gating_port.v,$(TARGETS_FILE)))
+	$(call expect_failure,gating with a tied flop that is no spare,\
+		$(call gating_check,tests/cases/gating_top_tied_flop.v,tests/cases/gating_port.v,$(TARGETS_FILE)),has a tied clock and is no spare)
 	$(call expect_pass,SLVT share of the small case,$(call slvt_check,tests/cases/gating_top.v,tests/cases/gating_port.v,$(TARGETS_FILE)))
 	$(call expect_failure,SLVT share of a partition made of SLVT cells,\
 		$(call slvt_check,tests/cases/gating_top.v,tests/cases/slvt_port.v,$(TARGETS_FILE)),^FAIL slvt)
