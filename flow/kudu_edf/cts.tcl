@@ -286,7 +286,12 @@ for {set port 0} {$port < 8} {incr port} {
     set pin [get_pins u_port_$port/core_clk]
     lappend partition_registers [expr {[clock_arrival $pin core_clk ss] + [internal_latency $view core_clk [get_property $pin slew_max]]}]
 }
-set target [mean $partition_registers]
+# Routing moves both ends. In release 1.5's two layouts the partitions' registers arrived 10.3 and 9.9 ps
+# later on the routed top than on these placement estimates, and the regions' medians 4.7 and 4.2 ps later
+# on average, so free_0 ended 16.3 and 20.6 ps early against a window of 20 ps. The regions are built to
+# 6 ps past the estimate, the difference of the two.
+set routing_allowance 6.0
+set target [expr {[mean $partition_registers] + $routing_allowance}]
 
 set regions [dict create]
 for {set slice 0} {$slice < 8} {incr slice} {
