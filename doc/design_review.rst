@@ -293,7 +293,7 @@ relaxes a target.
      - The stage stops unless each AND2's reset input is odd and bit 5's
        OR2 input is even, counted from the register's state. Equivalence
        against the patched RTL proves the result.
-     - ECO stage log, eqcheck, sign-off ``equiv`` and ``rtl``
+     - ECO stage log, the equivalence checker, sign-off ``equiv`` and ``rtl``
    * - V9 swap or new cell chosen per bit
      - Had a rebuilt bit-2 gate also fed another flop, the swap would make
        that flop reset to 1.

@@ -10,7 +10,7 @@ the specification the design. ``make views`` writes the hand-off views: GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both
 modes.
 
-These notes go with release 1.5 (commit c5103dc), whose sources hold the
+These notes go with release 1.5 (commit f6ac834), whose sources hold the
 change of ECO 1 themselves and whose levels carry spare cells. The database to
 integrate is ``build/kudu_edf/final.odb``, and ``make views`` writes its views
 (and the partition's), with each level's spare list, into ``build/views/``.
@@ -402,17 +402,17 @@ specification derives against the top's setup margin.
 Open at hand-off
 ----------------
 
-Both levels are signed off and pass the release bars, and no item stands
-open in the block's sign-off. The equivalence checker proves the ECO top's
-netlist equal to the synthesis of the patched RTL, register by register, but
-gives no answer against the patched RTL itself, as it gives none for release
-1.3's top. The sign-off's own comparisons with both pass.
-The calendar SRAM has only a typical model, so figures through it are
-estimates. The top keeps 1,246 hold buffers and each partition 215, and 188 of
-the top's sit on scan paths. Their causes, class by class, are in
-``runs/release_1.3.rst`` and ``runs/hold_recovery.rst``.
+Both levels are signed off (release 1.5, ``runs/release_1.5.rst``), and no
+item stands open in the block's sign-off. The calendar SRAM has only a
+typical model, so figures through it are estimates. In flat timing of the top
+with its partitions, hold in shift mode at FF misses by 1.2 ps on the first
+scan flop of chains 52, 53 and 20, reached from ``scan_in`` through the top
+into partitions 6 and 2. The top keeps 979 hold buffers and each
+partition 210. Their causes, class by class, are in ``runs/release_1.3.rst``
+and ``runs/hold_recovery.rst``.
 
-The top's 16 ``core_clk`` regions are balanced to the partitions' mean register
-arrival on placement estimates. Routed, their median registers lie from 18.1 ps
-before it (the free tree of column 0) to 9.2 ps after it (the crosspoint gates
-of column 2) at SS, and the ``core_clk`` skew across both levels is 49.1 ps.
+The top's 16 ``core_clk`` regions are balanced to the partitions' mean
+register arrival on placement estimates, with 6 ps allowed for routing.
+Routed, their median registers lie from 12.9 ps before it (calendar 0) to
+14.4 ps after it (the free tree of column 2) at SS, and the ``core_clk`` skew
+across both levels is 52.6 ps.

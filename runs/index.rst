@@ -325,19 +325,19 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - 14,157.5 um2 cells, 1,246 hold cells
    * - `release_1.5 <release_1.5.rst>`_
      - both
-     - release 1.5, make signoff on a clean checkout of c5103dc, SIGNOFF PASS at both levels
-     - +39.8 top, +97.8 partition (sign-off, SS)
+     - release 1.5, make signoff on a clean checkout of f6ac834, SIGNOFF PASS at both levels; flat shift hold at FF missed
+     - +39.5 top, +84.8 partition (sign-off, SS)
      - 0
-     - +4.4 top, +5.7 partition (FF)
+     - +3.4 top, +6.7 partition (FF); flat shift -1.2 (FF)
      - 0
      - 0
-     - 14,346.5 and 3,286.2 um2 cells; 1,568 and 215 spares
+     - 14,446.0 and 3,287.6 um2 cells; 1,585 and 215 spares
    * - `spare_cells <spare_cells.rst>`_
      - both
-     - spare-cell trials to final timing and the release run
+     - spare-cell trials to final timing and three release runs
      - +7.2 to +43.3 top (flow, SS)
      - 0
-     - +5.4 (FF)
+     - +3.4 to +5.4 (FF)
      - 0
      - 0
-     - 1,208 to 1,568 top spares
+     - 1,208 to 1,585 top spares

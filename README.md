@@ -9,16 +9,16 @@ merge arbiters and eight SRAM calendars.
 
 ![Routed top: partitions north and south, SRAM calendars and slice logic in the middle band](runs/pictures/kudu_edf_routed.png)
 
-This is **release 1.5** (commit c5103dc): ECO 1's change, `release_gap` resetting to 101, is in the RTL,
+This is **release 1.5** (commit f6ac834): ECO 1's change, `release_gap` resetting to 101, is in the RTL,
 the reference model and the testbench, and both levels carry spare cells for metal-only changes, 215 in
-21 islands of each partition and 1,568 in 162 islands of the top ([runs/spare_cells.rst](runs/spare_cells.rst)).
-Both levels were laid out again with the outline and pins of release 1.4. The release run, `make signoff` on a clean checkout of c5103dc, gave SIGNOFF PASS for `kudu_port` (27
-checks) and `kudu_edf` (30), and every own check passed but one: the top's scan shift check stops on
-chain 64, whose last flop its conservative rule takes for a synchronizer's first stage (open items).
-`signoff run --release` was not run in this release. signoff/pending is empty. The figures below
-come from the release run of c5103dc ([runs/release_1.5.rst](runs/release_1.5.rst)) unless a row names
-another. Release 1.4 is rebuilt from 2bd354e, 1.3 from 5a63f9b, 1.2 from d1b2f35, 1.1 from 994c7a9 and
-1.0 from 99ed414.
+21 islands of each partition and 1,585 in 164 islands of the top ([runs/spare_cells.rst](runs/spare_cells.rst)).
+Both levels were laid out again with the outline and pins of release 1.4. The release run, `make signoff`
+on a clean checkout of f6ac834, gave SIGNOFF PASS for `kudu_port` (27 checks) and `kudu_edf` (30), and
+every own check passed but one: flat hold in shift mode at FF misses by 1.2 ps on three scan inputs into
+the partitions (open items). `signoff run --release` on the same build gave SIGNOFF PASS at both levels (28 and 31 checks).
+signoff/pending is empty. The figures below come from the release run of f6ac834
+([runs/release_1.5.rst](runs/release_1.5.rst)) unless a row names another. Release 1.4 is rebuilt from
+2bd354e, 1.3 from 5a63f9b, 1.2 from d1b2f35, 1.1 from 994c7a9 and 1.0 from 99ed414.
 
 ![Spare cells of the routed top: islands in the band, the channels and the outer margins](runs/pictures/kudu_edf_spares.png)
 
@@ -37,33 +37,33 @@ only an inverted output. The specification gives the reasons in full.
 |---|---|---|---|---|
 | Sign-off, kudu_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release run, runs/excerpts/kudu_port_signoff.txt | met |
 | Sign-off, kudu_edf | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the 102 fault caught | release run, runs/excerpts/kudu_edf_signoff.txt | met |
-| Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | not run in this release | none | open |
+| Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | SIGNOFF PASS, kudu_port 28 checks, kudu_edf 31 | signoff run --release on the release build, runs/excerpts/kudu_port_release.txt, kudu_edf_release.txt | met |
 | `release_gap` after every core reset | 101 in the RTL; locked testbench and model pass on RTL and netlists; 102 fails the bench | 101 at every output after every core reset, first releases at ceil(101 n / 16); `signoff lock` passes; a reset value of 102 fails the bench | sign-off lock, bench, gatesim, faults | met |
-| Spare cells | kinds and counts of the plan in every island, about 1% of logic cells, at most 2% | partition 215 in 21 islands (1.54%, 24.1 um2); top 1,568 in 162 islands (1.58%, 159.6 um2); every island holds every gate kind and both ties | make spares-kudu_port, spares-kudu_edf, runs/spare_cells.rst | met |
-| Distance to the nearest spare of each kind | at most 20 um in a partition, 30 um at the top | partition 16.9 to 17.4 um; top 28.3 to 29.9 um (xor2 29.9 um), flops 23.7 um (core_clk), 20.2 um (cfg_clk) | make spares-* on the routed levels | met, 0.1 um to spare at the top |
+| Spare cells | kinds and counts of the plan in every island, about 1% of logic cells, at most 2% | partition 215 in 21 islands (1.54%, 24.1 um2); top 1,585 in 164 islands (1.58%, 160.9 um2); every island holds every gate kind and both ties, spare flops' clocks tied low | make spares-kudu_port, spares-kudu_edf, runs/spare_cells.rst | met |
+| Distance to the nearest spare of each kind | at most 20 um in a partition, 30 um at the top | partition 16.4 to 17.4 um; top 27.4 to 28.6 um, flops 27.5 um (core_clk), 18.3 um (cfg_clk) | make spares-* on the routed levels | met |
 | LEF outline and pins | equal to release 1.4's | both levels equal: 252 and 1,371 pins, 101.196 x 58.86 um and 453.6 x 226.8 um | make lef-check, lef-check-fails | met |
 | Cells | 13,000 per partition, 67,000 at the top (1.5 times allowed) | 12,613 and 66,568 synthesized | sign-off size | met |
 | Die area | at most 6,000 um2 partition, 103,000 um2 top | 5,956 um2, 102,876 um2 | sign-off placement | met |
-| Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack; top setup at least +25 ps | partition +97.8 ps setup, +5.7 ps hold; top +39.8 ps setup, +4.4 ps hold | sign-off slack | met |
-| core_clk insertion, skew across both levels | at most 595 ps, 100 ps | 489.5 ps, 51.4 ps at SS | make targets | met |
-| pipe_clk insertion, skew, every clock | at most 350 ps, 80 ps | 178.5 ps and 5.5 ps for pipe_clk_0, every clock within both | make targets | met |
-| Partition clock pins | within 30 ps of the plan and of each other | 29.9 ps from the plan and 8.3 ps apart on the sign-off parasitics, 24.9 and 7.6 ps on the trunk report's | make targets, trunk-kudu_edf | met, 0.1 ps to spare |
-| Top core_clk regions against the partitions' registers | median within 20 ps | farthest 17.6 ps (calendar_1) | make trunk-kudu_edf | met |
-| Flat timing, both modes, SS and FF | no negative slack; functional setup at least +20 ps | functional setup +38.2 ps, hold +5.0 ps at FF; shift hold +28.6 ps at SS, +5.0 ps at FF | make targets | met |
-| Gated core_clk flops | at least 90%, spare flops counted as ungated | 98.2% of both levels (94.4% at the top alone); 98.5% in release 1.4 | make targets | met |
+| Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack; top setup at least +25 ps | partition +84.8 ps setup, +6.7 ps hold; top +39.5 ps setup, +3.4 ps hold | sign-off slack | met |
+| core_clk insertion, skew across both levels | at most 595 ps, 100 ps | 487.3 ps, 52.6 ps at SS | make targets | met |
+| pipe_clk insertion, skew, every clock | at most 350 ps, 80 ps | 183.2 ps and 8.1 ps for pipe_clk_0, every clock within both | make targets | met |
+| Partition clock pins | within 30 ps of the plan and of each other | 26.7 ps from the plan and 11.0 ps apart on the sign-off parasitics, 25.2 and 10.5 ps on the trunk report's | make targets, trunk-kudu_edf | met |
+| Top core_clk regions against the partitions' registers | median within 20 ps | farthest 14.4 ps (free_2) | make trunk-kudu_edf | met |
+| Flat timing, both modes, SS and FF | no negative slack; functional setup at least +20 ps | functional setup +38.4 ps, hold +1.0 ps at FF; shift hold +10.0 ps at SS, -1.2 ps at FF on three scan inputs into the partitions | make targets, runs/excerpts/flat_shift_hold_ff.txt | missed (shift hold at FF) |
+| Gated core_clk flops | at least 90%, spare flops as the plan says | 98.5% of both levels (95.0% at the top alone), the 317 spare flops, whose clocks are tied, left out | make targets | met |
 | SLVT share | at most 32% | 0% | make targets | met |
 | Partition utilization, channels | 58%, at most 12 um, spares counted | 58.0% placed, channels 11.988 um | make layout-check-kudu_port, layout-check-kudu_edf | met |
-| Scan shift, four-state reset | every chain, no unknown control output | partition 8 chains shift; top check stops on chain 64's last flop (see open items); four-state 4 and 25 control outputs known | make scan-shift-*, four-state-* | open |
-| Hold cells | at most 10% more than release 1.4's (1,246 top, 215 partition) | 1,184 at the top, 203 in each partition | routed DEF count, runs/release_1.5.rst | met |
-| Cell area of both levels | grows only by the spares | partition 3,286.2 um2 (+16.6: spares +24.1, fewer hold cells); top 14,346.5 um2 (+189.0: spares +159.6, the rest by the new synthesis and repair) | sign-off power, make spares-* | stated |
-| TT power | within 1% of release 1.4's 77.98 mW top, 3.171 mW partition | top 79.18 mW (+1.5%), partition 3.259 mW (+2.8%) | sign-off power, runs/release_1.5.rst | missed |
+| Scan shift, four-state reset | every chain, no unknown control output | 8 and 84 chains shift; four-state 4 and 25 control outputs known | make scan-shift-*, four-state-* | met |
+| Hold cells | at most 10% more than release 1.4's (1,246 top, 215 partition) | 979 at the top, 210 in each partition | routed DEF count, runs/release_1.5.rst | met |
+| Cell area of both levels | grows only by the spares | partition 3,287.6 um2 (+18.0: spares +24.1); top 14,446.0 um2 (+288.5: spares +160.9, timing repair buffers +187.1, other cells -59.5) | sign-off figures, routed DEF by cell class, runs/release_1.5.rst | met in the partition, missed at the top by 127.6 um2 |
+| TT power | within 1% of release 1.4's 77.98 mW top, 3.171 mW partition | top 78.23 mW (+0.32%), partition 3.186 mW (+0.47%) | sign-off power, runs/release_1.5.rst | met |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 30/30 and 19/20, top 29/30 and 20/20, the same draws and survivors as release 1.4 | sign-off mutants, runs/mutant_survivors.rst | met |
 | Coverage | 90% of lines and branches | both levels pass | sign-off coverage | met |
 | Static IR drop | 0.5% partition, 1.5% top | both levels pass | sign-off ir | met |
 | Intake FIFO to calendar write, no contention | at most 10 core cycles | 10 | testbench, goal bench_max_intake_to_calendar_cycles | met, no margin |
 | Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000 | +test=workload | met |
 | Hand-off views | read back against the databases, spare list included | 31 of 31 checks pass | make views views-check | met |
-| CI on a clean clone | about 20 minutes | 460 s on a clean clone of c5103dc beside the release run | .ci/run | met |
+| CI on a clean clone | about 20 minutes | 487 s on a clean clone of f6ac834 beside the release run | .ci/run | met |
 
 The SRAM has only a typical timing model, derated by 10% at SS and FF, so every slack through it is an
 estimate, and its 3 mW per instance is assumed. The supply the chip must provide, with its feed points,
@@ -71,18 +71,20 @@ is in [doc/integration.rst](doc/integration.rst).
 
 ## Release 1.5
 
-Release 1.5 is commit c5103dc, the next base for metal-only changes. ECO 1 is in the source: the RTL,
+Release 1.5 is commit f6ac834, the next base for metal-only changes. ECO 1 is in the source: the RTL,
 the reference model and the testbench reset `release_gap` to 101, the testbench and model equal the
 locked release 1.4 files, and a reset value of 102 is a fault of the top's sign-off. Both levels carry
 spare cells, planned and derived in the specification's "Spare cells" section and reviewed (W1 to W12
 in [doc/design_review.rst](doc/design_review.rst)): islands of INVx2, NAND2x1, NOR2x1, AO21x1, OA21x2,
 XOR2x1, BUFx4, a tie-low and a tie-high on a 7 x 3 grid in each partition and a 21 x 9 grid at the top,
-with a DFFHQNx1 on each clock in the islands nearest that clock's registers, named
-`spare_r<row>c<column>_<kind>`, made by the place stage, tied, left open and fixed in place. `make
-spares-kudu_port spares-kudu_edf` reports them; `make views` lists them for later changes, and
-[doc/integration.rst](doc/integration.rst) says how a metal-only change reaches them. The top's pins are
-placed from release 1.4's LEF, and the top's shift-mode hold repair now sees the functional scenes. The
-record is [runs/release_1.5.rst](runs/release_1.5.rst), the trials [runs/spare_cells.rst](runs/spare_cells.rst).
+with a DFFHQNx1 for each clock in the islands nearest that clock's registers, its clock pin tied low
+until a fix joins it to a leaf clock net, named `spare_r<row>c<column>_<kind>`, made by the place
+stage, tied, left open and fixed in place. `make spares-kudu_port spares-kudu_edf` reports them; `make
+views` lists them for later changes, and [doc/integration.rst](doc/integration.rst) says how a
+metal-only change reaches them. The top's pins are placed from release 1.4's LEF, the top's shift-mode
+hold repair sees the functional scenes, and the top's regions are built with an allowance for routing.
+Two earlier release runs, of c5103dc and 43f4648, were not kept; their figures and causes are in
+[runs/spare_cells.rst](runs/spare_cells.rst). The record is [runs/release_1.5.rst](runs/release_1.5.rst).
 
 ![Spare cells of the routed partition, 21 islands](runs/pictures/kudu_port_spares.png)
 
@@ -149,32 +151,25 @@ report excerpts, what was run and what was not, is [runs/release_1.0.rst](runs/r
 
 ## Open items and known weaknesses
 
-- `signoff run --release` was not run on release 1.5; `make signoff` passed at both levels.
-- The top's scan shift check stops before simulating: chain 64 ends on
-  `u_slice_0.g_crosspoint[0].u_crosspoint.second_desc[29]`, whose D comes straight from a partition
-  output, which the check's rule counts as a synchronizer's first stage although the partition drives it
-  from a core_clk register. The chains were not shifted at the top in this run. The stitcher does not
-  apply that rule, and in release 1.4 no chain ended on such a flop.
-- TT power rose by more than the 1% allowed: the top to 79.18 mW (+1.5%) and the partition to 3.259 mW
-  (+2.8%). The spares draw 0.12 mW at the top and 0.023 mW in a partition; the rest is clock buffering
-  (+0.33 mW at the top, where the 105 spare core_clk flops extend the free trees, and +0.09 mW in the
-  partition, whose tree came out heavier than in the trial that kept its power within 0.01%). Spare flops
-  behind a clock gate held off would remove their clock power; that is not tried yet (runs/release_1.5.rst).
-- The top's farthest logic cell lies 29.9 um from the nearest `xor2` against the 30 um bound, and the
-  partition clock pins 29.9 ps from the plan against 30 ps.
-- The spare report measures a flop kind's reach from the registers that its trace of the DEF reaches:
-  5,082 of the partition's core_clk registers and 15,472 at the top, fewer than the flops of those
-  clocks; the rest are not measured for `dff_core`.
+- Flat hold in shift mode at FF misses by 1.2 ps on the first scan flop of chains 52, 53 and 20 inside
+  partitions 6 and 2, reached from `scan_in` through the top's and the partition's input buffers. Each
+  level alone has positive hold; the top repairs hold at those pins against the partition's timing view,
+  which reads them 3.2 ps better at FF than flat timing. One attempt made; a hold margin at the top's
+  inputs into the partitions that covers the view's difference is the next (runs/release_1.5.rst).
+- The top's cell area grew by 127.6 um2 beyond its spares, the net of 187.1 um2 of timing repair buffers
+  and smaller logic and hold cells (one attempt).
+- Thin margins: flat functional hold at FF +1.0 ps, the top's hold at sign-off +3.4 ps.
+- `make hold-buffers-*`, `make timing-compare` and `make scan-wire` were not run on the release 1.5 build.
 - The equivalence checker gave no answer on release 1.4's ECO netlist against the patched RTL
   (runs/eco1.rst); the sign-off's equiv and rtl checks pass on release 1.5's top.
 - The intake-to-calendar latency meets 10 cycles with none to spare, and only descriptors that meet nothing
   on their link or output while time steps once a cycle are measured.
-- The top's regions are balanced on placement estimates and not again on the routed database, and one
-  delay buffer moves a region by 15 to 30 ps, so the region medians lie from -18.1 to +9.2 ps about the
-  partitions' register arrival (runs/region_trees.rst).
-- The top keeps 1,246 hold cells and each partition 215. The ingress inputs at both levels need theirs for
+- The top's regions are balanced on placement estimates, with 6 ps allowed for routing, and not again on
+  the routed database, and one delay buffer moves a region by 15 to 30 ps, so the region medians lie from
+  -12.9 to +14.4 ps about the partitions' register arrival.
+- The top keeps 979 hold cells and each partition 210. The ingress inputs at both levels need theirs for
   the input budget's zero minimum delay, and the SRAM inputs for the memory's 50 ps hold time. The top's
-  hold margin at FF is 5.4 ps, the flow's 5 ps margin with little over (runs/hold_trim.rst).
+  hold margin at FF is 3.4 ps at sign-off (runs/hold_trim.rst).
 - The layout tool's timer reads the top's worst setup path 3.4 ps worse than the sign-off's on the same
   parasitics (runs/release_1.3.rst).
 - Two mutants survive the sign-off's draw and no input reaches them: the read side's not-empty term of the
