@@ -34,13 +34,18 @@ What was run
    -j 12`` and ``signoff run signoff/kudu_edf.toml --release -j 12``, each with its own ``--out``: SIGNOFF
    PASS with 28 checks in 13.9 minutes and with 31 in 36.2 minutes (``runs/excerpts/kudu_port_release.txt``,
    ``kudu_edf_release.txt``).
-4. ``.ci/run`` on another clean clone of f6ac834 with an empty home folder, beside step 1: it passed in
+4. After step 3, on the same build: ``make hold-buffers-kudu_port hold-buffers-kudu_edf scan-wire``
+   (``runs/excerpts/hold_buffers_release_1.5.txt``) and ``make timing-compare``
+   (``runs/excerpts/timing_compare.txt``: at the sign-off's worst endpoint the flow's final slack is within
+   1.2 ps for setup and 0.6 ps for hold at both levels). The top has 18 hold buffers from ``scan_in`` to
+   partition scan inputs and 503 from the ingress ports to partition inputs; scan wire is 7.4 mm in the
+   partition and 59.2 mm at the top.
+5. ``.ci/run`` on another clean clone of f6ac834 with an empty home folder, beside step 1: it passed in
    487 s.
 
 Two earlier release runs were not kept, and their figures are in ``runs/spare_cells.rst``: c5103dc (TT
 power +1.5% and +2.8%, the top's scan shift check stopped at chain 64) and 43f4648 (the gating check and
-trunk report stopped at the spare flops' tie cells, and the free_0 region was 20.6 ps early). Not run on
-this build: ``make hold-buffers-*``, ``make timing-compare`` and ``make scan-wire``. No target was forced
+trunk report stopped at the spare flops' tie cells, and the free_0 region was 20.6 ps early). No target was forced
 (``make -B``) in the release build.
 
 Verdicts
@@ -116,7 +121,6 @@ Open items
   hold margin at the top's inputs into the partitions that covers the view's difference is the next
   attempt (one made).
 - The top's cell area grew by 127.6 um2 beyond its spares, in timing repair buffers (one attempt).
-- ``make hold-buffers-*``, ``make timing-compare`` and ``make scan-wire`` were not run on this build.
 - Thin margins: flat functional hold at FF +1.0 ps, the top's hold at sign-off +3.4 ps.
 - From earlier releases: regions balanced on placement estimates (now with a 6 ps allowance for
   routing), the delay-buffer step, two unreachable mutants, the calendar start edge exact only after core
