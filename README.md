@@ -16,7 +16,7 @@ Both levels were laid out again with the outline and pins of release 1.4. The re
 on a clean checkout of f6ac834, gave SIGNOFF PASS for `kudu_port` (27 checks) and `kudu_edf` (30), and
 every own check passed but one: flat hold in shift mode at FF misses by 1.2 ps on three scan inputs into
 the partitions (open items). `signoff run --release` on the same build gave SIGNOFF PASS at both levels (28 and 31 checks).
-signoff/pending is empty. The figures below come from the release run of f6ac834
+signoff/pending lists that miss as `flat_hold_shift`, so release 1.5 is not signed off. The figures below come from the release run of f6ac834
 ([runs/release_1.5.rst](runs/release_1.5.rst)) unless a row names another. Release 1.4 is rebuilt from
 2bd354e, 1.3 from 5a63f9b, 1.2 from d1b2f35, 1.1 from 994c7a9 and 1.0 from 99ed414.
 
