@@ -249,16 +249,17 @@ transfer while logic behind it is in reset.
        calendar is emptied without a count, settings and counters take their
        reset values, a configuration request in flight is dropped, and every
        link refuses transfers as for its own pipe reset.
-     - AXI ready can rise at the 3rd ``cfg_clk`` edge after the later of
-       ``core_rst_n`` and ``cfg_rst_n`` rises, and a transaction in the first
-       ready cycle is carried out. ``ing_ready_N`` rises within 16
-       ``pipe_clk_N`` cycles. ``time_now`` must hold or advance by one at each
-       ``core_clk`` edge from the release on.
+     - AXI ready rises at the 3rd ``cfg_clk`` edge after the later of the
+       ``core_rst_n`` and ``cfg_rst_n`` releases, for a transaction offered
+       before it, and a transaction in the first ready cycle is carried out.
+       ``ing_ready_N`` rises within 16 ``pipe_clk_N`` cycles. ``time_now``
+       must hold or advance by one at each ``core_clk`` edge from the release
+       on.
    * - ``cfg_rst_n``
      - Resets the register file alone. Settings, counters and traffic are
        kept.
-     - AXI ready can rise at the 3rd ``cfg_clk`` edge after the later of the
-       two releases.
+     - AXI ready rises at the 3rd ``cfg_clk`` edge after the later of the
+       two releases, for a transaction offered before it.
    * - ``pipe_rst_n_N``
      - Empties link N's intake FIFO without a count. Descriptors already read
        into the core domain carry on, and nothing else is affected.

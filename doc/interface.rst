@@ -153,16 +153,32 @@ dropped     disabled drop    The output is disabled.
 dropped     late drop        The deadline is before now.
 dropped     overflow drop    (d >> s) - (now >> s), modulo 2^(16-s), is 32 or more.
 dropped     overflow drop    The bucket holds 8 entries, counting one released at that edge.
-filed                        Otherwise, at the tail of its bucket, by an SRAM write two edges later
+filed                        Otherwise, at the tail of its bucket, by an SRAM write at the next edge
 ==========  ===============  ==============================================================
 
 Without contention the SRAM write is at E8 or E9 while the output's calendar
 runs. A calendar alternates write and read edges, and an idle calendar keeps
 its phase and starts one edge late, so a descriptor that reaches an idle output
-is written at E9 or E10. After a core reset the first descriptor that an output
-takes is written at E9 if filed. Each write of 0 to one of the output's drop
-counters, and each ``bucket_shift`` value that the output applies, ahead of
-that descriptor moves this write by one edge, to E10 and back.
+is written at E9 or E10.
+
+After a core reset the first descriptor that an output takes is written at E9
+if filed. Each event below moves this write by one edge, to E10, and a second
+one moves it back to E9. An access lands at the core edge on K+2, as given
+under Configuration.
+
+=========================================  ======================================
+Event at the output                        Moves the write when
+=========================================  ======================================
+write of 0 to one of its drop counters     it lands before E4, at E5 or at E6
+``bucket_shift`` value applied             it is applied before E4
+any other access to its registers          it lands at E4, E5 or E6
+=========================================  ======================================
+
+The calendar changes phase at every edge at which its clock runs while it has
+work. Each access keeps its clock running at the landing edge and the next
+two. A counter clear gives it work at the edge after the landing edge, an
+applied ``bucket_shift`` at the edge at which it applies, and the descriptor
+from E6 on.
 
 When the current bucket advances, the bucket just left expires. Every entry in
 it is late, is counted in the late drop counter at that edge and is removed.
@@ -200,8 +216,9 @@ mean. Once idle for 7 cycles it releases at once. Releases 1.0 to 1.3 reset
 1,000 cycles. A ``cfg_rst_n`` alone keeps the value in use.
 
 Entries of one bucket leave in filing order, so release order can differ from
-deadline order by less than 2^s ticks. Descriptors of one link to one output
-leave in transfer order. Because a staging FIFO keeps arrival order, a
+deadline order by less than 2^s ticks. Of two descriptors of one link to one
+output, the one transferred first leaves first unless the later one has an
+earlier deadline. Because a staging FIFO keeps arrival order, a
 short-budget descriptor can wait behind long-budget ones for the same output.
 Let B and b be the largest and smallest budgets of the classes sent to an
 output. If descriptor X leaves it after descriptor Y, and X was transferred
@@ -244,13 +261,13 @@ completes, and a core edge is named by the ``cfg_clk`` edge it coincides with.
 ===============================  ============================================================
 Event                            Timing
 ===============================  ============================================================
-``axi_awready``, ``axi_wready``  One flop, high for exactly one cycle, from the edge after the register file, idle and with the core side out of reset, sees ``axi_awvalid`` and ``axi_wvalid`` both high. An address without its data is not taken and does not hold back a read.
-``axi_arready``                  The same for ``axi_arvalid``. A complete write offered at the same edge goes first.
+``axi_awready``, ``axi_wready``  One flop, high for exactly one cycle. It rises at the first ``cfg_clk`` edge that samples ``axi_awvalid`` and ``axi_wvalid`` both high while the register file is idle and the core side is out of reset. An address without its data is not taken and does not hold back a read.
+``axi_arready``                  One flop, high for exactly one cycle. It rises at the first ``cfg_clk`` edge that samples ``axi_arvalid`` high while the register file is idle and the core side is out of reset, unless that edge also samples a complete write, which goes first.
 ``axi_bvalid``                   Rises at K, held until ``axi_bready``.
 ``axi_rvalid``                   Rises at K+4 for every read, held until ``axi_rready``.
 Next ready                       One edge after the response handshake at the earliest, so at most one write per 3 cycles and one read per 7.
 Write lands                      Output registers at the core edge on K+2, partition registers one core edge later.
-Value read                       Output registers as they stood just before the core edge on K+2, partition registers just after it.
+Value read                       Output registers as they stood just before the core edge on K+2, where a drop counter holds the events dated up to the core edge on K+1. Partition registers as they stood just after that edge.
 ===============================  ============================================================
 
 A write therefore lands before any later transaction is carried out, and a
@@ -281,11 +298,11 @@ Byte address             Register                Bits        Reset  Access
 Register           Behaviour
 =================  ==============================================================
 budget             Stored as written. The design does not check the software rules.
-control            Bit 0 enables the output. From the edge after the write lands, a disabled output reads and releases nothing, and the entry chosen for release goes back to its bucket. It still takes what the partitions send, returns their credits and drops it with a count. Filed entries expire with their buckets, and release resumes once the output is enabled again.
-``bucket_shift``   A value above 10 stores 10. A written value is pending from the edge at which the write lands, and a later write replaces it. It applies at the first later edge at which the output is disabled and its calendar empty, so a write to an idle output applies one core edge after it lands. A read returns the value in use.
+control            Bit 0 enables the output. From the edge after the write lands, a disabled output reads and releases nothing, and the entry chosen for release goes back to its bucket. It still takes what the partitions send, returns their credits and drops it with a count. Filed entries expire with their buckets. Once the output is enabled again, its first release comes 4 or 5 core edges after the write lands, or later if the pacing holds it.
+``bucket_shift``   Bits above 3:0 are ignored, and a field value above 10 stores 10. A written value is pending from the edge at which the write lands, and a later write replaces it. It applies at the first later edge at which the output is disabled and its calendar empty, so a write to an idle output applies one core edge after it lands. A read returns the value in use.
 ``release_gap``    Stored and read back as written. Values below 32 act as 32. The reset value is 101, and 32 in releases 1.0 to 1.3. A read in the first ready cycle after a core reset returns 101.
 counters           32 bits, stopping at ``0xFFFFFFFF``. A write of 0 clears and other values are ignored. After a clear an output counter holds the events from the core edge on K+2 on, and the staging drop counter those from the core edge after it. An event is dated at the filing decision edge for a drop at filing, at the expiry edge, at the release edge for a late drop at release, and at E3 for a staging drop. The late drop counter can gain several counts at one edge.
-status             Bit 0 is set while no entry is filed and no filing is in flight, bit 1 while a ``bucket_shift`` write is pending. Bits 12:4 give the number of filed entries (0 to 256), one chosen for release included.
+status             Bit 0 is set while no entry is filed and no descriptor is between its filing decision and its SRAM write, bit 1 while a ``bucket_shift`` write is pending. Bits 12:4 give the number of filed entries (0 to 256), one chosen for release included.
 =================  ==============================================================
 
 
@@ -299,7 +316,7 @@ Budget write and lookup             A lookup of that class at the landing edge u
 Enable write and filing decision    The enable value before the landing edge decides.
 Expiry and filing decision          A descriptor decided at the edge at which its bucket index expires is filed alone in that index, now the farthest bucket.
 Expiry and SRAM write               An entry whose SRAM write falls on the expiry edge of its bucket is counted late by the expiry.
-Expiry and chosen entry             An entry chosen for release from the expiring bucket is given up and counted once, by the expiry, even if released at that edge.
+Expiry and chosen entry             An entry chosen for release from the expiring bucket is given up and counted once, by the expiry, even if released at that edge. The next entry is released by the 5th core edge after the expiry, or as soon as the pacing allows if that is later, unless its own bucket expires first.
 Filing ahead of the chosen entry    At the SRAM write of an entry into an earlier bucket than the chosen entry, the earlier entry becomes the chosen entry and is taken from the write data, so no release is lost. The entry it replaces can still be released at that edge. Otherwise it returns to its bucket and is read again.
 Filing, expiry and release          All take effect at one edge together. Filing never stalls.
 Two partitions to one output        Both are taken, earliest deadline first, one every second cycle.
@@ -347,7 +364,7 @@ Event                                  Timing
 Transaction near a core reset          A read whose handshake completes at cfg edge K is answered SLVERR with data 0 if ``core_rst_n`` falls after K-2 and before K+2. A write is answered SLVERR if it falls after K-2 and before K-1. Such a transaction has no effect. Any other transaction gets its normal response, a read returning the value from before the reset, and the reset undoes a write. No handshake completes after the 2nd ``cfg_clk`` edge following the fall until the reset ends. A transaction offered during the reset waits and is then taken normally.
 Last reset behind link N released      ``ing_ready_N`` rises within 16 ``pipe_clk_N`` cycles. A transfer in its first high cycle is taken.
 ``pipe_rst_n_N`` rises alone           Let P be the 3rd ``pipe_clk_N`` edge after the rise and C the 3rd ``core_clk`` edge after P. ``ing_ready_N`` rises at the 3rd ``pipe_clk_N`` edge after C, at most 8 ``pipe_clk_N`` cycles after the rise at the nominal clocks. This holds when P lies at least 200 ps from every ``core_clk`` edge and C at least 200 ps from every ``pipe_clk_N`` edge. Closer edges can add one cycle at each of the two crossings.
-``cfg_rst_n`` or ``core_rst_n`` rises  Ready can rise at the 3rd ``cfg_clk`` edge after ``cfg_rst_n`` or ``core_rst_n`` rises, whichever is later. A transaction offered in the first ready cycle is carried out.
+``cfg_rst_n`` or ``core_rst_n`` rises  Ready rises at the 3rd ``cfg_clk`` edge after ``cfg_rst_n`` or ``core_rst_n`` rises, whichever is later, for a transaction offered before it. A transaction offered in the first ready cycle is carried out.
 =====================================  ===============================================================
 
 
