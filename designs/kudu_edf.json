@@ -127,6 +127,7 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
+      "+test=reset_links",
       "+test=calendar",
       "+test=incast",
       "+test=config",

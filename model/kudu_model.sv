@@ -20,7 +20,10 @@ package kudu_model;
   localparam int NOW_LAG = 4;
   localparam int IDLE_LATENCY = 24;
   localparam int RELEASE_LATE_LAG = 9;
-  localparam int CORE_RESET_EGRESS = 9;
+
+  // core reset, in core edges after the fall of core_rst_n
+  localparam int CORE_RESET_ENTER = 11;
+  localparam int CORE_RESET_EGRESS = 12;
 
   // an uncontended descriptor saw no other traffic to its output around it
   localparam int LIGHT_BEFORE = 128;
@@ -329,9 +332,9 @@ package kudu_model;
 
     function void core_reset(int fall_cycle);
       for (int p = 0; p < NUM_PORTS; p++) begin
-        for (int c = 0; c < NUM_CLASSES; c++) budget[p][c].set(fall_cycle, fall_cycle + 8, 0);
-        enable[p].set(fall_cycle, fall_cycle + 8, 0);
-        gap[p].set(fall_cycle, fall_cycle + 8, 101);
+        for (int c = 0; c < NUM_CLASSES; c++) budget[p][c].set(fall_cycle, fall_cycle + CORE_RESET_ENTER, 0);
+        enable[p].set(fall_cycle, fall_cycle + CORE_RESET_ENTER, 0);
+        gap[p].set(fall_cycle, fall_cycle + CORE_RESET_ENTER, 101);
         shift[p] = 0;
         last_release[p] = -NEVER;
       end

@@ -253,6 +253,8 @@ module kudu_tb;
   int transfers [PORTS];
   bit admit_measure [PORTS];
   bit admit_marks [PORTS][$];
+  bit transfer_watch;
+  realtime transfer_times [PORTS][$];
 
   function automatic logic [63:0] make_descriptor(int partition, int port, int class_index);
     logic [63:0] descriptor;
@@ -418,11 +420,14 @@ module kudu_tb;
         if (link_state[p] == LINK_ENTER || link_state[p] == LINK_HELD) begin
           if (link_core_reset[p]) model.doom(entry, core_fall_cycle);
           else entry.discard_possible = 1;
+        end else if (cycle < core_fall_cycle + CORE_RESET_ENTER) begin
+          model.doom(entry, core_fall_cycle);
         end
         last_entry[p] = entry;
         taken[p] = 1;
         transfers[p]++;
         file_transfer(entry);
+        if (transfer_watch) transfer_times[p].push_back($realtime);
       end
       if (admit_measure[p]) admit_marks[p].push_back(taken[p]);
     end
@@ -446,7 +451,7 @@ module kudu_tb;
           model.release_descriptor(o, egr_desc[o], cycle);
           file_release(o, egr_desc[o], cycle);
           egress_last[o] = egr_desc[o];
-          egress_hold[o] = !core_reset_held;
+          egress_hold[o] = !core_reset_held && cycle >= core_fall_cycle + CORE_RESET_EGRESS;
           releases[o]++;
           release_marks[o].push_back(cycle);
         end else if (egr_valid[o] !== 1'b0) begin
@@ -478,6 +483,8 @@ module kudu_tb;
     if (core_reset_held || cfg_reset_held) axi_quiet_edges++;
     else axi_quiet_edges = 0;
     if (cfg_reset_held) axi_outstanding = 0;
+    if (axi_armed && cfg_reset_held && (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
+      fail($sformatf("axi_bvalid %b and axi_rvalid %b in a register file reset", axi_bvalid, axi_rvalid));
     if (axi_armed && !cfg_reset_held) begin
       bit address_taken;
       bit write_taken;
@@ -583,7 +590,7 @@ module kudu_tb;
     forever begin
       axi_bready <= (next_random() % 4) != 0;
       @(posedge cfg_clk);
-      if (axi_bvalid === 1'b1 && axi_bready === 1'b1) break;
+      if (axi_bvalid === 1'b1 && axi_bready === 1'b1 && !axi_abandon) break;
       waited++;
       if (waited >= AXI_WAIT || axi_abandon) begin
         if (!axi_abandon) fail($sformatf("write to %h not answered", address));
@@ -624,7 +631,7 @@ module kudu_tb;
     forever begin
       axi_rready <= (next_random() % 4) != 0;
       @(posedge cfg_clk);
-      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) break;
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1 && !axi_abandon) break;
       waited++;
       if (waited >= AXI_WAIT || axi_abandon) begin
         if (!axi_abandon) fail($sformatf("read of %h not answered", address));
@@ -818,6 +825,8 @@ module kudu_tb;
   endtask
 
   // stop traffic, drain and check every counter against the model
+  longint settled_drops;
+
   task automatic settle(input string label, input bit [PORTS-1:0] pending = '0);
     logic [31:0] staging [PORTS];
     logic [31:0] late [PORTS];
@@ -832,6 +841,9 @@ module kudu_tb;
     model.account();
     read_counters(staging, late, overflow, disabled);
     model.check_counters(staging, late, overflow, disabled);
+    settled_drops = 0;
+    for (int i = 0; i < PORTS; i++)
+      settled_drops += longint'(staging[i]) + longint'(late[i]) + longint'(overflow[i]) + longint'(disabled[i]);
     if (trace) begin
       for (int i = 0; i < PORTS; i++)
         $display("counters %0d: staging %0d late %0d overflow %0d disabled %0d", i, staging[i], late[i], overflow[i],
@@ -1263,15 +1275,15 @@ module kudu_tb;
     pipe_reset_held[partition] = 0;
   endtask
 
-  task automatic core_reset(input int length);
-    #0.21;
+  task automatic core_reset(input int length, input realtime fall_delay = 0.21, input realtime rise_delay = 0.13);
+    #(fall_delay);
     core_rst_n = 1'b0;
     core_reset_held = 1;
     core_fall_cycle = cycle;
     model.core_reset(cycle);
     for (int o = 0; o < PORTS; o++) egress_hold[o] = 0;
     wait_cycles(length);
-    #0.13;
+    #(rise_delay);
     core_rst_n = 1'b1;
     core_reset_held = 0;
   endtask
@@ -1562,6 +1574,13 @@ module kudu_tb;
     else if (data !== 32'd0) fail($sformatf("budget written across a register file reset reads %h", data));
     for (int p = 0; p < PORTS; p++) read_expect(budget_address(p, 2), 400);
     for (int o = 0; o < PORTS; o++) read_expect(output_address(o, REG_CONTROL), 1);
+
+    // a response waiting for its ready when the register file is reset
+    response_at_cfg_reset(0, budget_address(6, 8), 32'h2D5);
+    read_expect(budget_address(6, 8), 32'h2D5);
+    response_at_cfg_reset(1, budget_address(3, 1), 0);
+    read_expect(budget_address(3, 1), 350);
+
     // core reset with every calendar filled across the wrap of its bucket index, the last request on
     // each column a budget write and a read response waiting for rready
     set_budgets('{5}, '{110});
@@ -1624,6 +1643,218 @@ module kudu_tb;
     if (response !== OKAY || data !== RESET_GAP)
       fail($sformatf("release_gap of output %0d read %b %0d just after a core reset, OKAY %0d expected", port, response,
                      data, RESET_GAP));
+  endtask
+
+  // core reset of every link offering back to back into full calendars
+  // core_rst_n falls 0.26 ns after core edge C0 and is held for 8 core cycles, so the core logic runs
+  // up to C11 and leaves reset after C12, the 4th edge after the rise.
+  localparam realtime LINKS_FALL_DELAY = 0.26;
+  localparam int LINKS_RESET_LENGTH = 8;
+  localparam int LEAVE_AFTER_RISE = 4;
+  localparam int READY_OFF_EDGE = 3;
+  localparam int READY_ON_CYCLES = 16;
+  localparam int FILLED_ENTRIES = 8;
+  localparam int LATE_RELEASE_EDGE = 9;
+  localparam realtime EDGE_SLACK = 0.001;
+
+  // number of the pipe edge at, counting the edges of its link after from
+  function automatic int pipe_edge_index(input realtime from, input realtime at);
+    return int'($ceil((at - from) / pipe_period - 1.0e-6));
+  endfunction
+
+  task automatic run_reset_links();
+    int classes[$];
+    int budgets[$];
+    int all_ports[$];
+    int first_mark [PORTS];
+    int filed_low;
+    int filed_high;
+    int last_rise;
+    int late_rises;
+    int after_count;
+    int released_after;
+    realtime start;
+    realtime enter_time;
+    realtime ready_off_from;
+    realtime leave_time;
+    logic [31:0] status;
+    classes = '{0, 1, 2, 3};
+    budgets = '{160, 180, 200, 220};
+    for (int o = 0; o < PORTS; o++) all_ports.push_back(o);
+    set_budgets(classes, budgets);
+    time_step = 1;
+
+    // a gap of 2.5 cycles builds a backlog of about 40 entries, which a gap of 2 cycles then keeps
+    for (int o = 0; o < PORTS; o++) set_output(o, 1, 3, 40);
+    for (int q = 0; q < PORTS; q++) traffic(q, 100, all_ports, classes);
+    wait_cycles(400);
+    for (int o = 0; o < PORTS; o++) set_gap(o, 32);
+    wait_cycles(100);
+    filed_low = NEVER;
+    filed_high = 0;
+    for (int o = 0; o < PORTS; o++) begin
+      read_status(o, status);
+      if (int'(status[12:4]) < filed_low) filed_low = int'(status[12:4]);
+      if (int'(status[12:4]) > filed_high) filed_high = int'(status[12:4]);
+    end
+    $display("reset links: calendars hold %0d to %0d entries before the reset", filed_low, filed_high);
+    if (filed_low < FILLED_ENTRIES) fail($sformatf("a calendar holds %0d entries before the reset", filed_low));
+
+    // reset
+    transfer_watch = 1;
+    for (int p = 0; p < PORTS; p++) transfer_times[p].delete();
+    wait_cycles(20);
+    @(posedge core_clk);
+    start = $realtime;
+    for (int o = 0; o < PORTS; o++) first_mark[o] = release_marks[o].size();
+    core_reset(LINKS_RESET_LENGTH, LINKS_FALL_DELAY, LINKS_FALL_DELAY);
+    $display("reset links: core_rst_n fell %.2f ns after core edge %0d", LINKS_FALL_DELAY, core_fall_cycle);
+    ready_off_from = start + 4 * core_edge_period;
+    enter_time = start + CORE_RESET_ENTER * core_edge_period;
+    leave_time = start + (LINKS_RESET_LENGTH + LEAVE_AFTER_RISE) * core_edge_period;
+    for (int p = 0; p < PORTS; p++) wait_link_up(p);
+    wait_cycles(200);
+    settle("core reset of every link");
+    transfer_watch = 0;
+
+    // links
+    after_count = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      realtime last;
+      realtime first;
+      realtime phase;
+      int off_edge;
+      int on_edge;
+      bit near;
+      last = -1.0;
+      first = -1.0;
+      foreach (transfer_times[p][i]) begin
+        realtime at;
+        at = transfer_times[p][i];
+        if (at >= enter_time - EDGE_SLACK && at <= leave_time + EDGE_SLACK)
+          fail($sformatf("link %0d took a descriptor %.3f ns after the fall, with the core logic in reset from %.3f ns",
+                         p, at - start - LINKS_FALL_DELAY, enter_time - start - LINKS_FALL_DELAY));
+        if (at <= leave_time + EDGE_SLACK) last = at;
+        else begin
+          if (first < 0) first = at;
+          after_count++;
+        end
+      end
+      if (last < 0 || first < 0) begin
+        fail($sformatf("link %0d took nothing before or nothing after the reset", p));
+        continue;
+      end
+
+      // ing_ready is low from the 3rd pipe edge after C4, the 4th when C4 lies within 200 ps of a pipe edge
+      phase = phase_after(last, ready_off_from, pipe_period);
+      near = phase < CROSSING_CLEAR || phase > pipe_period - CROSSING_CLEAR;
+      off_edge = pipe_edge_index(ready_off_from, last);
+      on_edge = pipe_edge_index(leave_time, first);
+      $display("reset links: link %0d last %.3f ns (pipe edge %0d after C4), first %.3f ns (ing_ready up at edge %0d after C%0d)",
+               p, last - start - LINKS_FALL_DELAY, off_edge, first - start - LINKS_FALL_DELAY, on_edge - 1,
+               LINKS_RESET_LENGTH + LEAVE_AFTER_RISE);
+      if (off_edge > READY_OFF_EDGE + near)
+        fail($sformatf("link %0d took a descriptor at pipe edge %0d after C4, ing_ready low from the %0d expected", p,
+                       off_edge, READY_OFF_EDGE + near));
+      if (on_edge - 1 > READY_ON_CYCLES)
+        fail($sformatf("ing_ready_%0d rose %0d pipe cycles after the core logic left reset, %0d allowed", p, on_edge - 1,
+                       READY_ON_CYCLES));
+    end
+
+    // egress runs until C11 and is low from C12, with every output disabled after the reset
+    late_rises = 0;
+    last_rise = -NEVER;
+    released_after = 0;
+    for (int o = 0; o < PORTS; o++) begin
+      for (int i = first_mark[o]; i < release_marks[o].size(); i++) begin
+        int rise;
+        rise = release_marks[o][i] - core_fall_cycle;
+        if (rise >= CORE_RESET_EGRESS) begin
+          fail($sformatf("egr_valid_%0d rose at core edge %0d after the fall", o, rise));
+          released_after++;
+        end else begin
+          if (rise >= LATE_RELEASE_EDGE) late_rises++;
+          if (rise > last_rise) last_rise = rise;
+        end
+      end
+    end
+    $display("reset links: %0d releases at core edges %0d to %0d after the fall, the last at edge %0d", late_rises,
+             LATE_RELEASE_EDGE, CORE_RESET_ENTER, last_rise);
+    if (late_rises == 0)
+      fail($sformatf("no output released at core edges %0d to %0d after the fall, the last at edge %0d",
+                     LATE_RELEASE_EDGE, CORE_RESET_ENTER, last_rise));
+
+    // conservation from the core logic leaving reset on
+    $display("reset links: %0d transfers after the reset, %0d released and %0d counted", after_count, released_after,
+             settled_drops);
+    if (released_after + settled_drops != after_count)
+      fail($sformatf("%0d transfers after the core reset, but %0d released and %0d counted", after_count, released_after,
+                     settled_drops));
+  endtask
+
+  // response pending at a register file reset
+  // axi_bvalid and axi_rvalid must be low a few ps after cfg_rst_n falls, without waiting for a cfg_clk
+  // edge, and stay low until the reset ends. cfg_rst_n falls 0.43 ns after edge K for a write and after
+  // K+4 for a read, with the ready low, and is held for 9 cfg cycles.
+  localparam int RESPONSE_WATCH = 13;
+
+  task automatic expect_no_response(input string when);
+    if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+      fail($sformatf("axi_bvalid %b and axi_rvalid %b %s", axi_bvalid, axi_rvalid, when));
+  endtask
+
+  task automatic response_at_cfg_reset(input bit read, input logic [15:0] address, input logic [31:0] value);
+    int waited;
+    string kind;
+    kind = read ? "read" : "write";
+    @(negedge cfg_clk);
+    axi_bready <= 1'b0;
+    axi_rready <= 1'b0;
+    if (read) begin
+      axi_araddr <= address;
+      axi_arvalid <= 1'b1;
+    end else begin
+      axi_awaddr <= address;
+      axi_wdata <= value;
+      axi_wstrb <= 4'hF;
+      axi_awvalid <= 1'b1;
+      axi_wvalid <= 1'b1;
+    end
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while ((read ? axi_arready : axi_awready) !== 1'b1 && waited < AXI_WAIT);
+    axi_handshake = cycle;
+    if (waited >= AXI_WAIT) fail($sformatf("%s of %h not taken", kind, address));
+    else if (!read) model.write(address, value, axi_handshake, axi_handshake + WRITE_LANDS);
+    if (read) begin
+      #0.1;
+      axi_arvalid <= 1'b0;
+      repeat (4) @(posedge cfg_clk);
+    end
+
+    fork
+      cfg_reset(9);
+      begin
+        #0.1;
+        axi_awvalid <= 1'b0;
+        axi_wvalid <= 1'b0;
+        #0.32;
+        if ((read ? axi_rvalid : axi_bvalid) !== 1'b1)
+          fail($sformatf("no %s response pending 10 ps before cfg_rst_n fell", kind));
+        #0.015;
+        expect_no_response($sformatf("5 ps after cfg_rst_n fell with a %s response pending", kind));
+        #(2 * core_edge_period - 0.445);
+        for (int n = 1; n <= RESPONSE_WATCH; n++) begin
+          expect_no_response($sformatf("10 ps before cfg_clk edge %0d after the fall, %s pending", n, kind));
+          @(posedge cfg_clk);
+          #0.01;
+          expect_no_response($sformatf("10 ps after cfg_clk edge %0d after the fall, %s pending", n, kind));
+          #(2 * core_edge_period - 0.02);
+        end
+      end
+    join
   endtask
 
   // calendar
@@ -2842,6 +3073,7 @@ module kudu_tb;
       "workload": run_workload();
       "registers": run_registers();
       "resets": run_resets();
+      "reset_links": run_reset_links();
       "calendar": run_calendar();
       "incast": run_incast();
       "config": run_config();
