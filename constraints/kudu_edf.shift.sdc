@@ -41,3 +41,9 @@ set resets [get_ports {core_rst_n cfg_rst_n pipe_rst_n_*}]
 set_input_delay 0 -clock scan_clk $resets
 set_max_delay 800 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# cfg_rst_n also clears axi_bvalid and axi_rvalid through one gate each, without a clock, because a
+# slave in reset must drive both low. Its fall has no capturing edge, and at its rise the response
+# flops behind the gates are already cleared by the synchronized reset, so neither edge is timed.
+# The testbench checks both valids low from the fall until the reset ends.
+set_false_path -from [get_ports cfg_rst_n] -to [get_ports {axi_bvalid axi_rvalid}]

@@ -8,7 +8,9 @@ from the second. T1 to T3 came from the first full pass through layout and
 sign-off, which changed the clock structure. U1 to U5 come from the review
 of the region trees of release 1.3, by a reviewer who had only the
 requirements, the specification's clocking and floorplan sections and the
-change. V1 to V11 come from the review of ECO 1, by a reviewer who had only
+change. X1 to X5 come from the review of the core reset's link closing
+and of the AXI response valids in reset, by a reviewer who had only the
+requirements, the specification, the interface and the change. V1 to V11 come from the review of ECO 1, by a reviewer who had only
 the requirements, the interface's release, configuration, reset and
 throughput sections, the pacer's description and the ECO plan. W1 to W12 come
 from the review of the spare-cell plan of release 1.5, by a reviewer who had
@@ -28,12 +30,18 @@ relaxes a target.
      - A core reset with two entries waiting let the pipe side keep writing,
        so seven descriptors were taken in reset and seven old ones sent again.
        A pipe reset moved the Gray pointer by three bits and 25 entries were
-       read from 16.
+       read from 16. With the handshake in, a core reset of 8 cycles still let
+       every link take descriptors up to 8.9 ns after the fall, 3.5 ns after
+       the core logic had entered reset at the 5th core edge, and the reset
+       dropped them without a count.
      - serious
      - Either reset resets both halves and empties the FIFO through a
        handshake, and ``ing_ready`` stays low until each half has seen the
-       other leave reset.
-     - ``+test=resets``
+       other leave reset. A core reset closes the links from the partitions'
+       ``core_reset`` pins and resets the core logic of both levels 6 cycles
+       later, which holds for every ``pipe_clk`` at 0.6 times ``core_clk`` or
+       faster.
+     - ``+test=resets``, ``+test=reset_links``
    * - R2 bucket updates collide
      - At ``bucket_shift`` 0 a bucket expires every cycle. A filing into the
        farthest bucket in its expiry cycle was lost or counted late twice, and
@@ -416,3 +424,47 @@ relaxes a target.
        spares' query, r0c0 is the south-west tile, and the reason for spares is
        stated.
      - ``make spares-*``, ``make views-check`` (spare list)
+   * - X1 short core reset
+     - A core reset synchronized for 6 cycles or fewer closed the links and
+       emptied the intake FIFOs, but the six reset stages never filled, so
+       neither level's logic was reset.
+     - minor
+     - ``reset_port`` is held until the last stage is reached, so any core
+       reset that the synchronizer sees resets both levels once. Pulses below
+       the 8-cycle minimum stay outside the interface.
+     - ``+test=reset_links``, ``+test=resets``
+   * - X2 one reset edge
+     - A minimum 8-cycle reset whose fall the synchronizer resolves late gives
+       the logic one reset edge, and a gate opened only by ``reset_top`` or
+       ``cal_busy`` would miss it.
+     - minor
+     - Every partition and calendar gate is opened by ``reset_early`` and
+       ``reset_port`` one cycle ahead, so the single edge reaches every
+       register. The specification names the terms.
+     - ``+test=reset_links``, ``+test=idle_gates``; the edge is reasoned, since a
+       late resolution cannot be simulated
+   * - X3 write taken after the fall of ``cfg_rst_n``
+     - A write whose handshake completes between the fall of ``cfg_rst_n`` and
+       the 2nd ``cfg_clk`` edge is carried out, but its response is held low
+       and then cleared, so a master that is not reset waits for ever.
+     - serious for such a master
+     - ``cfg_rst_n`` is the interface's reset in the sense of AXI, so the
+       master must be reset with it and drive its valids low from the fall.
+       The interface and the integration notes say so.
+     - ``+test=resets``
+   * - X4 stopped pipe clock
+     - A link whose ``pipe_clk`` stopped with ``ing_ready`` high, and started
+       again after a core reset, took three or four descriptors before closing
+       and then emptied them.
+     - minor
+     - Every ``pipe_clk_N`` must run through a core reset until its
+       ``ing_ready_N`` is low, or the link must be held in its pipe reset while
+       the clock is stopped. The interface states the rule.
+     - none, a rule on the chip
+   * - X5 close edge
+     - A fall within 200 ps of a core edge can make the close edge the 5th
+       core edge after the fall.
+     - minor
+     - The interface counts the close edge C from the synchronizer and allows
+       the later edge.
+     - ``+test=reset_links``

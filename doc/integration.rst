@@ -235,7 +235,24 @@ while it is held, for at least 8 cycles of its own clock and 8 ``core_clk``
 cycles. ``core_rst_n`` and ``cfg_rst_n`` are synchronized at the top and each
 ``pipe_rst_n_N`` inside its partition. The resets are independent, so the chip
 may assert and release them in any order, together included. No port takes a
-transfer while logic behind it is in reset.
+transfer while logic behind it is in reset. ``axi_bvalid`` and ``axi_rvalid``
+also fall with ``cfg_rst_n`` itself, through a gate each.
+
+A core reset closes every link first and resets the core logic of both levels
+6 ``core_clk`` cycles later, at the 11th ``core_clk`` edge after the fall.
+Those cycles let a link close whose ``pipe_clk_N`` runs at 0.6 times the
+``core_clk`` frequency, so every ``pipe_clk_N`` must run at 562.5 MHz or
+faster at the nominal ``core_clk``, and at 0.6 times ``core_clk`` at any
+other. The rated 781.25 MHz leaves 28% in hand. A ``pipe_clk_N`` must also run
+through the reset until ``ing_ready_N`` is low, or link N be held in its pipe
+reset while its clock is stopped. Until the 11th edge the block runs normally
+and can still release descriptors.
+
+``cfg_rst_n`` is the AXI4-Lite interface's reset in the sense of AXI. The
+master must be reset with it and drive its valids low from the fall, since
+``axi_bvalid`` and ``axi_rvalid`` fall with it without a clock and a response
+that is pending then is dropped. The constraints leave the two gates' path
+from ``cfg_rst_n`` untimed, and the hand-off constraints carry that exception.
 
 .. list-table::
    :header-rows: 1
@@ -245,10 +262,10 @@ transfer while logic behind it is in reset.
      - Alone it does
      - First access after release
    * - ``core_rst_n``
-     - Resets the core logic of both levels. Every FIFO, crosspoint and
-       calendar is emptied without a count, settings and counters take their
-       reset values, a configuration request in flight is dropped, and every
-       link refuses transfers as for its own pipe reset.
+     - Closes every link, then resets the core logic of both levels. Every
+       FIFO, crosspoint and calendar is emptied without a count, settings and
+       counters take their reset values, and a configuration write in flight
+       is undone.
      - AXI ready rises at the 3rd ``cfg_clk`` edge after the later of the
        ``core_rst_n`` and ``cfg_rst_n`` releases, for a transaction offered
        before it, and a transaction in the first ready cycle is carried out.

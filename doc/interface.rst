@@ -24,7 +24,10 @@ Clock                 Frequency   Relation
 ====================  ==========  ============================================
 
 N is the link or output number, 0 to 7. Every output is driven from a
-register.
+register, but for the AXI4-Lite ready and response valid signals: each ready
+is its flop gated by the register file's synchronized reset, and
+``axi_bvalid`` and ``axi_rvalid`` are their flops gated by ``cfg_rst_n``
+itself.
 
 =================  ===  =====  ==============  ============================================
 Port               Dir  Width  Clock           Meaning
@@ -243,10 +246,13 @@ which at the reset value of 101 can add up to 3 cycles.
 Conservation
 ------------
 
-Every descriptor transferred on ingress and not discarded by a reset is either
-released once on the port of its port field, or counted in the staging drop
-counter of its partition, or counted in the disabled, late or overflow drop
-counter of its output. Once ingress stops and the current time has moved more
+Every descriptor transferred on ingress is released once on the port of its
+port field, or counted in the staging drop counter of its partition, or
+counted in the disabled, late or overflow drop counter of its output, or
+discarded by a reset. A reset discards only descriptors that a link took
+before the logic behind it entered reset, since no link takes one while that
+logic is in reset: those in link N's intake FIFO at a pipe reset of link N,
+and every descriptor in flight at a core reset. Once ingress stops and the current time has moved more
 than 32 x 2^s ticks past the last deadline, the sum is exact unless a counter
 has saturated.
 
@@ -261,8 +267,8 @@ completes, and a core edge is named by the ``cfg_clk`` edge it coincides with.
 ===============================  ============================================================
 Event                            Timing
 ===============================  ============================================================
-``axi_awready``, ``axi_wready``  One flop, high for exactly one cycle. It rises at the first ``cfg_clk`` edge that samples ``axi_awvalid`` and ``axi_wvalid`` both high while the register file is idle and the core side is out of reset. An address without its data is not taken and does not hold back a read.
-``axi_arready``                  One flop, high for exactly one cycle. It rises at the first ``cfg_clk`` edge that samples ``axi_arvalid`` high while the register file is idle and the core side is out of reset, unless that edge also samples a complete write, which goes first.
+``axi_awready``, ``axi_wready``  High for exactly one cycle. It rises at the first ``cfg_clk`` edge that samples ``axi_awvalid`` and ``axi_wvalid`` both high while the register file is idle and the core side is out of reset. An address without its data is not taken and does not hold back a read.
+``axi_arready``                  High for exactly one cycle. It rises at the first ``cfg_clk`` edge that samples ``axi_arvalid`` high while the register file is idle and the core side is out of reset, unless that edge also samples a complete write, which goes first.
 ``axi_bvalid``                   Rises at K, held until ``axi_bready``.
 ``axi_rvalid``                   Rises at K+4 for every read, held until ``axi_rready``.
 Next ready                       One edge after the response handshake at the earliest, so at most one write per 3 cycles and one read per 7.
@@ -340,18 +346,26 @@ Resets
 ------
 
 Each reset is asserted asynchronously, and its assertion and release are both
-synchronized to its domain. A reset must be held low for at least 8 cycles of
-its own clock and 8 ``core_clk`` cycles. No port accepts a transfer while logic
-behind it is in reset. ``ing_ready_N`` stays low while either half of link N's
-intake FIFO is in reset and until each half has seen the other leave it. The
-AXI ready signals stay low while the register file or the core logic is in
-reset.
+synchronized to its domain. Only ``axi_bvalid`` and ``axi_rvalid`` also follow
+the fall of ``cfg_rst_n`` at once. A reset must be held low for at least 8
+cycles of its own clock and 8 ``core_clk`` cycles. No port accepts a transfer
+while logic behind it is in reset. ``ing_ready_N`` stays low while either half
+of link N's intake FIFO is in reset and until each half has seen the other
+leave it. A core reset closes every link first and resets the core logic 6
+core cycles later, which covers a link whose ``pipe_clk_N`` runs at 0.6 times
+the ``core_clk`` frequency (562.5 MHz at the nominal ``core_clk``). Every
+``pipe_clk_N`` must run at that frequency or faster, and must run through a
+core reset until ``ing_ready_N`` is low, unless link N is held in its pipe
+reset while its clock is stopped. The AXI ready signals stay low while the
+register file or the core logic is in reset. ``cfg_rst_n`` is the AXI4-Lite
+interface's reset, so the master must be reset with it and drive its valids
+low from the fall.
 
 ================  ===============================================================
 Reset alone       Effect
 ================  ===============================================================
 ``pipe_rst_n_N``  Link N's intake FIFO is emptied without a count. Descriptors already read into the core domain carry on, and nothing else is affected.
-``core_rst_n``    Both levels' core logic resets together. Every FIFO, crosspoint and calendar is emptied without a count, settings and counters take their reset values, and a configuration request in flight is dropped. Every link refuses transfers as for its own pipe reset.
+``core_rst_n``    Every link is closed first, and its intake FIFO is then emptied as for its own pipe reset. Both levels' core logic resets together, so every FIFO, crosspoint and calendar is emptied without a count, settings and counters take their reset values, and a configuration write in flight is undone.
 ``cfg_rst_n``     Only the register file is reset. Settings, counters and traffic are kept.
 ================  ===============================================================
 
@@ -359,10 +373,10 @@ Reset alone       Effect
 Event                                  Timing
 =====================================  ===============================================================
 ``pipe_rst_n_N`` falls                 ``ing_ready_N`` is low from the 3rd ``pipe_clk_N`` edge. Descriptors transferred more than 8 ``pipe_clk_N`` cycles before the fall are delivered. Of the later ones, those delivered are a prefix in transfer order and the rest are discarded.
-``core_rst_n`` falls                   ``ing_ready_N`` falls within 10 ``pipe_clk_N`` cycles. ``egr_valid_N`` can rise up to the 5th ``core_clk`` edge after the fall and is low after the 6th, until traffic sent after the reset is released.
-``cfg_rst_n`` falls                    Let R be the 2nd ``cfg_clk`` edge after the fall. The ready signals are low from R and the register file clears at R+1. A transaction whose handshake completed by R is carried out in the core, but its response is dropped unless taken by R+1. Other transactions are abandoned and must be offered again.
+``core_rst_n`` falls                   Let C be the 4th ``core_clk`` edge after the fall, or the 5th when the fall lies within 200 ps of a ``core_clk`` edge. ``ing_ready_N`` is low from the 3rd ``pipe_clk_N`` edge after C, or the 4th when C lies within 200 ps of a ``pipe_clk_N`` edge. The core logic of both levels enters reset at C+7 and runs normally until then, so ``egr_valid_N`` can rise up to C+6 and is low from C+7, until traffic sent after the reset is released. ``egr_desc_N`` is not defined from C+7. A descriptor taken before its link closed is released by C+6 or emptied by the reset without a count.
+``cfg_rst_n`` falls                    ``axi_bvalid`` and ``axi_rvalid`` are low from the fall until the reset ends, so a response not taken before the fall is dropped. Let R be the 2nd ``cfg_clk`` edge after the fall. The ready signals are low from R and the register file clears at R+1. A transaction whose handshake completed by R is carried out in the core. Other transactions are abandoned and must be offered again.
 Transaction near a core reset          A read whose handshake completes at cfg edge K is answered SLVERR with data 0 if ``core_rst_n`` falls after K-2 and before K+2. A write is answered SLVERR if it falls after K-2 and before K-1. Such a transaction has no effect. Any other transaction gets its normal response, a read returning the value from before the reset, and the reset undoes a write. No handshake completes after the 2nd ``cfg_clk`` edge following the fall until the reset ends. A transaction offered during the reset waits and is then taken normally.
-Last reset behind link N released      ``ing_ready_N`` rises within 16 ``pipe_clk_N`` cycles. A transfer in its first high cycle is taken.
+Last reset behind link N released      ``ing_ready_N`` rises within 16 ``pipe_clk_N`` cycles, once the core logic behind the link is out of reset. A transfer in its first high cycle is taken.
 ``pipe_rst_n_N`` rises alone           Let P be the 3rd ``pipe_clk_N`` edge after the rise and C the 3rd ``core_clk`` edge after P. ``ing_ready_N`` rises at the 3rd ``pipe_clk_N`` edge after C, at most 8 ``pipe_clk_N`` cycles after the rise at the nominal clocks. This holds when P lies at least 200 ps from every ``core_clk`` edge and C at least 200 ps from every ``pipe_clk_N`` edge. Closer edges can add one cycle at each of the two crossings.
 ``cfg_rst_n`` or ``core_rst_n`` rises  Ready rises at the 3rd ``cfg_clk`` edge after ``cfg_rst_n`` or ``core_rst_n`` rises, whichever is later, for a transaction offered before it. A transaction offered in the first ready cycle is carried out.
 =====================================  ===============================================================

@@ -78,10 +78,10 @@ the two pointer delays added, so 16 entries keep ``ing_ready`` high.
 
 The two halves reset together through a handshake in which only local resets
 cross. The write half is held by its synchronized pipe reset or by a core
-reset flag. That flag is set by ``core_reset_q`` and kept until the core side
-has seen the write half's request, so a core reset of two cycles is never
-missed on ``pipe_clk``. The read half is held by ``core_reset_q`` or by the
-write half's synchronized request, and is released only after it has seen the
+reset flag. That flag is set by the ``core_reset`` pin and kept until the core
+side has seen the write half's request, so a core reset of two cycles is never
+missed on ``pipe_clk``. The read half is held by the partition's logic reset or
+by the write half's synchronized request, and is released only after it has seen the
 request come and go and the synchronized write pointer is zero. ``ing_ready``
 stays low until the write half is out of reset and has seen the read half's
 acknowledge fall.
@@ -133,7 +133,7 @@ Partition ports
 Port                                  Dir  Width  Clock         Notes
 ====================================  ===  =====  ============  ===================================================
 ``core_clk``                          in   1                    Regional-gated core clock from the trunk
-``core_reset``                        in   1      ``core_clk``  From a reset pipe flop, registered inside as ``core_reset_q``
+``core_reset``                        in   1      ``core_clk``  From a reset pipe flop, closes the link at once
 ``pipe_clk``                          in   1                    After the top's scan mux
 ``pipe_rst_n``                        in   1      async         Raw, assertion and release synchronized inside
 ``ing_valid``, ``ing_desc[63:0]``     in   65     ``pipe_clk``  Ingress offer
@@ -240,7 +240,7 @@ Port                                       Dir  Width  Clock           Notes
 =========================================  ===  =====  ==============  ===============================================
 ``clk_free``                               in   1                      Ungated column branch: crosspoints, credits, egress register
 ``clk_cal``                                in   1                      Regional-gated calendar clock: merge, calendar, pacer, settings
-``reset``                                  in   1      ``clk_free``    Same edge as the partitions' ``core_reset_q``
+``reset``                                  in   1      ``clk_free``    Same edge as the partitions' logic reset
 ``time_next[15:0]``                        in   16     ``clk_free``    Column time pipe stage
 ``output_index[2:0]``                      in   3      static          Tied at the top to the output number
 ``link_valid[7:0]``, ``link_desc[7:0]``    in   520    ``clk_free``    Every partition's ``xbar_valid`` and ``xbar_desc``
@@ -264,6 +264,11 @@ Top integration
 ---------------
 
 The register file runs on ``cfg_clk`` and drives every AXI output from a flop.
+The ready flops are gated by its synchronized reset, and the response valids
+by ``cfg_rst_n`` itself, because a slave in reset must drive both low and the
+synchronized reset clears the flops only two edges after the fall. At the
+release the flops are already clear, so the gates' path from ``cfg_rst_n`` is
+not timed.
 The configuration bridge on ``core_clk`` learns the cfg phase from a
 ``cfg_clk`` toggle flop and takes a request once, at the core edge on K+1.
 The unit samples ``cfg_valid`` at the core edge on K+2, and its gate is held
@@ -280,10 +285,28 @@ is found one edge ahead, from the column time and the next ``bucket_shift``, in
 flops on ``clk_free`` together with the time register and the expiry flag, so a
 calendar that was gated resumes at the right bucket.
 
-The core reset synchronizer rises at core edge R, the partitions'
-``core_reset`` pins at R+1, and ``core_reset_q`` and the slices' reset together
-at R+2. The register file holds its ready signals low while any of these
-stages is set. Each slice's ``egr_valid`` and ``egr_desc`` are registered once
+The core reset synchronizer rises at core edge R and the partitions'
+``core_reset`` pins at R+1. The pin closes each link through the intake
+FIFO's core reset flag, which rises at R+2. The partitions' logic reset and
+the slices' reset rise together at R+8, both through six stages (``RESET_LEAD``)
+each of which also needs the pin or the synchronizer still high, so every
+stage falls at the same edge on release and the reset ends as early as without
+them. The register file holds its ready signals low while any of these stages
+is set.
+
+The six stages come from the link's side. The core reset flag reaches
+``ing_ready`` through two synchronizer stages and the ready flop, so the last
+transfer is taken at most four ``pipe_clk`` periods after R+2, one of them for
+the first stage's resolution. The core logic takes reset first at R+9, seven
+core periods after R+2. Four pipe periods fit in seven core periods, with
+about 0.1 ns for the flag's clock-to-output, wire and setup, for every
+``pipe_clk`` at 0.6 times the ``core_clk`` frequency or faster: 7.2 ns
+against 7.5 ns at 562.5 MHz and the nominal ``core_clk``, and 5.2 ns at the
+nominal ``pipe_clk``. A core reset of the minimum 8 cycles gives the logic two
+reset edges, or one when the synchronizer resolves its fall late, and every
+gate is open for them because ``reset_early`` and ``reset_port`` open it a
+cycle ahead. ``reset_port`` is held until the last stage is reached, so a
+shorter pulse that the synchronizer sees still resets both levels once. Each slice's ``egr_valid`` and ``egr_desc`` are registered once
 more near the east edge on the ungated branch, with ``egr_desc_N`` loaded only
 while the slice's ``egr_valid`` is set.
 
@@ -385,11 +408,11 @@ descriptor.
 ============  ==================================================================
 Gate          Enable terms
 ============  ==================================================================
-partition N   ``busy_N``, ``wake_N`` synchronized on ``core_clk``, configuration hold, reset stages
-calendar o    ``cal_busy_o``, configuration hold, reset stages
+partition N   ``busy_N``, ``wake_N`` synchronized on ``core_clk``, configuration hold, ``reset_early``, ``reset_port``
+calendar o    ``cal_busy_o``, configuration hold, ``reset_early``, ``reset_port``, ``reset_top``
 ============  ==================================================================
 
-``busy`` is a flop of ``core_reset``, ``core_reset_q``, the read side not empty
+``busy`` is a flop of ``core_reset``, its reset stages, the read side not empty
 or in reset, the deadline pipeline busy, any staging head, ``xbar_valid``, any
 credit below 2, ``cfg_valid`` and a registered request. ``wake`` is a
 ``pipe_clk`` flop, set while the write half is not linked (in reset or with

@@ -13,6 +13,10 @@ package kudu_pkg;
   localparam int PORT_SCAN_CHAINS = 8;
   localparam int TOP_SCAN_CHAINS = 84;
 
+  // core logic enters reset this many cycles after the links start to close, which takes the
+  // slowest pipe_clk four of its cycles
+  localparam int RESET_LEAD = 6;
+
   // descriptor fields
   localparam int DEADLINE_MSB = 63;
   localparam int DEADLINE_LSB = 48;

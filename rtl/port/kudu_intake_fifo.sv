@@ -8,6 +8,7 @@ module kudu_intake_fifo
   input  logic [DEADLINE_LSB-1:0] ing_desc,
   output logic                    wake,
   input  logic                    core_clk,
+  input  logic                    core_close,
   input  logic                    core_reset_q,
   output logic                    read_valid,
   output logic [DEADLINE_LSB-1:0] read_desc,
@@ -48,6 +49,7 @@ module kudu_intake_fifo
     .write_clear(write_clear),
     .write_open(write_open),
     .core_clk(core_clk),
+    .core_close(core_close),
     .core_reset_q(core_reset_q),
     .write_pointer_zero(write_gray_synced == '0),
     .read_clear(read_clear)

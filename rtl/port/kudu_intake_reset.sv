@@ -5,6 +5,7 @@ module kudu_intake_reset (
   output logic write_clear,
   output logic write_open,
   input  logic core_clk,
+  input  logic core_close,
   input  logic core_reset_q,
   input  logic write_pointer_zero,
   output logic read_clear
@@ -76,9 +77,10 @@ module kudu_intake_reset (
   // the read half stays in reset until it has seen the request come and go and the write pointer reach zero
   assign read_hold_next = core_reset_q | request_seen | (read_hold & !(read_acked & write_pointer_zero));
 
-  // a core reset pulse is held until the write half has answered it, so a short one is never missed
+  // the write half closes on core_close, RESET_LEAD cycles before the read half enters reset, and the
+  // close is held until the write half has answered, so a short pulse is never missed
   always_ff @(posedge core_clk) begin
-    core_reset_held <= core_reset_q | (core_reset_held & !request_seen);
+    core_reset_held <= core_close | (core_reset_held & !request_seen);
     read_hold <= read_hold_next;
     read_acked <= !core_reset_q & read_hold_next & (read_acked | request_seen);
   end

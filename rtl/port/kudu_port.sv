@@ -29,6 +29,8 @@ module kudu_port
 );
 
   logic                  core_reset_q;
+  logic [RESET_LEAD-1:0] reset_lead;
+  logic                  logic_reset;
   logic [TIME_WIDTH-1:0] time_q;
 
   logic                    intake_valid;
@@ -55,11 +57,16 @@ module kudu_port
   logic [NUM_PORTS-1:0]                 credit_available;
   logic [NUM_PORTS-1:0]                 credit_outstanding;
 
-  // the top's own logic sees core_reset through a matching register, so both levels leave reset together
+  // the links close from core_reset, and the logic enters reset RESET_LEAD cycles later, after every
+  // link has stopped taking descriptors. the top's logic reset has the same delay, so both levels enter
+  // and leave reset together, and the release is not delayed
   always_ff @(posedge core_clk) begin
     core_reset_q <= core_reset;
+    reset_lead <= {reset_lead[RESET_LEAD-2:0], core_reset_q} & {RESET_LEAD{core_reset}};
     time_q <= time_now;
   end
+
+  assign logic_reset = reset_lead[RESET_LEAD-1];
 
   // intake
   // the ingress deadline field is ignored and never stored, because the deadline unit overwrites it
@@ -71,7 +78,8 @@ module kudu_port
     .ing_desc(ing_desc[DEADLINE_LSB-1:0]),
     .wake(wake),
     .core_clk(core_clk),
-    .core_reset_q(core_reset_q),
+    .core_close(core_reset),
+    .core_reset_q(logic_reset),
     .read_valid(intake_valid),
     .read_desc(intake_desc),
     .read_pending(intake_pending)
@@ -80,7 +88,7 @@ module kudu_port
   // deadline
   kudu_deadline_unit u_deadline (
     .core_clk(core_clk),
-    .reset(core_reset_q),
+    .reset(logic_reset),
     .time_now(time_q),
     .in_valid(intake_valid),
     .in_desc(intake_desc),
@@ -102,7 +110,7 @@ module kudu_port
 
     kudu_stage_fifo u_stage (
       .core_clk(core_clk),
-      .reset(core_reset_q),
+      .reset(logic_reset),
       .write(stage_write[o]),
       .write_desc(stamped_desc),
       .pop(grant[o]),
@@ -113,7 +121,7 @@ module kudu_port
 
     kudu_credit_counter u_credit (
       .core_clk(core_clk),
-      .reset(core_reset_q),
+      .reset(logic_reset),
       .credit(xbar_credit[o]),
       .take(grant[o]),
       .available(credit_available[o]),
@@ -124,7 +132,7 @@ module kudu_port
   // send
   kudu_send_arbiter u_send (
     .core_clk(core_clk),
-    .reset(core_reset_q),
+    .reset(logic_reset),
     .head_valid(head_valid),
     .head_desc(head_desc),
     .credit_available(credit_available),
@@ -136,7 +144,7 @@ module kudu_port
   // configuration
   kudu_port_config u_config (
     .core_clk(core_clk),
-    .reset(core_reset_q),
+    .reset(logic_reset),
     .cfg_valid(cfg_valid),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
@@ -152,7 +160,7 @@ module kudu_port
 
   // gate status
   always_ff @(posedge core_clk) begin
-    busy <= core_reset | core_reset_q | intake_pending | deadline_pending | (head_valid != '0)
+    busy <= core_reset | core_reset_q | logic_reset | intake_pending | deadline_pending | (head_valid != '0)
           | xbar_valid | (credit_outstanding != '0) | cfg_valid | request_valid;
   end
 

@@ -1,5 +1,6 @@
 module kudu_axi_regfile (
   input  logic                clk,
+  input  logic                rst_n,
   input  logic                reset,
   input  logic                core_reset,
 
@@ -39,6 +40,8 @@ module kudu_axi_regfile (
   localparam logic [2:0] READ_LATENCY = 3'd4;
 
   logic        write_ready;
+  logic        write_response;
+  logic        read_response;
   logic        read_ready;
   logic        busy;
   logic        idle;
@@ -121,16 +124,16 @@ module kudu_axi_regfile (
       busy <= 1'b0;
       req_valid <= 1'b0;
       read_wait <= 3'd0;
-      axi_bvalid <= 1'b0;
+      write_response <= 1'b0;
       axi_bresp <= RESP_OKAY;
-      axi_rvalid <= 1'b0;
+      read_response <= 1'b0;
       axi_rresp <= RESP_OKAY;
     end else begin
       req_valid <= ((write_handshake & write_ok) | (read_handshake & read_ok)) & ~core_reset;
 
       if (write_handshake | read_handshake) begin
         busy <= 1'b1;
-      end else if ((axi_bvalid & axi_bready) | (axi_rvalid & axi_rready)) begin
+      end else if ((write_response & axi_bready) | (read_response & axi_rready)) begin
         busy <= 1'b0;
       end
 
@@ -141,20 +144,25 @@ module kudu_axi_regfile (
       end
 
       if (write_handshake) begin
-        axi_bvalid <= 1'b1;
+        write_response <= 1'b1;
         axi_bresp <= (write_ok & ~core_reset) ? RESP_OKAY : RESP_SLVERR;
       end else if (axi_bready) begin
-        axi_bvalid <= 1'b0;
+        write_response <= 1'b0;
       end
 
       if (read_wait == 3'd1) begin
-        axi_rvalid <= 1'b1;
+        read_response <= 1'b1;
         axi_rresp <= read_failed ? RESP_SLVERR : RESP_OKAY;
       end else if (axi_rready) begin
-        axi_rvalid <= 1'b0;
+        read_response <= 1'b0;
       end
     end
   end
+
+  // the response valids fall with cfg_rst_n itself, as AXI asks of a slave in reset, because the
+  // flops clear only at the synchronized reset two edges later. they are low when cfg_rst_n rises
+  assign axi_bvalid = write_response & rst_n;
+  assign axi_rvalid = read_response & rst_n;
 
   // request to the core side, loaded whenever a ready is up because the valids must then hold
   always_ff @(posedge clk) begin

@@ -237,6 +237,7 @@ module kudu_edf
   // configuration
   kudu_axi_regfile u_regfile (
     .clk(cfg_root),
+    .rst_n(cfg_rst_n),
     .reset(cfg_reset),
     .core_reset(reset_early | reset_port[0] | reset_top[0]),
     .axi_awvalid(axi_awvalid),

@@ -1,4 +1,6 @@
-module kudu_reset_pipe (
+module kudu_reset_pipe
+  import kudu_pkg::*;
+(
   input  logic       clk,
   input  logic       rst_n,
   output logic       reset_early,
@@ -6,16 +8,23 @@ module kudu_reset_pipe (
   output logic [3:0] reset_top
 );
 
+  logic                  reset_port_q;
+  logic [RESET_LEAD-2:0] reset_lead;
+
   kudu_reset_sync u_sync (
     .clk(clk),
     .rst_n(rst_n),
     .reset(reset_early)
   );
 
-  // the partitions register reset_port once more, and reset_top matches that delay
+  // reset_port closes the partitions' links. the partitions register it once more and delay their
+  // logic's reset by RESET_LEAD cycles, and reset_top matches that delay. reset_port is held until the
+  // last stage is reached, so a short pulse still resets both levels once it has closed the links
   always_ff @(posedge clk) begin
-    reset_port <= {4{reset_early}};
-    reset_top <= reset_port;
+    reset_port <= {4{reset_early | (reset_port[0] & ~reset_lead[RESET_LEAD-2])}};
+    reset_port_q <= reset_port[0];
+    reset_lead <= {reset_lead[RESET_LEAD-3:0], reset_port_q} & {(RESET_LEAD-1){reset_port[0]}};
+    reset_top <= {4{reset_lead[RESET_LEAD-2] & reset_port[0]}};
   end
 
 endmodule
