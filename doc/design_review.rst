@@ -429,10 +429,13 @@ relaxes a target.
        emptied the intake FIFOs, but the six reset stages never filled, so
        neither level's logic was reset.
      - minor
-     - ``reset_port`` is held until the last stage is reached, so any core
-       reset that the synchronizer sees resets both levels once. Pulses below
-       the 8-cycle minimum stay outside the interface.
-     - ``+test=reset_links``, ``+test=resets``
+     - None in this layout. Such a pulse is shorter than the 8-cycle minimum
+       of the interface, and every pulse of the minimum, even one that the
+       synchronizer resolves late, fills the stages. A hold of ``reset_port``
+       until the last stage was tried, but its layout missed functional
+       setup on a scan output by 19.6 ps and was not kept. The specification
+       states the behaviour.
+     - none, outside the interface
    * - X2 one reset edge
      - A minimum 8-cycle reset whose fall the synchronizer resolves late gives
        the logic one reset edge, and a gate opened only by ``reset_top`` or

@@ -305,8 +305,9 @@ against 7.5 ns at 562.5 MHz and the nominal ``core_clk``, and 5.2 ns at the
 nominal ``pipe_clk``. A core reset of the minimum 8 cycles gives the logic two
 reset edges, or one when the synchronizer resolves its fall late, and every
 gate is open for them because ``reset_early`` and ``reset_port`` open it a
-cycle ahead. ``reset_port`` is held until the last stage is reached, so a
-shorter pulse that the synchronizer sees still resets both levels once. Each slice's ``egr_valid`` and ``egr_desc`` are registered once
+cycle ahead. A pulse that the synchronizer holds for fewer than 7 cycles,
+which is shorter than the 8-cycle minimum, closes the links and empties the
+intake FIFOs but resets no other logic. Each slice's ``egr_valid`` and ``egr_desc`` are registered once
 more near the east edge on the ungated branch, with ``egr_desc_N`` loaded only
 while the slice's ``egr_valid`` is set.
 

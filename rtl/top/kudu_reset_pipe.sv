@@ -18,10 +18,9 @@ module kudu_reset_pipe
   );
 
   // reset_port closes the partitions' links. the partitions register it once more and delay their
-  // logic's reset by RESET_LEAD cycles, and reset_top matches that delay. reset_port is held until the
-  // last stage is reached, so a short pulse still resets both levels once it has closed the links
+  // logic's reset by RESET_LEAD cycles, and reset_top matches that delay
   always_ff @(posedge clk) begin
-    reset_port <= {4{reset_early | (reset_port[0] & ~reset_lead[RESET_LEAD-2])}};
+    reset_port <= {4{reset_early}};
     reset_port_q <= reset_port[0];
     reset_lead <= {reset_lead[RESET_LEAD-3:0], reset_port_q} & {(RESET_LEAD-1){reset_port[0]}};
     reset_top <= {4{reset_lead[RESET_LEAD-2] & reset_port[0]}};
