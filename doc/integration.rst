@@ -10,14 +10,16 @@ the specification the design. ``make views`` writes the hand-off views: GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both
 modes.
 
-These notes go with release 1.5 (commit f6ac834), whose sources hold the
-change of ECO 1 themselves and whose levels carry spare cells. The database to
-integrate is ``build/kudu_edf/final.odb``, and ``make views`` writes its views
-(and the partition's), with each level's spare list, into ``build/views/``.
-Both levels' LEF outline and pins equal release 1.4's (``make lef-check``), so
-a floorplan made for release 1.4 takes them unchanged. Measured figures below
-come from release runs, as ``runs/release_1.5.rst`` and the earlier release
-records say; figures not renewed by the release 1.5 run are release 1.4's.
+These notes go with the layout of commit 96ab412: release 1.5 (commit
+f6ac834), whose sources hold the change of ECO 1 and whose levels carry spare
+cells, with the core reset change. The database to integrate is
+``build/kudu_edf/final.odb``, and ``make views`` writes its views (and the
+partition's), with each level's spare list, into ``build/views/``. The top's
+LEF outline and pins and the partition's pins equal release 1.4's, but the
+partition's outline is one site column wider (Open at hand-off). Measured
+figures below come from the run of 96ab412 (``runs/core_reset_links.rst``)
+where a section names it, and otherwise from release runs, as
+``runs/release_1.5.rst`` and the earlier release records say.
 Release 1.4 is rebuilt from commit 2bd354e.
 Release 1.3 is rebuilt from commit 5a63f9b, 1.2 from d1b2f35, 1.1 from
 994c7a9 and 1.0 from 99ed414.
@@ -186,15 +188,15 @@ block's insertion below, measured from the port with the 5% derates.
 ======================================  ===============  ===============
 Arrival from the port (ps)              SS               FF
 ======================================  ===============  ===============
-partition ``core_clk`` pins, mid        266.6 to 273.7   172.1 to 178.5
-partition registers, late               461.4 to 470.1   290.5 to 297.8
-top registers, late                     425.0 to 474.1   263.4 to 302.9
-``pipe_clk_N`` registers, late          at most 177.8    at most 102.0
+partition ``core_clk`` pins, mid        268.2 to 275.6   174.3 to 181.3
+partition registers, late               460.3 to 468.5   288.4 to 296.1
+top registers, late                     438.5 to 486.5   272.7 to 309.8
+``pipe_clk_N`` registers, late          at most 187.2    at most 107.5
 ======================================  ===============  ===============
 
 A pin's mid arrival is the mean of its early and late arrival. The insertion
-is within the 595 ps limit with 474.1 ps at SS, and the skew across both
-levels is 49.1 ps against 100 ps. The port delays are set against the clock
+is within the 595 ps limit with 486.5 ps at SS, and the skew across both
+levels is 47.9 ps against 100 ps. The port delays are set against the clock
 at the block's registers, taken at their mean arrival, and the Liberty views
 carry each clock port's insertion as minimum and maximum clock tree paths.
 ``cfg_clk`` is balanced to the top's ``core_clk`` registers by the clock
@@ -207,9 +209,21 @@ In shift mode the block delivers ``scan_clk`` at each partition's
 ``cfg_clk`` must be ``core_clk`` divided by two, with every rising edge on a
 ``core_clk`` rising edge at the ports. The constraints time the two as one
 synchronous pair, ``cfg_clk`` defined at its own port with twice the period and
-the same first edge. Any offset that the chip leaves between the two ports is
-not covered by the block's sign-off and has to be timed at chip level with the
-block's views. The block needs no phase signal, because the configuration
+the same first edge, so the sign-off covers no offset between the two ports,
+and the Liberty views carry no path between them. The crossings between the
+two clocks leave this much slack in flat timing with both levels' parasitics:
+
+=====================================  ========  ========
+Offset of ``cfg_clk`` at its port      SS        FF
+=====================================  ========  ========
+later than ``core_clk``, at most       21.1 ps   37.3 ps
+earlier than ``core_clk``, at most     105.6 ps  5.4 ps
+=====================================  ========  ========
+
+A later ``cfg_clk`` spends the hold slack of the paths from ``core_clk`` to
+``cfg_clk`` and the setup slack of those back, an earlier one the other two.
+The chip must therefore deliver ``cfg_clk`` at its port between 5.4 ps before
+and 21.1 ps after ``core_clk`` at its port, at both corners. The block needs no phase signal, because the configuration
 bridge learns the ``cfg_clk`` phase from a toggle flop of its own.
 
 Each ``pipe_clk_N`` is asynchronous to every other clock. It reaches only the
@@ -322,21 +336,24 @@ specification.
 ===================  ==========================  =====================================  ===================
 Check                Corner                      Conditions                             Result
 ===================  ==========================  =====================================  ===================
-setup, both modes    SS, 0.63 V, 100 C           5% derate on cells and nets, setup     +63.5 ps top,
-                                                 uncertainty 32 ps ``core_clk``, 64 ps  +92.7 ps partition
+setup, both modes    SS, 0.63 V, 100 C           5% derate on cells and nets, setup     +57.6 ps top,
+                                                 uncertainty 32 ps ``core_clk``, 64 ps  +52.9 ps partition
                                                  ``cfg_clk``, 38.4 ps ``pipe_clk_N``,
                                                  300 ps ``scan_clk``
-hold, both modes     FF, 0.77 V, 0 C             the same derates, 8 ps uncertainty     +5.4 ps top,
-                                                                                        +9.6 ps partition
-power                TT, 0.7 V, 25 C             workload activity                      77.75 mW block
-flat, functional     SS and FF                   both levels' netlists and parasitics   setup +60.1 ps at SS,
-                                                                                        hold +5.4 ps at FF
-flat, shift          SS and FF                   as above                               hold +27.9 ps at SS,
-                                                                                        +5.4 ps at FF
+hold, both modes     FF, 0.77 V, 0 C             the same derates, 8 ps uncertainty     +1.2 ps top,
+                                                                                        +6.0 ps partition
+power                TT, 0.7 V, 25 C             workload activity                      78.43 mW block
+flat, functional     SS and FF                   both levels' netlists and parasitics   setup +52.1 ps at SS,
+                                                                                        hold +0.4 ps at FF
+flat, shift          SS and FF                   as above                               hold +12.3 ps at SS,
+                                                                                        -0.6 ps at FF
 ===================  ==========================  =====================================  ===================
 
 Slack at every corner comes from the top sign-off and the partition sign-off,
-and flat timing from the targets. The SRAM has only a typical model (0.7 V,
+and flat timing from the targets, all on the layout of commit 96ab412. Flat
+shift-mode hold at FF misses by 0.6 ps on ``time_now[8]``, so that layout is
+not signed off. The clock arrivals and the ``cfg_clk`` offsets above come
+from the same run. The SRAM has only a typical model (0.7 V,
 25 C), which stands in at SS and FF derated by 10% either way. Every slack on
 a path through a calendar SRAM is therefore an estimate, and so is the SRAMs'
 share of the power.
@@ -420,17 +437,20 @@ specification derives against the top's setup margin.
 Open at hand-off
 ----------------
 
-Both levels are signed off (release 1.5, ``runs/release_1.5.rst``), and no
-item stands open in the block's sign-off. The calendar SRAM has only a
-typical model, so figures through it are estimates. In flat timing of the top
-with its partitions, hold in shift mode at FF misses by 1.2 ps on the first
-scan flop of chains 52, 53 and 20, reached from ``scan_in`` through the top
-into partitions 6 and 2. The top keeps 979 hold buffers and each
-partition 210. Their causes, class by class, are in ``runs/release_1.3.rst``
-and ``runs/hold_recovery.rst``.
+The layout of commit 96ab412 passes the sign-off command at both levels but
+is not signed off: five items stand open in ``signoff/pending``
+(``runs/core_reset_links.rst``). The partition's outline is 101.358 x
+58.860 um, one site column wider than release 1.4's 101.196 um, so a chip
+floorplan made for release 1.4 must take the new LEF or wait for a layout on
+the fixed outline. The partition's TT power is 3.235 mW, 2.0% over release
+1.4's. In flat timing of the top with its partitions, hold in shift mode at FF
+misses by 0.6 ps on ``time_now[8]`` into the time pipe. The calendar SRAM has
+only a typical model, so figures through it are estimates. The top keeps
+1,170 hold buffers and each partition 188. Their causes, class by class, are
+in ``runs/release_1.3.rst`` and ``runs/hold_recovery.rst``.
 
 The top's 16 ``core_clk`` regions are balanced to the partitions' mean
 register arrival on placement estimates, with 6 ps allowed for routing.
-Routed, their median registers lie from 12.9 ps before it (calendar 0) to
-14.4 ps after it (the free tree of column 2) at SS, and the ``core_clk`` skew
-across both levels is 52.6 ps.
+Routed, their median registers lie from 8.1 ps before it (calendar 0) to
+20.6 ps after it (calendar 4) at SS, beyond the 20 ps of the target, and the
+``core_clk`` skew across both levels is 47.9 ps.

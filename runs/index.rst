@@ -341,3 +341,12 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - 0
      - 0
      - 1,208 to 1,585 top spares
+   * - `core_reset_links <core_reset_links.rst>`_
+     - both
+     - sign-off (clean checkout of 96ab412), after a run with ``reset_port`` held that stopped at the trim
+     - +57.6 top, +52.9 partition (sign-off, SS); -19.6 on ``scan_out[67]`` in the stopped run
+     - 0
+     - +1.2 top, +6.0 partition (FF); flat shift -0.6
+     - 0
+     - 0
+     - 14,324.4 and 3,286.7 um2 cells; 1,548 and 214 spares

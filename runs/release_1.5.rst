@@ -32,7 +32,7 @@ What was run
    ``make pictures``.
 3. On the same build, after step 1, one after the other: ``signoff run signoff/kudu_port.toml --release
    -j 12`` and ``signoff run signoff/kudu_edf.toml --release -j 12``, each with its own ``--out``: SIGNOFF
-   PASS with 28 checks in 13.9 minutes and with 31 in 36.2 minutes (``runs/excerpts/kudu_port_release.txt``,
+   PASS with 28 checks in 13.9 minutes and with 31 in 36.2 minutes (``runs/excerpts/kudu_port_release_release_1.5.txt``,
    ``kudu_edf_release.txt``).
 4. After step 3, on the same build: ``make hold-buffers-kudu_port hold-buffers-kudu_edf scan-wire``
    (``runs/excerpts/hold_buffers_release_1.5.txt``) and ``make timing-compare``
@@ -62,7 +62,7 @@ trunk report, layout, spares                    pass                    pass
 views-check (31 checks), lef-check              pass                    pass
 ==============================================  ======================  ======================
 
-Excerpts: ``runs/excerpts/kudu_port_signoff.txt``, ``kudu_edf_signoff.txt``, ``targets.txt``,
+Excerpts: ``runs/excerpts/kudu_port_signoff_release_1.5.txt``, ``kudu_edf_signoff.txt``, ``targets.txt``,
 ``spares.txt``, ``flat_shift_hold_ff.txt`` and the two ``*_release.txt``.
 
 Targets of this release

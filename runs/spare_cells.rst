@@ -89,7 +89,7 @@ the regions built to 6 ps past the estimate (f6ac834), a working build put every
 Figures
 -------
 
-From the release run of f6ac834 (``runs/excerpts/spares.txt``): the partition holds 215 spares in 21
+From the release run of f6ac834 (``runs/excerpts/spares_release_1.5.txt``): the partition holds 215 spares in 21
 islands (1.54% of 13,934 logic cells, 24.1 um2, 0.028 uW at TT), every kind within 17.4 um of every
 logic cell, and the top 1,585 in 164 islands (1.58% of 100,569, 160.9 um2, 0.197 uW), every gate kind
 within 28.6 um, ``dff_core`` within 27.5 um and ``dff_cfg`` within 18.3 um of their registers.

@@ -9,16 +9,18 @@ merge arbiters and eight SRAM calendars.
 
 ![Routed top: partitions north and south, SRAM calendars and slice logic in the middle band](runs/pictures/kudu_edf_routed.png)
 
-This is **release 1.5** (commit f6ac834): ECO 1's change, `release_gap` resetting to 101, is in the RTL,
-the reference model and the testbench, and both levels carry spare cells for metal-only changes, 215 in
-21 islands of each partition and 1,585 in 164 islands of the top ([runs/spare_cells.rst](runs/spare_cells.rst)).
-Both levels were laid out again with the outline and pins of release 1.4. The release run, `make signoff`
-on a clean checkout of f6ac834, gave SIGNOFF PASS for `kudu_port` (27 checks) and `kudu_edf` (30), and
-every own check passed but one: flat hold in shift mode at FF misses by 1.2 ps on three scan inputs into
-the partitions (open items). `signoff run --release` on the same build gave SIGNOFF PASS at both levels (28 and 31 checks).
-signoff/pending lists that miss as `flat_hold_shift`, so release 1.5 is not signed off. The figures below come from the release run of f6ac834
-([runs/release_1.5.rst](runs/release_1.5.rst)) unless a row names another. Release 1.4 is rebuilt from
-2bd354e, 1.3 from 5a63f9b, 1.2 from d1b2f35, 1.1 from 994c7a9 and 1.0 from 99ed414.
+The current layout is commit 96ab412, release 1.5 (commit f6ac834) with one RTL change after freeze,
+for two faults at a reset that failing tests showed: a core reset now closes every ingress link before the
+core logic behind it enters reset, and `axi_bvalid` and `axi_rvalid` fall with `cfg_rst_n`
+([runs/core_reset_links.rst](runs/core_reset_links.rst)). Both levels were laid out again in a new run.
+On a clean checkout of 96ab412, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for `kudu_port`
+(27 checks) and `kudu_edf` (30, the 102 fault caught), and every own check passed but one: flat hold in
+shift mode at FF misses by 0.6 ps on one time bus input. The partition's TT power is also 2.0% over
+release 1.4's against at most 1%. Both stand in signoff/pending (`flat_hold_shift`, `partition_power`), so
+**the design is not signed off**. The figures below come from that run unless a row names another. Release
+1.5 (both levels carry spare cells, ECO 1 in the source) is rebuilt from f6ac834, 1.4 from 2bd354e, 1.3 from
+5a63f9b, 1.2 from d1b2f35, 1.1 from 994c7a9 and 1.0 from 99ed414. No ECO script or patch is in the tree:
+ECO 1's stage and patches run at 2bd354e.
 
 ![Spare cells of the routed top: islands in the band, the channels and the outer margins](runs/pictures/kudu_edf_spares.png)
 
@@ -35,39 +37,53 @@ only an inverted output. The specification gives the reasons in full.
 
 | Target | Specified | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off, kudu_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks | release run, runs/excerpts/kudu_port_signoff.txt | met |
-| Sign-off, kudu_edf | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the 102 fault caught | release run, runs/excerpts/kudu_edf_signoff.txt | met |
-| Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | SIGNOFF PASS, kudu_port 28 checks, kudu_edf 31 | signoff run --release on the release build, runs/excerpts/kudu_port_release.txt, kudu_edf_release.txt | met |
+| Sign-off, kudu_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks | make signoff on a clean checkout of 96ab412, runs/excerpts/kudu_port_signoff.txt | met |
+| Sign-off, kudu_edf | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the 102 fault caught | make signoff on a clean checkout of 96ab412, runs/excerpts/kudu_edf_signoff.txt | met |
+| Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | see runs/core_reset_links.rst for the runs on 96ab412; release 1.5: SIGNOFF PASS, kudu_port 28 checks, kudu_edf 31 | signoff run --release | see the record |
 | `release_gap` after every core reset | 101 in the RTL; locked testbench and model pass on RTL and netlists; 102 fails the bench | 101 at every output after every core reset, first releases at ceil(101 n / 16); `signoff lock` passes; a reset value of 102 fails the bench | sign-off lock, bench, gatesim, faults | met |
-| Spare cells | kinds and counts of the plan in every island, about 1% of logic cells, at most 2% | partition 215 in 21 islands (1.54%, 24.1 um2); top 1,585 in 164 islands (1.58%, 160.9 um2); every island holds every gate kind and both ties, spare flops' clocks tied low | make spares-kudu_port, spares-kudu_edf, runs/spare_cells.rst | met |
-| Distance to the nearest spare of each kind | at most 20 um in a partition, 30 um at the top | partition 16.4 to 17.4 um; top 27.4 to 28.6 um, flops 27.5 um (core_clk), 18.3 um (cfg_clk) | make spares-* on the routed levels | met |
-| LEF outline and pins | equal to release 1.4's | both levels equal: 252 and 1,371 pins, 101.196 x 58.86 um and 453.6 x 226.8 um | make lef-check, lef-check-fails | met |
-| Cells | 13,000 per partition, 67,000 at the top (1.5 times allowed) | 12,613 and 66,568 synthesized | sign-off size | met |
-| Die area | at most 6,000 um2 partition, 103,000 um2 top | 5,956 um2, 102,876 um2 | sign-off placement | met |
-| Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack; top setup at least +25 ps | partition +84.8 ps setup, +6.7 ps hold; top +39.5 ps setup, +3.4 ps hold | sign-off slack | met |
-| core_clk insertion, skew across both levels | at most 595 ps, 100 ps | 487.3 ps, 52.6 ps at SS | make targets | met |
-| pipe_clk insertion, skew, every clock | at most 350 ps, 80 ps | 183.2 ps and 8.1 ps for pipe_clk_0, every clock within both | make targets | met |
-| Partition clock pins | within 30 ps of the plan and of each other | 26.7 ps from the plan and 11.0 ps apart on the sign-off parasitics, 25.2 and 10.5 ps on the trunk report's | make targets, trunk-kudu_edf | met |
-| Top core_clk regions against the partitions' registers | median within 20 ps | farthest 14.4 ps (free_2) | make trunk-kudu_edf | met |
-| Flat timing, both modes, SS and FF | no negative slack; functional setup at least +20 ps | functional setup +38.4 ps, hold +1.0 ps at FF; shift hold +10.0 ps at SS, -1.2 ps at FF on three scan inputs into the partitions | make targets, runs/excerpts/flat_shift_hold_ff.txt | missed (shift hold at FF) |
-| Gated core_clk flops | at least 90%, spare flops as the plan says | 98.5% of both levels (95.0% at the top alone), the 317 spare flops, whose clocks are tied, left out | make targets | met |
+| Spare cells | kinds and counts of the plan in every island, about 1% of logic cells, at most 2% | partition 214 in 21 islands (1.51%, 23.8 um2); top 1,548 in 160 islands (1.57%, 157.5 um2); every island holds every gate kind and both ties, spare flops' clocks tied low | make spares-kudu_port, spares-kudu_edf, runs/excerpts/spares.txt | met |
+| Distance to the nearest spare of each kind | at most 20 um in a partition, 30 um at the top | partition 16.2 to 17.1 um; top 25.4 to 28.8 um, flops 25.0 um (core_clk), 19.3 um (cfg_clk) | make spares-* on the routed levels | met |
+| LEF outline and pins | equal to release 1.4's | the partition is 101.358 x 58.86 um against 101.196 x 58.86 um, one site column wider; its pins and the top's outline and pins as release 1.4's (release 1.5: both equal) | make lef-check, runs/core_reset_links.rst | missed (partition outline), pending |
+| Cells | 13,000 per partition, 67,000 at the top (1.5 times allowed) | 12,684 and 66,459 synthesized | sign-off size | met |
+| Die area | at most 6,000 um2 partition, 103,000 um2 top | 5,966 um2, 102,876 um2 | sign-off placement | met |
+| Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack; top setup at least +25 ps | partition +52.9 ps setup, +6.0 ps hold; top +57.6 ps setup, +1.2 ps hold | sign-off slack | met |
+| core_clk insertion, skew across both levels | at most 595 ps, 100 ps | 486.5 ps, 47.9 ps at SS | make targets | met |
+| pipe_clk insertion, skew, every clock | at most 350 ps, 80 ps | 187.2 ps and 7.8 ps for pipe_clk_0, every clock within both | make targets | met |
+| Partition clock pins | within 30 ps of the plan and of each other | 25.6 ps from the plan and 7.4 ps apart on the sign-off parasitics, 22.8 and 6.9 ps on the trunk report's | make targets, trunk-kudu_edf | met |
+| Top core_clk regions against the partitions' registers | median within 20 ps | farthest 20.6 ps (calendar_4) | make trunk-kudu_edf | missed by 0.6 ps, pending |
+| Flat timing, both modes, SS and FF | no negative slack; functional setup at least +20 ps | functional setup +52.1 ps, hold +0.4 ps at FF; shift hold +12.3 ps at SS, -0.6 ps at FF on one time bus input | make targets, runs/excerpts/targets.txt | missed (shift hold at FF), pending |
+| Gated core_clk flops | at least 90%, spare flops as the plan says | 98.4% of both levels, the spare flops, whose clocks are tied, left out | make targets | met |
 | SLVT share | at most 32% | 0% | make targets | met |
-| Partition utilization, channels | 58%, at most 12 um, spares counted | 58.0% placed, channels 11.988 um | make layout-check-kudu_port, layout-check-kudu_edf | met |
+| Partition utilization, channels | 58%, at most 12 um, spares counted | 58.0% placed, channels 11.826 um | make layout-check-kudu_port, layout-check-kudu_edf | met |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 and 84 chains shift; four-state 4 and 25 control outputs known | make scan-shift-*, four-state-* | met |
-| Hold cells | at most 10% more than release 1.4's (1,246 top, 215 partition) | 979 at the top, 210 in each partition | routed DEF count, runs/release_1.5.rst | met |
-| Cell area of both levels | grows only by the spares | partition 3,287.6 um2 (+18.0: spares +24.1); top 14,446.0 um2 (+288.5: spares +160.9, timing repair buffers +187.1, other cells -59.5) | sign-off figures, routed DEF by cell class, runs/release_1.5.rst | met in the partition, missed at the top by 127.6 um2 |
-| TT power | within 1% of release 1.4's 77.98 mW top, 3.171 mW partition | top 78.23 mW (+0.32%), partition 3.186 mW (+0.47%) | sign-off power, runs/release_1.5.rst | met |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 30/30 and 19/20, top 29/30 and 20/20, the same draws and survivors as release 1.4 | sign-off mutants, runs/mutant_survivors.rst | met |
+| Hold cells | at most 10% more than release 1.4's (1,246 top, 215 partition) | 1,170 at the top, 188 in each partition (release 1.5: 979 and 210) | routed DEF count, runs/core_reset_links.rst | met |
+| Cell area of both levels | grows only by the spares | partition 3,286.7 um2 (+17.1: spares +23.8); top 14,324.4 um2 (+166.9: spares +157.5, other cells +9.4) | sign-off placement, runs/core_reset_links.rst | met in the partition, missed at the top by 9.4 um2, pending |
+| TT power | within 1% of release 1.4's 77.98 mW top, 3.171 mW partition | top 78.43 mW (+0.57%), partition 3.235 mW (+2.0%) | sign-off power, runs/core_reset_links.rst | met at the top, missed in the partition, pending |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 30/30 and 19/20, top 29/30 and 20/20, as in release 1.5 | sign-off mutants, runs/mutant_survivors.rst | met |
 | Coverage | 90% of lines and branches | both levels pass | sign-off coverage | met |
 | Static IR drop | 0.5% partition, 1.5% top | both levels pass | sign-off ir | met |
 | Intake FIFO to calendar write, no contention | at most 10 core cycles | 10 | testbench, goal bench_max_intake_to_calendar_cycles | met, no margin |
 | Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000 | +test=workload | met |
-| Hand-off views | read back against the databases, spare list included | 31 of 31 checks pass | make views views-check | met |
-| CI on a clean clone | about 20 minutes | 487 s on a clean clone of f6ac834 beside the release run | .ci/run | met |
+| Hand-off views | read back against the databases, spare list included | see runs/core_reset_links.rst | make views views-check | see the record |
+| CI on a clean clone | about 20 minutes | 20.9 min on a clean clone of db785e5 beside the release run (8.1 min alone for release 1.5) | .ci/run | met |
 
 The SRAM has only a typical timing model, derated by 10% at SS and FF, so every slack through it is an
 estimate, and its 3 mW per instance is assumed. The supply the chip must provide, with its feed points,
 is in [doc/integration.rst](doc/integration.rst).
+
+## Core reset change (96ab412)
+
+Two tests written from the interface failed on release 1.5's RTL: with every link offering back to back,
+a core reset of 8 cycles let the links take descriptors for about 3.5 ns after the core logic had entered
+reset, and the reset dropped them without a count; and `axi_bvalid` and `axi_rvalid` stayed high for two
+`cfg_clk` edges after `cfg_rst_n` fell. The partition's `core_reset` pin now closes its link at once, and
+the core logic of both levels enters reset 6 cycles later and leaves it as before, which holds for every
+`pipe_clk` at 0.6 times `core_clk` or faster; the response valids are gated by `cfg_rst_n` itself. The
+interface, the specification, the integration notes and the review table (R1, X1 to X5) state the new
+rules, and the interface states ten more rules exactly (filing and SRAM write edges, counter reads,
+release order, releases after an expiry or an enable, AXI ready, `bucket_shift`, status). Both levels
+were laid out again with the flow of release 1.5; four of release 1.5's targets are missed on that layout
+and stand in signoff/pending (open items). The record is [runs/core_reset_links.rst](runs/core_reset_links.rst).
 
 ## Release 1.5
 
@@ -151,24 +167,35 @@ report excerpts, what was run and what was not, is [runs/release_1.0.rst](runs/r
 
 ## Open items and known weaknesses
 
-- Flat hold in shift mode at FF misses by 1.2 ps on the first scan flop of chains 52, 53 and 20 inside
-  partitions 6 and 2, reached from `scan_in` through the top's and the partition's input buffers. Each
-  level alone has positive hold; the top repairs hold at those pins against the partition's timing view,
-  which reads them 3.2 ps better at FF than flat timing. One attempt made; a hold margin at the top's
-  inputs into the partitions that covers the view's difference is the next (runs/release_1.5.rst).
-- The top's cell area grew by 127.6 um2 beyond its spares, the net of 187.1 um2 of timing repair buffers
-  and smaller logic and hold cells (one attempt).
-- Thin margins: flat functional hold at FF +1.0 ps, the top's hold at sign-off +3.4 ps.
+These stand in signoff/pending on the layout of 96ab412, with their causes in
+[runs/core_reset_links.rst](runs/core_reset_links.rst):
+
+- The partition's outline is one site column wider than release 1.4's (101.358 against 101.196 um),
+  because its floorplan derives the width from the synthesized cell area, which the reset stages raised
+  by 4.3 um2. A fixed outline in the partition's floorplan is the fix; it needs a new layout of both levels.
+- The partition's TT power is 3.235 mW, 2.0% over release 1.4's, from a deeper core_clk tree (78 buffers
+  against 64).
+- Flat hold in shift mode at FF misses by 0.6 ps on `time_now[8]` into the time pipe (release 1.5: 1.2 ps
+  on scan inputs into partitions 6 and 2). The flow, the top's sign-off and flat timing read input paths
+  a few ps apart.
+- The region `calendar_4` lies 20.6 ps after the partitions' registers, against 20 ps; the region trees are
+  balanced on placement estimates, and the medians lie from -8.1 to +20.6 ps.
+- The top's cell area is 9.4 um2 beyond release 1.4's plus its spares.
+
+Other weaknesses:
+
+- Thin margins: flat functional hold at FF +0.4 ps, the top's hold at sign-off +1.2 ps.
+- The block tolerates `cfg_clk` at most 5.4 ps early and 21.1 ps late against `core_clk` at their ports
+  (doc/integration.rst, Clocks).
+- A core reset rests on a bound: every `pipe_clk_N` at 0.6 times `core_clk` or faster, and running through
+  the reset. A core reset shorter than the 8-cycle minimum can close the links without resetting the logic.
 - The equivalence checker gave no answer on release 1.4's ECO netlist against the patched RTL
   (runs/eco1.rst); the sign-off's equiv and rtl checks pass on release 1.5's top.
 - The intake-to-calendar latency meets 10 cycles with none to spare, and only descriptors that meet nothing
   on their link or output while time steps once a cycle are measured.
-- The top's regions are balanced on placement estimates, with 6 ps allowed for routing, and not again on
-  the routed database, and one delay buffer moves a region by 15 to 30 ps, so the region medians lie from
-  -12.9 to +14.4 ps about the partitions' register arrival.
-- The top keeps 979 hold cells and each partition 210. The ingress inputs at both levels need theirs for
-  the input budget's zero minimum delay, and the SRAM inputs for the memory's 50 ps hold time. The top's
-  hold margin at FF is 3.4 ps at sign-off (runs/hold_trim.rst).
+- The top keeps 1,170 hold cells and each partition 188. The ingress inputs at both levels need theirs for
+  the input budget's zero minimum delay, and the SRAM inputs for the memory's 50 ps hold time
+  (runs/hold_trim.rst).
 - The layout tool's timer reads the top's worst setup path 3.4 ps worse than the sign-off's on the same
   parasitics (runs/release_1.3.rst).
 - Two mutants survive the sign-off's draw and no input reaches them: the read side's not-empty term of the
