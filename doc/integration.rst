@@ -15,8 +15,9 @@ f6ac834), whose sources hold the change of ECO 1 and whose levels carry spare
 cells, with the core reset change. The database to integrate is
 ``build/kudu_edf/final.odb``, and ``make views`` writes its views (and the
 partition's), with each level's spare list, into ``build/views/``. The top's
-LEF outline and pins and the partition's pins equal release 1.4's, but the
-partition's outline is one site column wider (Open at hand-off). Measured
+LEF outline and pins equal release 1.4's, but the partition's outline is one
+site column wider and its pins, placed along the edges in proportion to the
+width, moved with it (Open at hand-off). Measured
 figures below come from the run of 96ab412 (``runs/core_reset_links.rst``)
 where a section names it, and otherwise from release runs, as
 ``runs/release_1.5.rst`` and the earlier release records say.

@@ -121,7 +121,9 @@ Four targets of release 1.5 are missed on this layout and stand in
   ``calendar_5``'s, and the routed tree below it is 18 ps slower. The region
   trees are built to placement estimates.
 - The partition's outline is one site column (0.162 um) wider than release
-  1.4's, so its LEF no longer equals that outline. The floorplan derives the
+  1.4's, and 251 of its 252 pins, placed along the edges in proportion to the
+  width, moved with it, so its LEF no longer equals release 1.4's. The top's
+  LEF does. The floorplan derives the
   width from the synthesized cell area, which grew by 4.3 um2 (71 cells). The
   top's cell area is 9.4 um2 beyond release 1.4's plus its spares.
 
@@ -135,7 +137,9 @@ offset between ``cfg_clk`` and ``core_clk`` that the block tolerates: from
 5.4 ps early (FF, hold from ``cfg_clk`` to ``core_clk``) to 21.1 ps late
 (SS, hold from ``core_clk`` to ``cfg_clk``).
 
-Not run on this layout: ``make timing-compare``, ``make scan-wire``,
+``make views views-check`` read back 31 of 31 checks, and ``make lef-check``
+failed on the partition as above and passed on the top. Not run on this
+layout: ``make timing-compare``, ``make scan-wire``,
 ``make hold-buffers-*`` on the sign-off netlists (the hold cell classes above
 come from the flow's final netlists, which the sign-off reads), and the
 release 1.4 layout, which the power and area comparisons take from its

@@ -43,7 +43,7 @@ only an inverted output. The specification gives the reasons in full.
 | `release_gap` after every core reset | 101 in the RTL; locked testbench and model pass on RTL and netlists; 102 fails the bench | 101 at every output after every core reset, first releases at ceil(101 n / 16); `signoff lock` passes; a reset value of 102 fails the bench | sign-off lock, bench, gatesim, faults | met |
 | Spare cells | kinds and counts of the plan in every island, about 1% of logic cells, at most 2% | partition 214 in 21 islands (1.51%, 23.8 um2); top 1,548 in 160 islands (1.57%, 157.5 um2); every island holds every gate kind and both ties, spare flops' clocks tied low | make spares-kudu_port, spares-kudu_edf, runs/excerpts/spares.txt | met |
 | Distance to the nearest spare of each kind | at most 20 um in a partition, 30 um at the top | partition 16.2 to 17.1 um; top 25.4 to 28.8 um, flops 25.0 um (core_clk), 19.3 um (cfg_clk) | make spares-* on the routed levels | met |
-| LEF outline and pins | equal to release 1.4's | the partition is 101.358 x 58.86 um against 101.196 x 58.86 um, one site column wider; its pins and the top's outline and pins as release 1.4's (release 1.5: both equal) | make lef-check, runs/core_reset_links.rst | missed (partition outline), pending |
+| LEF outline and pins | equal to release 1.4's | the top equal (1,371 pins, 453.6 x 226.8 um); the partition 101.358 x 58.86 um against 101.196 x 58.86 um, one site column wider, and 251 of its 252 pins moved with the width (release 1.5: both equal) | make lef-check, runs/core_reset_links.rst | missed (partition outline and pins), pending |
 | Cells | 13,000 per partition, 67,000 at the top (1.5 times allowed) | 12,684 and 66,459 synthesized | sign-off size | met |
 | Die area | at most 6,000 um2 partition, 103,000 um2 top | 5,966 um2, 102,876 um2 | sign-off placement | met |
 | Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack; top setup at least +25 ps | partition +52.9 ps setup, +6.0 ps hold; top +57.6 ps setup, +1.2 ps hold | sign-off slack | met |
@@ -64,7 +64,7 @@ only an inverted output. The specification gives the reasons in full.
 | Static IR drop | 0.5% partition, 1.5% top | both levels pass | sign-off ir | met |
 | Intake FIFO to calendar write, no contention | at most 10 core cycles | 10 | testbench, goal bench_max_intake_to_calendar_cycles | met, no margin |
 | Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000 | +test=workload | met |
-| Hand-off views | read back against the databases, spare list included | see runs/core_reset_links.rst | make views views-check | see the record |
+| Hand-off views | read back against the databases, spare list included | 31 of 31 checks pass | make views views-check on the build of 96ab412 | met |
 | CI on a clean clone | about 20 minutes | 20.9 min on a clean clone of db785e5 beside the release run (8.1 min alone for release 1.5) | .ci/run | met |
 
 The SRAM has only a typical timing model, derated by 10% at SS and FF, so every slack through it is an
