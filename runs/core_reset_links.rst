@@ -137,6 +137,10 @@ offset between ``cfg_clk`` and ``core_clk`` that the block tolerates: from
 5.4 ps early (FF, hold from ``cfg_clk`` to ``core_clk``) to 21.1 ps late
 (SS, hold from ``core_clk`` to ``cfg_clk``).
 
+``signoff run --release`` on the same build gave SIGNOFF PASS for
+``kudu_port`` (28 checks, ``runs/excerpts/kudu_port_release.txt``); the run
+for ``kudu_edf`` had passed 17 checks, none failing, when it was stopped at
+the end of the session, so the top's release bars were not judged.
 ``make views views-check`` read back 31 of 31 checks, and ``make lef-check``
 failed on the partition as above and passed on the top. Not run on this
 layout: ``make timing-compare``, ``make scan-wire``,

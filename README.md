@@ -39,7 +39,7 @@ only an inverted output. The specification gives the reasons in full.
 |---|---|---|---|---|
 | Sign-off, kudu_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks | make signoff on a clean checkout of 96ab412, runs/excerpts/kudu_port_signoff.txt | met |
 | Sign-off, kudu_edf | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the 102 fault caught | make signoff on a clean checkout of 96ab412, runs/excerpts/kudu_edf_signoff.txt | met |
-| Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | see runs/core_reset_links.rst for the runs on 96ab412; release 1.5: SIGNOFF PASS, kudu_port 28 checks, kudu_edf 31 | signoff run --release | see the record |
+| Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | kudu_port SIGNOFF PASS, 28 checks; kudu_edf not finished in the session (17 checks passed when it was stopped); release 1.5: 28 and 31 | signoff run --release on the build of 96ab412, runs/excerpts/kudu_port_release.txt | partition met, top not run to the end |
 | `release_gap` after every core reset | 101 in the RTL; locked testbench and model pass on RTL and netlists; 102 fails the bench | 101 at every output after every core reset, first releases at ceil(101 n / 16); `signoff lock` passes; a reset value of 102 fails the bench | sign-off lock, bench, gatesim, faults | met |
 | Spare cells | kinds and counts of the plan in every island, about 1% of logic cells, at most 2% | partition 214 in 21 islands (1.51%, 23.8 um2); top 1,548 in 160 islands (1.57%, 157.5 um2); every island holds every gate kind and both ties, spare flops' clocks tied low | make spares-kudu_port, spares-kudu_edf, runs/excerpts/spares.txt | met |
 | Distance to the nearest spare of each kind | at most 20 um in a partition, 30 um at the top | partition 16.2 to 17.1 um; top 25.4 to 28.8 um, flops 25.0 um (core_clk), 19.3 um (cfg_clk) | make spares-* on the routed levels | met |
