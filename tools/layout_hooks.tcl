@@ -1,8 +1,11 @@
 # clock trees
-proc build_clock_tree {buffers root max_skew {nets {}}} {
+proc build_clock_tree {buffers root max_skew {nets {}} {max_slew {}}} {
     set options {}
     if {[llength $nets]} {
         lappend options -clk_nets $nets
+    }
+    if {$max_slew ne ""} {
+        lappend options -max_slew $max_slew
     }
     clock_tree_synthesis {*}$options -buf_list $buffers -root_buf $root -max_skew $max_skew
 }
