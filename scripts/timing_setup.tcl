@@ -149,6 +149,10 @@ proc read_flat {corner mode} {
     if {[file exists constraints/$top.$mode.flat.sdc]} {
         read_constraints constraints/$top.$mode.flat.sdc
     }
+    # a further file, for the checks' own failing cases
+    if {[info exists ::env(EXTRA_SDC)]} {
+        read_constraints [input_file EXTRA_SDC]
+    }
     set_propagated_clock [all_clocks]
     read_parasitics $top_spef $partition_spef
 }
