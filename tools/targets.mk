@@ -134,6 +134,8 @@ targets-fails:
 		$(call targets_session,flat_timing,SS,shift,tests/cases/levels_tight.toml),^FAIL flat setup)
 	$(call expect_failure,flat timing with a partition without parasitics,$(call targets_session,flat_timing,SS,func,\
 		$(TARGETS_FILE),PORT_SPEF=tests/cases/partition_clock_only.spef),loaded drivers without parasitics)
+	$(call expect_failure,flat timing with no path from cfg_clk to core_clk,$(call targets_session,flat_timing,FF,func,\
+		$(TARGETS_FILE),EXTRA_SDC=tests/cases/flat_cfg_to_core_cut.sdc),no setup path from cfg_clk to core_clk)
 
 # the flow's routed timing beside the sign-off's
 # The sign-off's worst 50 endpoints of setup at SS and of hold at FF, in both modes for hold, each with the
