@@ -178,7 +178,7 @@ spares-fails: build/kudu_port/place.odb
 LEF_COMPARE = $(PYTHON) scripts/lef_compare.py
 .PHONY: lef-check lef-check-fails
 lef-check: $(PORT_VIEWS) build/kudu_edf/kudu_edf.lef
-	$(LEF_COMPARE) --macro kudu_port tests/cases/kudu_port_release_1.4_pins.lef build/kudu_port/kudu_port.lef
+	$(LEF_COMPARE) --macro kudu_port flow/kudu_port/pins.lef build/kudu_port/kudu_port.lef
 	$(LEF_COMPARE) --macro kudu_edf flow/kudu_edf/pins.lef build/kudu_edf/kudu_edf.lef
 
 lef-check-fails: build/kudu_edf/kudu_edf.lef

@@ -42,9 +42,9 @@ proc iterm_name {iterm} {
 }
 
 # survey
-# For each cell and scene: the worst hold slack through its output, and the delay that its removal
-# takes off that path, from the driver ahead of its input wire to its output. Setup is read at the
-# driver of its input, whose load grows by the output wire once the cell is gone.
+# For each cell and scene: the worst hold slack through its output, whether that path starts at an input
+# port, and the delay that its removal takes off that path, from the driver ahead of its input wire to its
+# output. Setup is read at the driver of its input, whose load grows by the output wire once the cell is gone.
 proc survey_hold_cells {cells scenes} {
     set survey {}
     foreach name $cells {
@@ -67,7 +67,7 @@ proc survey_hold_cells {cells scenes} {
         foreach scene $scenes {
             set ends [find_timing_paths -path_delay min -through [get_pins $output] -scenes $scene]
             if {![llength $ends]} {
-                dict set timing $scene [list inf 0.0]
+                dict set timing $scene [list inf 0.0 0]
                 continue
             }
             set points [get_property [lindex $ends 0] points]
@@ -78,7 +78,8 @@ proc survey_hold_cells {cells scenes} {
                 fail "path through $output in $scene does not pass $input_pin"
             }
             set delay [expr {[get_property [lindex $points $out] arrival] - [get_property [lindex $points $at-1] arrival]}]
-            dict set timing $scene [list [get_property [lindex $ends 0] slack] $delay]
+            set port [expr {[string first / [get_full_name [get_property [lindex $ends 0] startpoint]]] < 0}]
+            dict set timing $scene [list [get_property [lindex $ends 0] slack] $delay $port]
         }
         set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
         dict set survey $name [dict create master $master parent $parent setup $setup timing $timing box [cell_box $name]]
@@ -177,14 +178,14 @@ proc cell_box {name} {
 # choice
 # A cell goes when every path through it and through each hold cell behind it keeps the margin and the
 # guard with the delay of every cell taken out so far on its way. Cells of least delay go first.
-proc choose_hold_cells {survey scenes margin guard setup_guard avoid} {
+proc choose_hold_cells {survey scenes margin port_margin guard setup_guard avoid} {
     set budgets {}
     set delays {}
     dict for {name record} $survey {
         set worst 0.0
         foreach scene $scenes {
-            lassign [dict get $record timing $scene] slack delay
-            dict set budgets $name $scene [expr {$slack - $margin - $guard}]
+            lassign [dict get $record timing $scene] slack delay port
+            dict set budgets $name $scene [expr {$slack - $margin - $guard - ($port ? $port_margin : 0)}]
             set worst [expr {max($worst, $delay)}]
         }
         lappend delays [list $name $worst]
@@ -486,7 +487,10 @@ proc write_hold_cells {file survey chosen kept restored scenes} {
 # the stage
 # The guard covers what the survey's delays leave out: the slews and loads that change with the
 # removal. The setup guard keeps cells whose driver would come near the margin with their wire added.
-proc trim_hold_cells {scenes margin} {
+# Paths from input ports keep the port margin on top, because each timer takes their input delay from
+# its own reference register near the mean clock arrival, and the sign-off and flat timing read these
+# paths up to 9 ps below the flow.
+proc trim_hold_cells {scenes margin {port_margin 0}} {
     set guard 2
     set setup_guard 10
     set block [ord::get_db_block]
@@ -500,7 +504,7 @@ proc trim_hold_cells {scenes margin} {
     set cells [hold_cells]
     set survey [survey_hold_cells $cells $scenes]
     set avoid [setup_boxes $scenes [expr {$margin + 1}]]
-    lassign [choose_hold_cells $survey $scenes $margin $guard $setup_guard $avoid] chosen kept
+    lassign [choose_hold_cells $survey $scenes $margin $port_margin $guard $setup_guard $avoid] chosen kept
     puts "trim: [llength $cells] hold cells, [llength $chosen] to remove"
 
     # removal and routing

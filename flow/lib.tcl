@@ -103,23 +103,74 @@ proc unread_input {name} {
 }
 
 # block size
-# The core is sized for the given cell area at the utilization, with the height over the width as given,
-# and snapped to whole rows and sites.
-proc core_box {site_name area utilization aspect margin} {
+# The core fills the die inside the margin, in whole rows and sites.
+proc core_box {site_name die margin} {
     foreach lib [[ord::get_db] getLibs] {
         set site [$lib findSite $site_name]
         if {$site ne "NULL"} break
     }
     set row_height [ord::dbu_to_microns [$site getHeight]]
     set site_width [ord::dbu_to_microns [$site getWidth]]
-    set core_area [expr {$area / $utilization}]
-    set rows [expr {int(ceil(sqrt($core_area * $aspect) / $row_height))}]
-    set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-    set x0 [expr {$margin - fmod($margin, $site_width)}]
-    set y0 [expr {$margin - fmod($margin, $row_height)}]
-    set x1 [expr {$x0 + $sites * $site_width}]
-    set y1 [expr {$y0 + $rows * $row_height}]
-    return [list $x0 $y0 $x1 $y1]
+    set x0 [expr {$site_width * ceil($margin / $site_width - 1e-6)}]
+    set y0 [expr {$row_height * ceil($margin / $row_height - 1e-6)}]
+    set sites [expr {int(floor(([lindex $die 2] - $margin - $x0) / $site_width + 1e-6))}]
+    set rows [expr {int(floor(([lindex $die 3] - $margin - $y0) / $row_height + 1e-6))}]
+    if {$sites < 1 || $rows < 1} {
+        fail "core_box: no row fits in the die $die with a margin of $margin um"
+    }
+    list $x0 $y0 [expr {$x0 + $sites * $site_width}] [expr {$y0 + $rows * $row_height}]
+}
+
+# pins from a LEF of an earlier release, each with its layer and shape
+proc place_planned_pins {file} {
+    set pin ""
+    set placed 0
+    foreach line [split [read [set channel [open $file]]] "\n"] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            SIZE {
+                set die [[ord::get_db_block] getDieArea]
+                set width [ord::dbu_to_microns [$die dx]]
+                set height [ord::dbu_to_microns [$die dy]]
+                if {abs($width - [lindex $words 1]) > 0.0005 || abs($height - [lindex $words 3]) > 0.0005} {
+                    fail "pins: $file is for a die of [lindex $words 1] x [lindex $words 3] um, this one is $width x $height um"
+                }
+            }
+            PIN { set pin [lindex $words 1]; set layer ""; set rects 0; set supply 0 }
+            USE { set supply [expr {[lindex $words 1] in {POWER GROUND}}] }
+            LAYER { set layer [lindex $words 1] }
+            RECT {
+                # supply pins come from the grid
+                if {$supply} continue
+                lassign [lrange $words 1 4] x0 y0 x1 y1
+                if {$pin eq "" || $layer eq "" || [incr rects] > 1} {
+                    fail "pins: unexpected shape in $file: $line"
+                }
+                set bterm [[ord::get_db_block] findBTerm $pin]
+                if {$bterm eq "NULL"} {
+                    fail "pins: no port $pin"
+                }
+                foreach bpin [$bterm getBPins] {
+                    odb::dbBPin_destroy $bpin
+                }
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {
+                    ord::microns_to_dbu $value
+                }]
+                $bpin setPlacementStatus FIRM
+                incr placed
+            }
+        }
+    }
+    close $channel
+    set ports 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} { incr ports }
+    }
+    if {$placed != $ports} {
+        fail "pins: $placed placed from $file, $ports ports"
+    }
+    puts "pins: $placed placed from $file"
 }
 
 proc cell_area {} {
@@ -204,7 +255,9 @@ proc remove_dead_driver {net} {
 # ports on the west edge. Each strip is walked from its scan input down the gate tree: the flops behind
 # one gate stay together, and at every level the nearest gate or flop not yet taken comes next. A chain
 # never ends on the first stage of a synchronizer, since capture there is not defined.
-proc stitch_scan_chains {scan_pattern chains {strips vertical} {shorten 0}} {
+# With from_out, each chain is walked from its scan_out port and linked in the reverse order, so that it ends
+# on the flop nearest that port and its far end hangs on scan_in.
+proc stitch_scan_chains {scan_pattern chains {strips vertical} {shorten 0} {from_out 0}} {
     set block [ord::get_db_block]
     set flops {}
     set gates {}
@@ -240,12 +293,15 @@ proc stitch_scan_chains {scan_pattern chains {strips vertical} {shorten 0}} {
         for {set strip 0} {$strip < $count} {incr strip} {
             set index [lindex $indexes $strip]
             set part [lrange $members [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-            set input [$block findBTerm "scan_in\[$index\]"]
-            if {$input eq "NULL"} {
+            set port [$block findBTerm "[expr {$from_out ? "scan_out" : "scan_in"}]\[$index\]"]
+            if {$port eq "NULL"} {
                 fail "no scan port for chain $index"
             }
-            set box [[lindex [$input getBPins] 0] getBBox]
+            set box [[lindex [$port getBPins] 0] getBBox]
             set ordered [tree_walk $part $gates [list [$box xCenter] [$box yCenter]] $shorten]
+            if {$from_out} {
+                set ordered [lreverse $ordered]
+            }
             set last [expr {[llength $ordered] - 1}]
             while {$last >= 0 && [first_sync_stage [lindex $ordered $last] $domains]} {
                 incr last -1

@@ -163,54 +163,6 @@ foreach row [$block getRows] {
 source flow/kudu_edf/trunk_plan.tcl
 reserve_trunk
 
-# pins
-# Every pin stands where release 1.4 put it, which the chip's floorplan was made for: ingress, pipe
-# clocks and chains on each partition's outer edge, egress east across the band, and configuration,
-# time, clocks and control from the west. Each takes its layer and shape from flow/kudu_edf/pins.lef,
-# written from that release's LEF, since placing them again would follow the new netlist.
-proc place_planned_pins {file} {
-    set pin ""
-    set placed 0
-    foreach line [split [read [set channel [open $file]]] "\n"] {
-        set words [regexp -all -inline {\S+} $line]
-        switch -- [lindex $words 0] {
-            PIN { set pin [lindex $words 1]; set layer ""; set rects 0; set supply 0 }
-            USE { set supply [expr {[lindex $words 1] in {POWER GROUND}}] }
-            LAYER { set layer [lindex $words 1] }
-            RECT {
-                # supply pins come from the grid
-                if {$supply} continue
-                lassign [lrange $words 1 4] x0 y0 x1 y1
-                if {$pin eq "" || $layer eq "" || [incr rects] > 1} {
-                    fail "pins: unexpected shape in $file: $line"
-                }
-                set bterm [[ord::get_db_block] findBTerm $pin]
-                if {$bterm eq "NULL"} {
-                    fail "pins: no port $pin"
-                }
-                foreach bpin [$bterm getBPins] {
-                    odb::dbBPin_destroy $bpin
-                }
-                set bpin [odb::dbBPin_create $bterm]
-                odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {
-                    ord::microns_to_dbu $value
-                }]
-                $bpin setPlacementStatus FIRM
-                incr placed
-            }
-        }
-    }
-    close $channel
-    set ports 0
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[$bterm getSigType] ni {POWER GROUND}} { incr ports }
-    }
-    if {$placed != $ports} {
-        fail "pins: $placed placed from $file, $ports ports"
-    }
-    puts "pins: $placed placed from $file"
-}
-
 # pipe clocks
 # Each pipe_clk port stands on the die edge straight out from its partition's pipe_clk pin, and its scan
 # mux is fixed between the two in the outer margin, so the pipe clock makes no detour on its way in.
@@ -220,6 +172,12 @@ for {set port 0} {$port < 8} {incr port} {
     set mux_y [expr {$port < 4 ? $die_height - $outer_margin / 2 : $outer_margin / 2}]
     place_at_site [$block findInst u_pipe_mux_$port.u_mux] $x $mux_y
 }
+
+# pins
+# Every pin stands where release 1.4 put it, which the chip's floorplan was made for: ingress, pipe
+# clocks and chains on each partition's outer edge, egress east across the band, and configuration,
+# time, clocks and control from the west. Each takes its layer and shape from flow/kudu_edf/pins.lef,
+# written from that release's LEF, since placing them again would follow the new netlist.
 place_planned_pins flow/kudu_edf/pins.lef
 
 # taps

@@ -9,7 +9,11 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 global_placement -timing_driven -routability_driven -density 0.5
 # The top's chains are shortened within each gate's flops. The partition keeps the nearest-first order,
 # whose 7.4 mm of chain has no target, since a new order there moved its clock tree and raised its power.
-stitch_scan_chains SDFH* $scan_chains horizontal 1
+# Each top chain crosses the die from its ports at the west edge. It is walked from scan_out, so that
+# its long way back lies on the scan_in side, where the functional input budget of 427 ps leaves about
+# 250 ps more than the 533 ps output budget does on the scan_out side. Walked from scan_in, a chain
+# that ended on an egress flop at the east edge left 9 ps of functional setup on scan_out[68].
+stitch_scan_chains SDFH* $scan_chains horizontal 1 1
 
 # The chain ports keep the places of release 1.4, which the floorplan gives them.
 

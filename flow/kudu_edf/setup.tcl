@@ -55,6 +55,10 @@ set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFASRHQNx1_* ICG*DC_
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 5
 
+# Paths from input ports keep 10 ps more in the hold trim, as the sign-off and flat timing measure their
+# input delays from other reference registers than the flow does.
+set port_hold_margin 10
+
 # setup margin
 # Repair after the clock tree aims at 25 ps of setup slack, the top's sign-off target, since the
 # layout tool's own extraction reads core_clk paths 8 to 10 ps slower than the sign-off's and a repair

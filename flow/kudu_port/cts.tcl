@@ -13,7 +13,11 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 # 40 ps and leaves the rest for routing and the top.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-build_clock_tree $clock_buffers BUFx12f_ASAP7_75t_L 40
+
+# The builder aims its leaves at 37.5 ps, yet the worst register slew of its trees was 46 ps all the same.
+# Aimed at 45 ps, leaves take more sinks and the tree loses a level, about 30 buffers in all.
+set leaf_slew 45
+build_clock_tree $clock_buffers BUFx12f_ASAP7_75t_L 40 {} $leaf_slew
 
 # Port budgets count from the mean clock arrival at the registers, which exists only now, so the
 # constraints are read again with the tree built.

@@ -1,4 +1,4 @@
-# outline and pins of kudu_port from the release 1.4 build (commit 2bd354e), written by scripts/lef_compare.py --write
+# outline and pins of kudu_port from the release 1.4 build (commit 2bd354e), written by scripts/lef_compare.py --write; the floorplan places the pins from it
 MACRO kudu_port
   FOREIGN kudu_port 0 0 ;
   CLASS BLOCK ;

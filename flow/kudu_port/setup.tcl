@@ -29,11 +29,11 @@ foreach each $corners {
 
 set site asap7sc7p5t
 set tap TAPCELL_ASAP7_75t_R
-set utilization 0.58
 
-# taps, port buffers and repair add about 5% to the synthesized cell area by the end of placement
-set placement_growth 1.05
-set aspect 0.57
+# outline
+# The chip floorplan holds the outline of release 1.4, which was sized for 58% utilization after
+# placement, so it is stated here and no longer follows the synthesized cell area.
+set outline {101.196 58.860}
 set margin 1.08
 
 # reset synchronizers stay plain flops
@@ -48,3 +48,7 @@ set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFASRHQNx1_* ICG*DC_
 # flat timing reads hold inside a partition worse than the partition alone.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 5
+
+# The partition's input ports take no more hold margin than its other paths, because a few ps on the
+# input paths of every mode kept about a hundred hold cells.
+set port_hold_margin 0

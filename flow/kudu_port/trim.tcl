@@ -31,6 +31,6 @@ set trim_lefs [concat [lmap name {asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_22012
 }]]
 read_signoff_parasitics trim_input $trim_lefs
 
-trim_hold_cells $scenes $hold_margin
+trim_hold_cells $scenes $hold_margin $port_hold_margin
 check_supplies {VDD VSS}
 save_stage $build trim
