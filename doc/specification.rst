@@ -531,6 +531,14 @@ and 3,300 / 0.58 = 5,700 um2 at 58% utilization. A partition of about
 100 x 57 um (211 rows of 0.27 um) holds it. About 180 inner and 70 outer pins
 use a small part of a 100 um edge at the M5 pitch of 0.048 um.
 
+The outline was frozen in release 1.4 at 101.196 x 58.86 um, 1,834 sites by
+210 rows inside a 1.08 um margin, and the chip floorplan holds it. The
+partition's setup states it, and its floorplan takes every pin from a list
+written from that release's LEF, as the top's does. A netlist change then moves
+neither the outline nor a pin, and only the utilization follows the cell area
+(55.3% of the rows at the floorplan for the 3,106 um2 netlist with the core
+reset change).
+
 Band height
 ~~~~~~~~~~~
 
@@ -606,6 +614,15 @@ better through the view at FF (release 1.1), so flat timing in ``make targets``
 is the check that holds the ports. Repair uses the kit's hold cells (``HB1xp67`` to
 ``HB4xp67``), which the flow otherwise bars with the other weak cells.
 
+After routing, the hold trim takes out the hold cells that a path does not
+need for its margin. At the top, a path from an input port keeps 10 ps more.
+Its input delay counts from a reference register near the mean clock arrival,
+and the flow, the top's sign-off and flat timing each pick their own. On the
+layout of the core reset change, ``time_now[8]`` to ``u_time_pipe.west_time[8]``
+in shift mode at FF read 8.3 ps in the flow, 1.2 ps in the sign-off and
+-0.6 ps in flat timing. The partition keeps no extra margin, since on its
+inputs it cost about 80 hold cells.
+
 
 Power grid
 ----------
@@ -655,7 +672,11 @@ at each level the nearest gate group or flop not yet taken comes next. A
 gate's own flops at the top are then reordered by reversing stretches of that
 order (2-opt) from the point where the chain enters them, which shortens the
 top's scan wire from 63.0 to 58.8 mm on the same placement. The partition
-keeps the nearest-first order. Only
+keeps the nearest-first order. The top's chains run across the die from their
+ports at the west edge, so they are walked from the scan output and linked in
+the reverse order. A chain then ends near its ``scan_out`` port and its long way
+back hangs on ``scan_in``, whose functional input budget (427 ps) leaves about
+250 ps more for the wire than the output budget of ``scan_out`` (533 ps). Only
 the joins between groups, about 1,000 at each level, cross from one gate's
 tree to another's.
 
