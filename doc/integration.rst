@@ -189,22 +189,22 @@ block's insertion below, measured from the port with the 5% derates.
 ======================================  ===============  ===============
 Arrival from the port (ps)              SS               FF
 ======================================  ===============  ===============
-partition ``core_clk`` pins, mid        268.2 to 275.6   174.3 to 181.3
-partition registers, late               460.3 to 468.5   288.4 to 296.1
-top registers, late                     438.5 to 486.5   272.7 to 309.8
-``pipe_clk_N`` registers, late          at most 187.2    at most 107.5
+partition ``core_clk`` pins, mid        264.6 to 273.4   171.1 to 179.6
+partition registers, late               458.2 to 468.1   287.1 to 296.4
+top registers, late                     436.3 to 479.4   267.9 to 302.4
+``pipe_clk_N`` registers, late          at most 179.1    at most 102.6
 ======================================  ===============  ===============
 
 A pin's mid arrival is the mean of its early and late arrival. The insertion
-is within the 595 ps limit with 486.5 ps at SS, and the skew across both
-levels is 47.9 ps against 100 ps. The port delays are set against the clock
+is within the 595 ps limit with 479.4 ps at SS, and the skew across both
+levels is 43.2 ps against 100 ps. The port delays are set against the clock
 at the block's registers, taken at their mean arrival, and the Liberty views
 carry each clock port's insertion as minimum and maximum clock tree paths.
 ``cfg_clk`` is balanced to the top's ``core_clk`` registers by the clock
 stage; the target scripts do not measure it separately.
 
 In shift mode the block delivers ``scan_clk`` at each partition's
-``pipe_clk`` pin 3.5 to 10.0 ps after its ``core_clk`` pin, within the 0 to
+``pipe_clk`` pin 3.3 to 10.3 ps after its ``core_clk`` pin, within the 0 to
 40 ps window for which the partition's shift hold is closed.
 
 ``cfg_clk`` must be ``core_clk`` divided by two, with every rising edge on a
@@ -217,14 +217,14 @@ two clocks leave this much slack in flat timing with both levels' parasitics:
 =====================================  ========  ========
 Offset of ``cfg_clk`` at its port      SS        FF
 =====================================  ========  ========
-later than ``core_clk``, at most       21.1 ps   37.3 ps
-earlier than ``core_clk``, at most     105.6 ps  5.4 ps
+later than ``core_clk``, at most       8.8 ps    31.3 ps
+earlier than ``core_clk``, at most     100.4 ps  6.7 ps
 =====================================  ========  ========
 
 A later ``cfg_clk`` spends the hold slack of the paths from ``core_clk`` to
 ``cfg_clk`` and the setup slack of those back, an earlier one the other two.
-The chip must therefore deliver ``cfg_clk`` at its port between 5.4 ps before
-and 21.1 ps after ``core_clk`` at its port, at both corners. The block needs no phase signal, because the configuration
+The chip must therefore deliver ``cfg_clk`` at its port between 6.7 ps before
+and 8.8 ps after ``core_clk`` at its port, at both corners. The block needs no phase signal, because the configuration
 bridge learns the ``cfg_clk`` phase from a toggle flop of its own.
 
 Each ``pipe_clk_N`` is asynchronous to every other clock. It reaches only the
@@ -337,24 +337,22 @@ specification.
 ===================  ==========================  =====================================  ===================
 Check                Corner                      Conditions                             Result
 ===================  ==========================  =====================================  ===================
-setup, both modes    SS, 0.63 V, 100 C           5% derate on cells and nets, setup     +57.6 ps top,
-                                                 uncertainty 32 ps ``core_clk``, 64 ps  +52.9 ps partition
+setup, both modes    SS, 0.63 V, 100 C           5% derate on cells and nets, setup     +54.7 ps top,
+                                                 uncertainty 32 ps ``core_clk``, 64 ps  +81.3 ps partition
                                                  ``cfg_clk``, 38.4 ps ``pipe_clk_N``,
                                                  300 ps ``scan_clk``
-hold, both modes     FF, 0.77 V, 0 C             the same derates, 8 ps uncertainty     +1.2 ps top,
-                                                                                        +6.0 ps partition
-power                TT, 0.7 V, 25 C             workload activity                      78.43 mW block
-flat, functional     SS and FF                   both levels' netlists and parasitics   setup +52.1 ps at SS,
-                                                                                        hold +0.4 ps at FF
-flat, shift          SS and FF                   as above                               hold +12.3 ps at SS,
-                                                                                        -0.6 ps at FF
+hold, both modes     FF, 0.77 V, 0 C             the same derates, 8 ps uncertainty     +5.7 ps top,
+                                                                                        +5.8 ps partition
+power                TT, 0.7 V, 25 C             workload activity                      78.03 mW block
+flat, functional     SS and FF                   both levels' netlists and parasitics   setup +53.2 ps at SS,
+                                                                                        hold +5.7 ps at FF
+flat, shift          SS and FF                   as above                               hold +2.2 ps at SS,
+                                                                                        +5.2 ps at FF
 ===================  ==========================  =====================================  ===================
 
 Slack at every corner comes from the top sign-off and the partition sign-off,
-and flat timing from the targets, all on the layout of commit 96ab412. Flat
-shift-mode hold at FF misses by 0.6 ps on ``time_now[8]``, so that layout is
-not signed off. The clock arrivals and the ``cfg_clk`` offsets above come
-from the same run. The SRAM has only a typical model (0.7 V,
+and flat timing from the targets, all on the layout of commit 8641f3f. The
+clock arrivals and the ``cfg_clk`` offsets above come from the same run. The SRAM has only a typical model (0.7 V,
 25 C), which stands in at SS and FF derated by 10% either way. Every slack on
 a path through a calendar SRAM is therefore an estimate, and so is the SRAMs'
 share of the power.
@@ -438,20 +436,19 @@ specification derives against the top's setup margin.
 Open at hand-off
 ----------------
 
-The layout of commit 96ab412 passes the sign-off command at both levels but
-is not signed off: five items stand open in ``signoff/pending``
-(``runs/core_reset_links.rst``). The partition's outline is 101.358 x
-58.860 um, one site column wider than release 1.4's 101.196 um, so a chip
-floorplan made for release 1.4 must take the new LEF or wait for a layout on
-the fixed outline. The partition's TT power is 3.235 mW, 2.0% over release
-1.4's. In flat timing of the top with its partitions, hold in shift mode at FF
-misses by 0.6 ps on ``time_now[8]`` into the time pipe. The calendar SRAM has
-only a typical model, so figures through it are estimates. The top keeps
-1,170 hold buffers and each partition 188. Their causes, class by class, are
-in ``runs/release_1.3.rst`` and ``runs/hold_recovery.rst``.
+The layout of commit 8641f3f is signed off at both levels, and nothing stands
+in ``signoff/pending`` (``runs/core_reset_links.rst``). The partition's
+outline and pins equal release 1.4's, so a chip floorplan made for release
+1.4 takes the new views without change. The calendar SRAM has only a typical
+model, so figures through it are estimates. The top keeps 1,138 hold buffers
+and each partition 197. Their causes, class by class, are in
+``runs/release_1.3.rst`` and ``runs/hold_recovery.rst``. The narrowest
+margins are flat shift-mode hold at SS, +2.2 ps on ``scan_in[83]`` into the
+first flop of the ``cfg_clk`` chain, and the ``cfg_clk`` offset above, 6.7 ps
+early to 8.8 ps late.
 
 The top's 16 ``core_clk`` regions are balanced to the partitions' mean
 register arrival on placement estimates, with 6 ps allowed for routing.
-Routed, their median registers lie from 8.1 ps before it (calendar 0) to
-20.6 ps after it (calendar 4) at SS, beyond the 20 ps of the target, and the
-``core_clk`` skew across both levels is 47.9 ps.
+Routed, their median registers lie from 9.7 ps before it (``free_0``) to
+7.4 ps after it (``calendar_4``) at SS, and the ``core_clk`` skew across both
+levels is 43.2 ps.

@@ -82,8 +82,8 @@ layout byte for byte. On a clean checkout of 96ab412 with ``build/`` empty,
 and exited 2: ``kudu_port`` SIGNOFF PASS (27 checks), ``kudu_edf`` SIGNOFF
 PASS (30, the 102 fault caught), and every own check passed but flat hold in
 shift mode at FF and the top's region medians
-(``runs/excerpts/kudu_port_signoff.txt``, ``kudu_edf_signoff.txt``,
-``targets.txt``, ``spares.txt``). ``runs/signoff.csv`` was renewed.
+(``runs/excerpts/kudu_port_signoff_96ab412.txt``, ``kudu_edf_signoff_96ab412.txt``,
+``targets_96ab412.txt``, ``spares_96ab412.txt``). ``runs/signoff.csv`` was renewed.
 
 =======================================  ==========================  ==========================
 Figure                                   Release 1.5 (f6ac834)       This run (96ab412)
@@ -138,7 +138,7 @@ offset between ``cfg_clk`` and ``core_clk`` that the block tolerates: from
 (SS, hold from ``core_clk`` to ``cfg_clk``).
 
 ``signoff run --release`` on the same build gave SIGNOFF PASS for
-``kudu_port`` (28 checks, ``runs/excerpts/kudu_port_release.txt``); the run
+``kudu_port`` (28 checks, ``runs/excerpts/kudu_port_release_96ab412.txt``); the run
 for ``kudu_edf`` had passed 17 checks, none failing, when it was stopped at
 the end of the session, so the top's release bars were not judged.
 ``make views views-check`` read back 31 of 31 checks, and ``make lef-check``
@@ -148,3 +148,75 @@ layout: ``make timing-compare``, ``make scan-wire``,
 come from the flow's final netlists, which the sign-off reads), and the
 release 1.4 layout, which the power and area comparisons take from its
 record.
+
+Second layout
+-------------
+
+The five open items were taken up together, and both levels were laid out
+again from the same RTL. Each fix was judged on a working build before the
+next was added.
+
+- Outline and pins. The partition's setup now states release 1.4's outline,
+  101.196 x 58.86 um. On that outline the pin placer still put 181 of the
+  252 pins elsewhere, since it follows the netlist, so the partition's
+  floorplan now places every pin from ``flow/kudu_port/pins.lef``, written
+  from release 1.4's LEF, as the top's floorplan does. ``make lef-check``
+  then passes at both levels.
+- Partition clock power. On the fixed outline alone the builder again made
+  80 ``core_clk`` and 31 ``pipe_clk`` buffers in five levels. Its leaves aimed
+  at a slew of 37.5 ps, while the worst register slew of both trees was 46 ps
+  all the same. Aimed at 45 ps, the trees came out with 66 and 13 buffers, the
+  pipe tree one level shallower, and the partition's TT power fell from
+  3.235 to 3.150 mW on that layout.
+- Input hold. On the layout of 96ab412, ``time_now[8]`` to
+  ``u_time_pipe.west_time[8]`` read +8.3 ps in the flow, +1.2 ps in the top's
+  sign-off and -0.6 ps in flat timing at FF in shift mode. Each timer counts
+  an input's delay from its own reference register near the mean clock
+  arrival, and the trim had taken out a 20 ps hold cell that left the flow
+  10 ps. The trim now keeps 10 ps more on paths from input ports. On one
+  routed top, flat shift hold at FF read -0.6 ps with 5 ps more and +3.7 ps
+  with 10 ps more, for 1,404 and 1,427 hold cells. In the partition the same
+  margin kept 293 hold cells against 214, so the partition keeps none.
+- Chain ends. With the pins fixed, the top's flow read +9.4 ps of functional
+  setup on ``scan_out[68]``: its chain ended on an egress flop at the east
+  edge, 14 buffers from the port at the west edge (the sign-off read +41.1 ps
+  on that layout). The top's chains are now walked from ``scan_out`` and linked
+  in reverse, so each ends near its port and the long way lies on ``scan_in``,
+  whose 427 ps input budget leaves about 250 ps more for the wire.
+
+The region ``calendar_4`` needed no change of its own: on the new top the
+medians lie within 9.7 ps of the partitions' registers.
+
+=======================================  ==========================  ==========================
+Figure                                   First layout (96ab412)      Second layout (8641f3f)
+=======================================  ==========================  ==========================
+top setup, hold (sign-off)               +57.6, +1.2 ps              +54.7, +5.7 ps
+partition setup, hold (sign-off)         +52.9, +6.0 ps              +81.3, +5.8 ps
+flat functional setup SS, hold FF        +52.1, +0.4 ps              +53.2, +5.7 ps
+flat shift hold SS, FF                   +12.3, -0.6 ps              +2.2, +5.2 ps
+core_clk insertion, skew (SS)            486.5, 47.9 ps              479.4, 43.2 ps
+pipe_clk insertion, skew (SS)            187.2, 7.8 ps               179.1, 4.9 ps
+partition pins from plan, apart          25.6, 7.4 ps                23.4, 8.8 ps
+farthest region median                   20.6 ps (calendar_4)        9.7 ps (free_0)
+partition clock buffers                  111                         94
+hold cells, top and partition            1,170, 188                  1,138, 197
+cell area, top and partition             14,324.4, 3,286.7 um2       14,317.0, 3,296.7 um2
+TT power, top and partition              78.43, 3.235 mW             78.03, 3.184 mW
+partition outline, pins moved            101.358 x 58.860 um, 251    101.196 x 58.860 um, 0
+=======================================  ==========================  ==========================
+
+On a clean checkout of 8641f3f with ``build/`` empty, ``make signoff
+SIGNOFF_FLAGS=--record`` ran 165.6 minutes beside other work and exited 0:
+``kudu_port`` SIGNOFF PASS (27 checks), ``kudu_edf`` SIGNOFF PASS (30, the 102
+fault caught), and every own check passed (``runs/excerpts/kudu_port_signoff.txt``,
+``kudu_edf_signoff.txt``, ``targets.txt``, ``spares.txt``). The working build
+of the same commit gave the same figures, and ``runs/signoff.csv`` was
+renewed. ``signoff/pending`` is now empty. ``.ci/run`` on a clean clone of
+8641f3f with an empty ``HOME`` passed in 24.9 minutes beside the release run.
+Not run on this layout: ``make timing-compare`` and ``make hold-buffers-*``
+(the hold cell counts above come from the routed netlists). Against release 1.4
+plus the spares, the top's cell area is 2.0 um2 larger and the partition's
+3.3 um2. The reset stages and gates of the change take 3.6 um2 at the top
+and 3.8 um2 in the partition at synthesis, before the scan flops are swapped
+in, so each level grows only by its spares and the cells of the change.
+

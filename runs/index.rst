@@ -350,3 +350,12 @@ and the specified uncertainty. Figures before the clock tree use ideal clocks.
      - 0
      - 0
      - 14,324.4 and 3,286.7 um2 cells; 1,548 and 214 spares
+   * - `core_reset_links <core_reset_links.rst>`_ (second layout)
+     - both
+     - sign-off (clean checkout of 8641f3f), after three working layouts
+     - +54.7 top, +81.3 partition (sign-off, SS); +9.4 on ``scan_out[68]`` (flow) before the chain change
+     - 0
+     - +5.7 top, +5.8 partition (FF); flat shift +2.2 (SS), +5.2 (FF)
+     - 0
+     - 0
+     - 14,317.0 and 3,296.7 um2 cells; 1,533 and 214 spares

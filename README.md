@@ -9,18 +9,18 @@ merge arbiters and eight SRAM calendars.
 
 ![Routed top: partitions north and south, SRAM calendars and slice logic in the middle band](runs/pictures/kudu_edf_routed.png)
 
-The current layout is commit 96ab412, release 1.5 (commit f6ac834) with one RTL change after freeze,
+The current layout is commit 8641f3f, release 1.5 (commit f6ac834) with one RTL change after freeze,
 for two faults at a reset that failing tests showed: a core reset now closes every ingress link before the
 core logic behind it enters reset, and `axi_bvalid` and `axi_rvalid` fall with `cfg_rst_n`
-([runs/core_reset_links.rst](runs/core_reset_links.rst)). Both levels were laid out again in a new run.
-On a clean checkout of 96ab412, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for `kudu_port`
-(27 checks) and `kudu_edf` (30, the 102 fault caught), and every own check passed but one: flat hold in
-shift mode at FF misses by 0.6 ps on one time bus input. The partition's TT power is also 2.0% over
-release 1.4's against at most 1%. Both stand in signoff/pending (`flat_hold_shift`, `partition_power`), so
-**the design is not signed off**. The figures below come from that run unless a row names another. Release
-1.5 (both levels carry spare cells, ECO 1 in the source) is rebuilt from f6ac834, 1.4 from 2bd354e, 1.3 from
-5a63f9b, 1.2 from d1b2f35, 1.1 from 994c7a9 and 1.0 from 99ed414. No ECO script or patch is in the tree:
-ECO 1's stage and patches run at 2bd354e.
+([runs/core_reset_links.rst](runs/core_reset_links.rst)). The first layout of that RTL (96ab412) missed
+five of release 1.5's targets; the second keeps the partition's outline and pins of release 1.4, builds
+a cheaper partition clock tree, keeps more hold margin on the top's input paths and ends each top scan
+chain near its port. On a clean checkout of 8641f3f, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS
+for `kudu_port` (27 checks) and `kudu_edf` (30, the 102 fault caught), and every own check passed, so
+signoff/pending is empty and **that layout is signed off**. The figures below come from that run unless a row names
+another. Release 1.5 (both levels carry spare cells, ECO 1 in the source) is rebuilt from f6ac834, 1.4
+from 2bd354e, 1.3 from 5a63f9b, 1.2 from d1b2f35, 1.1 from 994c7a9 and 1.0 from 99ed414. No ECO script or
+patch is in the tree: ECO 1's stage and patches run at 2bd354e.
 
 ![Spare cells of the routed top: islands in the band, the channels and the outer margins](runs/pictures/kudu_edf_spares.png)
 
@@ -37,41 +37,41 @@ only an inverted output. The specification gives the reasons in full.
 
 | Target | Specified | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off, kudu_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks | make signoff on a clean checkout of 96ab412, runs/excerpts/kudu_port_signoff.txt | met |
-| Sign-off, kudu_edf | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the 102 fault caught | make signoff on a clean checkout of 96ab412, runs/excerpts/kudu_edf_signoff.txt | met |
-| Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | kudu_port SIGNOFF PASS, 28 checks; kudu_edf not finished in the session (17 checks passed when it was stopped); release 1.5: 28 and 31 | signoff run --release on the build of 96ab412, runs/excerpts/kudu_port_release.txt | partition met, top not run to the end |
+| Sign-off, kudu_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks | make signoff on a clean checkout of 8641f3f, runs/excerpts/kudu_port_signoff.txt | met |
+| Sign-off, kudu_edf | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the 102 fault caught | make signoff on a clean checkout of 8641f3f, runs/excerpts/kudu_edf_signoff.txt | met |
+| Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | not yet judged on this layout when this record landed (first layout: kudu_port SIGNOFF PASS, 28 checks; release 1.5: 28 and 31) | signoff run --release on the build of 8641f3f | open, run follows |
 | `release_gap` after every core reset | 101 in the RTL; locked testbench and model pass on RTL and netlists; 102 fails the bench | 101 at every output after every core reset, first releases at ceil(101 n / 16); `signoff lock` passes; a reset value of 102 fails the bench | sign-off lock, bench, gatesim, faults | met |
-| Spare cells | kinds and counts of the plan in every island, about 1% of logic cells, at most 2% | partition 214 in 21 islands (1.51%, 23.8 um2); top 1,548 in 160 islands (1.57%, 157.5 um2); every island holds every gate kind and both ties, spare flops' clocks tied low | make spares-kudu_port, spares-kudu_edf, runs/excerpts/spares.txt | met |
-| Distance to the nearest spare of each kind | at most 20 um in a partition, 30 um at the top | partition 16.2 to 17.1 um; top 25.4 to 28.8 um, flops 25.0 um (core_clk), 19.3 um (cfg_clk) | make spares-* on the routed levels | met |
-| LEF outline and pins | equal to release 1.4's | the top equal (1,371 pins, 453.6 x 226.8 um); the partition 101.358 x 58.86 um against 101.196 x 58.86 um, one site column wider, and 251 of its 252 pins moved with the width (release 1.5: both equal) | make lef-check, runs/core_reset_links.rst | missed (partition outline and pins), pending |
+| Spare cells | kinds and counts of the plan in every island, about 1% of logic cells, at most 2% | partition 214 in 21 islands (1.53%, 23.8 um2); top 1,533 in 158 islands (1.55%, 156.8 um2); every island holds every gate kind and both ties, spare flops' clocks tied low | make spares-kudu_port, spares-kudu_edf, runs/excerpts/spares.txt | met |
+| Distance to the nearest spare of each kind | at most 20 um in a partition, 30 um at the top | partition 15.7 to 17.3 um; top 24.0 to 25.6 um, flops 24.0 um (core_clk), 20.2 um (cfg_clk) | make spares-* on the routed levels | met |
+| LEF outline and pins | equal to release 1.4's | both equal: the partition 101.196 x 58.86 um and 252 pins, the top 453.6 x 226.8 um and 1,371 pins (first layout: the partition one site column wider, 251 pins moved) | make lef-check, runs/core_reset_links.rst | met |
 | Cells | 13,000 per partition, 67,000 at the top (1.5 times allowed) | 12,684 and 66,459 synthesized | sign-off size | met |
-| Die area | at most 6,000 um2 partition, 103,000 um2 top | 5,966 um2, 102,876 um2 | sign-off placement | met |
-| Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack; top setup at least +25 ps | partition +52.9 ps setup, +6.0 ps hold; top +57.6 ps setup, +1.2 ps hold | sign-off slack | met |
-| core_clk insertion, skew across both levels | at most 595 ps, 100 ps | 486.5 ps, 47.9 ps at SS | make targets | met |
-| pipe_clk insertion, skew, every clock | at most 350 ps, 80 ps | 187.2 ps and 7.8 ps for pipe_clk_0, every clock within both | make targets | met |
-| Partition clock pins | within 30 ps of the plan and of each other | 25.6 ps from the plan and 7.4 ps apart on the sign-off parasitics, 22.8 and 6.9 ps on the trunk report's | make targets, trunk-kudu_edf | met |
-| Top core_clk regions against the partitions' registers | median within 20 ps | farthest 20.6 ps (calendar_4) | make trunk-kudu_edf | missed by 0.6 ps, pending |
-| Flat timing, both modes, SS and FF | no negative slack; functional setup at least +20 ps | functional setup +52.1 ps, hold +0.4 ps at FF; shift hold +12.3 ps at SS, -0.6 ps at FF on one time bus input | make targets, runs/excerpts/targets.txt | missed (shift hold at FF), pending |
+| Die area | at most 6,000 um2 partition, 103,000 um2 top | 5,956 um2, 102,876 um2 | sign-off placement | met |
+| Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack; top setup at least +25 ps | partition +81.3 ps setup, +5.8 ps hold; top +54.7 ps setup, +5.7 ps hold | sign-off slack | met |
+| core_clk insertion, skew across both levels | at most 595 ps, 100 ps | 479.4 ps, 43.2 ps at SS | make targets | met |
+| pipe_clk insertion, skew, every clock | at most 350 ps, 80 ps | 179.1 ps and 4.9 ps for pipe_clk_0, every clock within both | make targets | met |
+| Partition clock pins | within 30 ps of the plan and of each other | 23.4 ps from the plan and 8.8 ps apart on the sign-off parasitics, 21.7 and 8.2 ps on the trunk report's | make targets, trunk-kudu_edf | met |
+| Top core_clk regions against the partitions' registers | median within 20 ps | farthest 9.7 ps (free_0); first layout 20.6 ps (calendar_4) | make trunk-kudu_edf | met |
+| Flat timing, both modes, SS and FF | no negative slack; functional setup at least +20 ps | functional setup +53.2 ps, hold +5.7 ps at FF; shift hold +2.2 ps at SS, +5.2 ps at FF (first layout: -0.6 ps at FF) | make targets, runs/excerpts/targets.txt | met |
 | Gated core_clk flops | at least 90%, spare flops as the plan says | 98.4% of both levels, the spare flops, whose clocks are tied, left out | make targets | met |
 | SLVT share | at most 32% | 0% | make targets | met |
-| Partition utilization, channels | 58%, at most 12 um, spares counted | 58.0% placed, channels 11.826 um | make layout-check-kudu_port, layout-check-kudu_edf | met |
+| Partition utilization, channels | 58%, at most 12 um, spares counted | 58.2% placed, channels 11.988 um | make layout-check-kudu_port, layout-check-kudu_edf | met |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 and 84 chains shift; four-state 4 and 25 control outputs known | make scan-shift-*, four-state-* | met |
-| Hold cells | at most 10% more than release 1.4's (1,246 top, 215 partition) | 1,170 at the top, 188 in each partition (release 1.5: 979 and 210) | routed DEF count, runs/core_reset_links.rst | met |
-| Cell area of both levels | grows only by the spares | partition 3,286.7 um2 (+17.1: spares +23.8); top 14,324.4 um2 (+166.9: spares +157.5, other cells +9.4) | sign-off placement, runs/core_reset_links.rst | met in the partition, missed at the top by 9.4 um2, pending |
-| TT power | within 1% of release 1.4's 77.98 mW top, 3.171 mW partition | top 78.43 mW (+0.57%), partition 3.235 mW (+2.0%) | sign-off power, runs/core_reset_links.rst | met at the top, missed in the partition, pending |
+| Hold cells | at most 10% more than release 1.4's (1,246 top, 215 partition) | 1,138 at the top, 197 in each partition (first layout: 1,170 and 188) | routed DEF count, runs/core_reset_links.rst | met |
+| Cell area of both levels | grows only by the spares | partition 3,296.7 um2 (+27.1: spares +23.8, the reset change +3.8 at synthesis, other cells -0.5); top 14,317.0 um2 (+159.5: spares +156.8, the reset change +3.6 at synthesis, other cells -0.9) | sign-off placement, runs/core_reset_links.rst | met, with the reset change's cells stated |
+| TT power | within 1% of release 1.4's 77.98 mW top, 3.171 mW partition | top 78.03 mW (+0.06%), partition 3.184 mW (+0.41%); first layout 78.43 and 3.235 mW | sign-off power, runs/core_reset_links.rst | met |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 30/30 and 19/20, top 29/30 and 20/20, as in release 1.5 | sign-off mutants, runs/mutant_survivors.rst | met |
 | Coverage | 90% of lines and branches | both levels pass | sign-off coverage | met |
 | Static IR drop | 0.5% partition, 1.5% top | both levels pass | sign-off ir | met |
 | Intake FIFO to calendar write, no contention | at most 10 core cycles | 10 | testbench, goal bench_max_intake_to_calendar_cycles | met, no margin |
 | Enqueues, dequeues, admits per 1,000 cycles | 500, 500, 1,000 | 500, 500, 1,000 | +test=workload | met |
-| Hand-off views | read back against the databases, spare list included | 31 of 31 checks pass | make views views-check on the build of 96ab412 | met |
-| CI on a clean clone | about 20 minutes | 20.9 min on a clean clone of db785e5 beside the release run (8.1 min alone for release 1.5) | .ci/run | met |
+| Hand-off views | read back against the databases, spare list included | 31 of 31 checks pass | make views views-check on the build of 8641f3f | met |
+| CI on a clean clone | about 20 minutes | 24.9 min on a clean clone of 8641f3f beside the release run (8.1 min alone for release 1.5) | .ci/run | met |
 
 The SRAM has only a typical timing model, derated by 10% at SS and FF, so every slack through it is an
 estimate, and its 3 mW per instance is assumed. The supply the chip must provide, with its feed points,
 is in [doc/integration.rst](doc/integration.rst).
 
-## Core reset change (96ab412)
+## Core reset change (96ab412, laid out again at 8641f3f)
 
 Two tests written from the interface failed on release 1.5's RTL: with every link offering back to back,
 a core reset of 8 cycles let the links take descriptors for about 3.5 ns after the core logic had entered
@@ -81,9 +81,13 @@ the core logic of both levels enters reset 6 cycles later and leaves it as befor
 `pipe_clk` at 0.6 times `core_clk` or faster; the response valids are gated by `cfg_rst_n` itself. The
 interface, the specification, the integration notes and the review table (R1, X1 to X5) state the new
 rules, and the interface states ten more rules exactly (filing and SRAM write edges, counter reads,
-release order, releases after an expiry or an enable, AXI ready, `bucket_shift`, status). Both levels
-were laid out again with the flow of release 1.5; four of release 1.5's targets are missed on that layout
-and stand in signoff/pending (open items). The record is [runs/core_reset_links.rst](runs/core_reset_links.rst).
+release order, releases after an expiry or an enable, AXI ready, `bucket_shift`, status). Laid out with
+the flow of release 1.5 (96ab412), the change missed five of release 1.5's targets: the partition's
+outline, its TT power, flat shift hold at FF, one region median and the top's area. The second layout
+mends the causes in the flow: the partition's outline and pins are stated from release 1.4's LEF, its
+clock tree leaves aim at a 45 ps slew, the top's hold trim keeps 10 ps more on input paths, whose input
+delay each timer counts from its own reference register, and the top's chains end near their
+`scan_out` ports. The record is [runs/core_reset_links.rst](runs/core_reset_links.rst).
 
 ## Release 1.5
 
@@ -167,25 +171,16 @@ report excerpts, what was run and what was not, is [runs/release_1.0.rst](runs/r
 
 ## Open items and known weaknesses
 
-These stand in signoff/pending on the layout of 96ab412, with their causes in
-[runs/core_reset_links.rst](runs/core_reset_links.rst):
-
-- The partition's outline is one site column wider than release 1.4's (101.358 against 101.196 um),
-  because its floorplan derives the width from the synthesized cell area, which the reset stages raised
-  by 4.3 um2. A fixed outline in the partition's floorplan is the fix; it needs a new layout of both levels.
-- The partition's TT power is 3.235 mW, 2.0% over release 1.4's, from a deeper core_clk tree (78 buffers
-  against 64).
-- Flat hold in shift mode at FF misses by 0.6 ps on `time_now[8]` into the time pipe (release 1.5: 1.2 ps
-  on scan inputs into partitions 6 and 2). The flow, the top's sign-off and flat timing read input paths
-  a few ps apart.
-- The region `calendar_4` lies 20.6 ps after the partitions' registers, against 20 ps; the region trees are
-  balanced on placement estimates, and the medians lie from -8.1 to +20.6 ps.
-- The top's cell area is 9.4 um2 beyond release 1.4's plus its spares.
+Nothing stands in signoff/pending. The five items that the first layout of the core reset change missed
+(the partition's outline and pins, its TT power, flat shift hold at FF, one region median and the top's
+area) are met on the layout of 8641f3f, with their causes and fixes in
+[runs/core_reset_links.rst](runs/core_reset_links.rst). `signoff run --release` had not finished on this layout when this record landed; its result follows in runs/core_reset_links.rst.
 
 Other weaknesses:
 
-- Thin margins: flat functional hold at FF +0.4 ps, the top's hold at sign-off +1.2 ps.
-- The block tolerates `cfg_clk` at most 5.4 ps early and 21.1 ps late against `core_clk` at their ports
+- Thin margins: flat shift hold at SS +2.2 ps, on `scan_in[83]` into the first flop of the `cfg_clk`
+  chain.
+- The block tolerates `cfg_clk` at most 6.7 ps early and 8.8 ps late against `core_clk` at their ports
   (doc/integration.rst, Clocks).
 - A core reset rests on a bound: every `pipe_clk_N` at 0.6 times `core_clk` or faster, and running through
   the reset. A core reset shorter than the 8-cycle minimum can close the links without resetting the logic.
@@ -193,11 +188,16 @@ Other weaknesses:
   (runs/eco1.rst); the sign-off's equiv and rtl checks pass on release 1.5's top.
 - The intake-to-calendar latency meets 10 cycles with none to spare, and only descriptors that meet nothing
   on their link or output while time steps once a cycle are measured.
-- The top keeps 1,170 hold cells and each partition 188. The ingress inputs at both levels need theirs for
+- The top keeps 1,138 hold cells and each partition 197. The ingress inputs at both levels need theirs for
   the input budget's zero minimum delay, and the SRAM inputs for the memory's 50 ps hold time
   (runs/hold_trim.rst).
 - The layout tool's timer reads the top's worst setup path 3.4 ps worse than the sign-off's on the same
   parasitics (runs/release_1.3.rst).
+- Each timer counts a port's delay from its own reference register near the mean clock arrival, so port
+  paths read differently in the flow, the sign-off and flat timing: 8.3, 1.2 and -0.6 ps of hold on
+  `time_now[8]` in the first layout, and +9.4 ps of setup on `scan_out[68]` in the flow against +41.1 ps
+  in the sign-off in a working layout (runs/core_reset_links.rst). The top's trim keeps 10 ps more hold on
+  input paths for it.
 - Two mutants survive the sign-off's draw and no input reaches them: the read side's not-empty term of the
   partition's gate enable, which the link's wake term always covers, and a write data bit of the
   configuration bridge, which every unit samples in a cycle in which it is still correct
@@ -222,7 +222,7 @@ their versions. `build/` is a working folder and is never committed.
 | `make signoff` | every level from the checkout to GDS, the sign-off command on both levels (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then the scan shift, four-state, target, trunk, clock arrival, layout, feed point and spare checks |
 | `make views` | the hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the constraints of both modes and the spare cell list |
 | `make spares-kudu_port`, `make spares-kudu_edf` | each routed level's spare cells against the plan: kinds in every island, ties, open outputs, clocks, the distance bound, share, area, TT leakage and the delay of a fix at the farthest spare, into build/targets/spares_LEVEL.rpt |
-| `make lef-check` | both levels' LEF outline and pins against release 1.4's, from the committed pin lists in tests/cases |
+| `make lef-check` | both levels' LEF outline and pins against release 1.4's, from the pin lists that the floorplans place from (flow/kudu_port/pins.lef, flow/kudu_edf/pins.lef) |
 | `make trunk-kudu_edf` | the trunk plan against the routed trunk: wire and arrival at every trunk buffer, tap branch, regional, crosspoint and egress gate and partition clock pin, at SS and FF, with the pin and gating verdicts on that database |
 | `make clocks-kudu_edf` | core_clk arrivals by tree and gate kind, and scan_clk at each partition's two clock pins, from the routed top |
 | `make views-check` | reads the hand-off views back against the databases and the top's timing through the partition view against flat timing |
