@@ -213,8 +213,17 @@ fault caught), and every own check passed (``runs/excerpts/kudu_port_signoff.txt
 of the same commit gave the same figures, and ``runs/signoff.csv`` was
 renewed. ``signoff/pending`` is now empty. ``.ci/run`` on a clean clone of
 8641f3f with an empty ``HOME`` passed in 24.9 minutes beside the release run.
-Not run on this layout: ``make timing-compare`` and ``make hold-buffers-*``
-(the hold cell counts above come from the routed netlists). Against release 1.4
+Not run on this layout: ``make timing-compare``.
+
+``make hold-buffers-*`` on the sign-off netlists (``runs/excerpts/hold_buffers.txt``)
+puts 669 of the top's 1,138 hold cells on the ``ing_desc`` inputs into the
+partitions, against 503 of 979 in release 1.5: the extra 10 ps that the trim
+keeps on input paths is spent there. Scan hops hold 139 (158 in release 1.5),
+SRAM inputs 78 (62) and the AXI and time bus inputs 66 (57). In the partition
+the ``ing_desc`` inputs hold 81 of 197 and scan hops 35 (82 and 52 of 210 in
+release 1.5).
+
+Against release 1.4
 plus the spares, the top's cell area is 2.0 um2 larger and the partition's
 3.3 um2. The reset stages and gates of the change take 3.6 um2 at the top
 and 3.8 um2 in the partition at synthesis, before the scan flops are swapped
