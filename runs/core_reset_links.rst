@@ -213,11 +213,10 @@ fault caught), and every own check passed (``runs/excerpts/kudu_port_signoff.txt
 of the same commit gave the same figures, and ``runs/signoff.csv`` was
 renewed. ``signoff/pending`` is now empty. ``.ci/run`` on a clean clone of
 8641f3f with an empty ``HOME`` passed in 24.9 minutes beside the release run.
-``signoff run --release`` on the same build, alone, gave SIGNOFF PASS for
-``kudu_edf`` (31 checks, record 19 of 19,
-``runs/excerpts/kudu_edf_release.txt``). Not run on this layout:
-``make timing-compare``, and the partition's release run had not finished
-when this record landed.
+``signoff run --release`` on the same build, each level alone, gave SIGNOFF
+PASS for ``kudu_edf`` (31 checks, record 19 of 19) and ``kudu_port`` (28
+checks) (``runs/excerpts/kudu_edf_release.txt``, ``kudu_port_release.txt``).
+Not run on this layout: ``make timing-compare``.
 
 ``make hold-buffers-*`` on the sign-off netlists (``runs/excerpts/hold_buffers.txt``)
 puts 669 of the top's 1,138 hold cells on the ``ing_desc`` inputs into the

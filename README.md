@@ -39,7 +39,7 @@ only an inverted output. The specification gives the reasons in full.
 |---|---|---|---|---|
 | Sign-off, kudu_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks | make signoff on a clean checkout of 8641f3f, runs/excerpts/kudu_port_signoff.txt | met |
 | Sign-off, kudu_edf | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the 102 fault caught | make signoff on a clean checkout of 8641f3f, runs/excerpts/kudu_edf_signoff.txt | met |
-| Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | kudu_edf SIGNOFF PASS, 31 checks, record 19 of 19; kudu_port not yet judged on this layout when this record landed (first layout: 28 checks) | signoff run --release on the build of 8641f3f, runs/excerpts/kudu_edf_release.txt | top met, partition run follows |
+| Release bars (`signoff run --release`) | SIGNOFF PASS at both levels | kudu_port SIGNOFF PASS, 28 checks; kudu_edf SIGNOFF PASS, 31 checks, record 19 of 19 | signoff run --release on the build of 8641f3f, each alone, runs/excerpts/kudu_port_release.txt, kudu_edf_release.txt | met |
 | `release_gap` after every core reset | 101 in the RTL; locked testbench and model pass on RTL and netlists; 102 fails the bench | 101 at every output after every core reset, first releases at ceil(101 n / 16); `signoff lock` passes; a reset value of 102 fails the bench | sign-off lock, bench, gatesim, faults | met |
 | Spare cells | kinds and counts of the plan in every island, about 1% of logic cells, at most 2% | partition 214 in 21 islands (1.53%, 23.8 um2); top 1,533 in 158 islands (1.55%, 156.8 um2); every island holds every gate kind and both ties, spare flops' clocks tied low | make spares-kudu_port, spares-kudu_edf, runs/excerpts/spares.txt | met |
 | Distance to the nearest spare of each kind | at most 20 um in a partition, 30 um at the top | partition 15.7 to 17.3 um; top 24.0 to 25.6 um, flops 24.0 um (core_clk), 20.2 um (cfg_clk) | make spares-* on the routed levels | met |
@@ -174,7 +174,7 @@ report excerpts, what was run and what was not, is [runs/release_1.0.rst](runs/r
 Nothing stands in signoff/pending. The five items that the first layout of the core reset change missed
 (the partition's outline and pins, its TT power, flat shift hold at FF, one region median and the top's
 area) are met on the layout of 8641f3f, with their causes and fixes in
-[runs/core_reset_links.rst](runs/core_reset_links.rst). `signoff run --release` on this layout gave SIGNOFF PASS for `kudu_edf` (31 checks); the partition's release run had not finished when this record landed.
+[runs/core_reset_links.rst](runs/core_reset_links.rst). `signoff run --release` on this layout gave SIGNOFF PASS at both levels (`kudu_port` 28 checks, `kudu_edf` 31).
 
 Other weaknesses:
 
