@@ -10,17 +10,15 @@ the specification the design. ``make views`` writes the hand-off views: GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both
 modes.
 
-These notes go with the layout of commit 96ab412: release 1.5 (commit
+These notes go with the layout of commit 8641f3f: release 1.5 (commit
 f6ac834), whose sources hold the change of ECO 1 and whose levels carry spare
 cells, with the core reset change. The database to integrate is
 ``build/kudu_edf/final.odb``, and ``make views`` writes its views (and the
-partition's), with each level's spare list, into ``build/views/``. The top's
-LEF outline and pins equal release 1.4's, but the partition's outline is one
-site column wider and its pins, placed along the edges in proportion to the
-width, moved with it (Open at hand-off). Measured
-figures below come from the run of 96ab412 (``runs/core_reset_links.rst``)
-where a section names it, and otherwise from release runs, as
-``runs/release_1.5.rst`` and the earlier release records say.
+partition's), with each level's spare list, into ``build/views/``. The LEF
+outline and pins of both levels equal release 1.4's. Measured figures below
+come from the run of 8641f3f (``runs/core_reset_links.rst``) where a section
+names it, and otherwise from release runs, as ``runs/release_1.5.rst`` and
+the earlier release records say.
 Release 1.4 is rebuilt from commit 2bd354e.
 Release 1.3 is rebuilt from commit 5a63f9b, 1.2 from d1b2f35, 1.1 from
 994c7a9 and 1.0 from 99ed414.
@@ -254,13 +252,15 @@ transfer while logic behind it is in reset. ``axi_bvalid`` and ``axi_rvalid``
 also fall with ``cfg_rst_n`` itself, through a gate each.
 
 A core reset closes every link first and resets the core logic of both levels
-6 ``core_clk`` cycles later, at the 11th ``core_clk`` edge after the fall.
+6 ``core_clk`` cycles later, at C+7 as the interface defines it: the 11th
+``core_clk`` edge after the fall, or the 12th when the fall lies within 200 ps
+of a ``core_clk`` edge.
 Those cycles let a link close whose ``pipe_clk_N`` runs at 0.6 times the
 ``core_clk`` frequency, so every ``pipe_clk_N`` must run at 562.5 MHz or
 faster at the nominal ``core_clk``, and at 0.6 times ``core_clk`` at any
 other. The rated 781.25 MHz leaves 28% in hand. A ``pipe_clk_N`` must also run
 through the reset until ``ing_ready_N`` is low, or link N be held in its pipe
-reset while its clock is stopped. Until the 11th edge the block runs normally
+reset while its clock is stopped. Until then the block runs normally
 and can still release descriptors.
 
 ``cfg_rst_n`` is the AXI4-Lite interface's reset in the sense of AXI. The

@@ -373,7 +373,7 @@ Reset alone       Effect
 Event                                  Timing
 =====================================  ===============================================================
 ``pipe_rst_n_N`` falls                 ``ing_ready_N`` is low from the 3rd ``pipe_clk_N`` edge. Descriptors transferred more than 8 ``pipe_clk_N`` cycles before the fall are delivered. Of the later ones, those delivered are a prefix in transfer order and the rest are discarded.
-``core_rst_n`` falls                   Let C be the 4th ``core_clk`` edge after the fall, or the 5th when the fall lies within 200 ps of a ``core_clk`` edge. ``ing_ready_N`` is low from the 3rd ``pipe_clk_N`` edge after C, or the 4th when C lies within 200 ps of a ``pipe_clk_N`` edge. The core logic of both levels enters reset at C+7 and runs normally until then, so ``egr_valid_N`` can rise up to C+6 and is low from C+7, until traffic sent after the reset is released. ``egr_desc_N`` is not defined from C+7. A descriptor taken before its link closed is released by C+6 or emptied by the reset without a count.
+``core_rst_n`` falls                   Let C be the 4th ``core_clk`` edge after the fall, or the 5th when the fall lies within 200 ps of a ``core_clk`` edge. ``ing_ready_N`` is low from the 3rd ``pipe_clk_N`` edge after C, or the 4th when C lies within 200 ps of a ``pipe_clk_N`` edge. The core logic of both levels enters reset at C+7 and runs normally until then, so ``egr_valid_N`` can rise up to C+6 and is low from C+7, until traffic sent after the reset is released. ``egr_desc_N`` is not defined from C+7. A descriptor taken before its link closed comes out on ``egr_valid_N`` by C+6, or is emptied by the reset without a count.
 ``cfg_rst_n`` falls                    ``axi_bvalid`` and ``axi_rvalid`` are low from the fall until the reset ends, so a response not taken before the fall is dropped. Let R be the 2nd ``cfg_clk`` edge after the fall. The ready signals are low from R and the register file clears at R+1. A transaction whose handshake completed by R is carried out in the core. Other transactions are abandoned and must be offered again.
 Transaction near a core reset          A read whose handshake completes at cfg edge K is answered SLVERR with data 0 if ``core_rst_n`` falls after K-2 and before K+2. A write is answered SLVERR if it falls after K-2 and before K-1. Such a transaction has no effect. Any other transaction gets its normal response, a read returning the value from before the reset, and the reset undoes a write. No handshake completes after the 2nd ``cfg_clk`` edge following the fall until the reset ends. A transaction offered during the reset waits and is then taken normally.
 Last reset behind link N released      ``ing_ready_N`` rises within 16 ``pipe_clk_N`` cycles, once the core logic behind the link is out of reset. A transfer in its first high cycle is taken.

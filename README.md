@@ -43,22 +43,22 @@ only an inverted output. The specification gives the reasons in full.
 | `release_gap` after every core reset | 101 in the RTL; locked testbench and model pass on RTL and netlists; 102 fails the bench | 101 at every output after every core reset, first releases at ceil(101 n / 16); `signoff lock` passes; a reset value of 102 fails the bench | sign-off lock, bench, gatesim, faults | met |
 | Spare cells | kinds and counts of the plan in every island, about 1% of logic cells, at most 2% | partition 214 in 21 islands (1.53%, 23.8 um2); top 1,533 in 158 islands (1.55%, 156.8 um2); every island holds every gate kind and both ties, spare flops' clocks tied low | make spares-kudu_port, spares-kudu_edf, runs/excerpts/spares.txt | met |
 | Distance to the nearest spare of each kind | at most 20 um in a partition, 30 um at the top | partition 15.7 to 17.3 um; top 24.0 to 25.6 um, flops 24.0 um (core_clk), 20.2 um (cfg_clk) | make spares-* on the routed levels | met |
-| LEF outline and pins | equal to release 1.4's | both equal: the partition 101.196 x 58.86 um and 252 pins, the top 453.6 x 226.8 um and 1,371 pins (first layout: the partition one site column wider, 251 pins moved) | make lef-check, runs/core_reset_links.rst | met |
+| LEF outline and pins | equal to release 1.4's | both equal: the partition 101.196 x 58.86 um and 252 pins, the top 453.6 x 226.8 um and 1,371 pins | make lef-check, runs/core_reset_links.rst | met |
 | Cells | 13,000 per partition, 67,000 at the top (1.5 times allowed) | 12,684 and 66,459 synthesized | sign-off size | met |
 | Die area | at most 6,000 um2 partition, 103,000 um2 top | 5,956 um2, 102,876 um2 | sign-off placement | met |
 | Setup and hold, both modes (SS, FF, 5% OCV) | no negative slack; top setup at least +25 ps | partition +81.3 ps setup, +5.8 ps hold; top +54.7 ps setup, +5.7 ps hold | sign-off slack | met |
 | core_clk insertion, skew across both levels | at most 595 ps, 100 ps | 479.4 ps, 43.2 ps at SS | make targets | met |
 | pipe_clk insertion, skew, every clock | at most 350 ps, 80 ps | 179.1 ps and 4.9 ps for pipe_clk_0, every clock within both | make targets | met |
 | Partition clock pins | within 30 ps of the plan and of each other | 23.4 ps from the plan and 8.8 ps apart on the sign-off parasitics, 21.7 and 8.2 ps on the trunk report's | make targets, trunk-kudu_edf | met |
-| Top core_clk regions against the partitions' registers | median within 20 ps | farthest 9.7 ps (free_0); first layout 20.6 ps (calendar_4) | make trunk-kudu_edf | met |
-| Flat timing, both modes, SS and FF | no negative slack; functional setup at least +20 ps | functional setup +53.2 ps, hold +5.7 ps at FF; shift hold +2.2 ps at SS, +5.2 ps at FF (first layout: -0.6 ps at FF) | make targets, runs/excerpts/targets.txt | met |
+| Top core_clk regions against the partitions' registers | median within 20 ps | farthest 9.7 ps (free_0) | make trunk-kudu_edf | met |
+| Flat timing, both modes, SS and FF | no negative slack; functional setup at least +20 ps | functional setup +53.2 ps, hold +5.7 ps at FF; shift hold +2.2 ps at SS, +5.2 ps at FF | make targets, runs/excerpts/targets.txt | met |
 | Gated core_clk flops | at least 90%, spare flops as the plan says | 98.4% of both levels, the spare flops, whose clocks are tied, left out | make targets | met |
 | SLVT share | at most 32% | 0% | make targets | met |
 | Partition utilization, channels | 58%, at most 12 um, spares counted | 58.2% placed, channels 11.988 um | make layout-check-kudu_port, layout-check-kudu_edf | met |
 | Scan shift, four-state reset | every chain, no unknown control output | 8 and 84 chains shift; four-state 4 and 25 control outputs known | make scan-shift-*, four-state-* | met |
-| Hold cells | at most 10% more than release 1.4's (1,246 top, 215 partition) | 1,138 at the top, 197 in each partition (first layout: 1,170 and 188) | routed DEF count, runs/core_reset_links.rst | met |
+| Hold cells | at most 10% more than release 1.4's (1,246 top, 215 partition) | 1,138 at the top, 197 in each partition | routed DEF count, runs/core_reset_links.rst | met |
 | Cell area of both levels | grows only by the spares | partition 3,296.7 um2 (+27.1: spares +23.8, the reset change +3.8 at synthesis, other cells -0.5); top 14,317.0 um2 (+159.5: spares +156.8, the reset change +3.6 at synthesis, other cells -0.9) | sign-off placement, runs/core_reset_links.rst | met, with the reset change's cells stated |
-| TT power | within 1% of release 1.4's 77.98 mW top, 3.171 mW partition | top 78.03 mW (+0.06%), partition 3.184 mW (+0.41%); first layout 78.43 and 3.235 mW | sign-off power, runs/core_reset_links.rst | met |
+| TT power | within 1% of release 1.4's 77.98 mW top, 3.171 mW partition | top 78.03 mW (+0.06%), partition 3.184 mW (+0.41%) | sign-off power, runs/core_reset_links.rst | met |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 30/30 and 19/20, top 29/30 and 20/20, as in release 1.5 | sign-off mutants, runs/mutant_survivors.rst | met |
 | Coverage | 90% of lines and branches | both levels pass | sign-off coverage | met |
 | Static IR drop | 0.5% partition, 1.5% top | both levels pass | sign-off ir | met |
