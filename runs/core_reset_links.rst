@@ -216,7 +216,13 @@ renewed. ``signoff/pending`` is now empty. ``.ci/run`` on a clean clone of
 ``signoff run --release`` on the same build, each level alone, gave SIGNOFF
 PASS for ``kudu_edf`` (31 checks, record 19 of 19) and ``kudu_port`` (28
 checks) (``runs/excerpts/kudu_edf_release.txt``, ``kudu_port_release.txt``).
-Not run on this layout: ``make timing-compare``.
+``make timing-compare`` on the same build, against the sign-off runs of
+``make signoff`` (``runs/excerpts/timing_compare.txt``): at the sign-off's
+worst endpoint the flow's final slack is 1.51 ps lower in top setup (53.20
+against 54.71 ps, ``merged_desc[39]`` of slice 4) and 1.40 ps lower in
+partition setup (79.93 against 81.33 ps); over the worst 50 endpoints the flow
+reads setup 0.07 to 4.28 ps lower at the top and 0.23 to 2.65 ps lower in the
+partition, and hold within 0.79 ps at both levels in both modes.
 
 ``make hold-buffers-*`` on the sign-off netlists (``runs/excerpts/hold_buffers.txt``)
 puts 669 of the top's 1,138 hold cells on the ``ing_desc`` inputs into the

@@ -87,7 +87,7 @@ partition, hold, shift, FF    12.24           12.61 (12.65)      12.23 (12.23)  
 Before, the 50 endpoints ran from -13.31 to -7.02 ps (mean -10.19) in top setup and from -24.71 to
 +2.14 ps (mean -9.78) in partition setup, and hold from -1.06 to +1.57 ps at the top and -0.03 to
 +0.98 ps in the partition. After, the means are -1.04 and -2.16 ps in setup and within 0.02 ps in hold.
-The after figures are those of ``runs/excerpts/timing_compare.txt``. The partition's setup range
+The after figures are those of ``runs/excerpts/timing_compare.txt`` as committed in bf5f8ac; later runs renew that file. The partition's setup range
 reaches -18.85 ps at ``xbar_desc[39]``, the one port among its 50. ``final_slack.rpt`` now reads:
 
 .. code-block:: text

@@ -36,7 +36,7 @@ What was run
    ``kudu_edf_release.txt``).
 4. After step 3, on the same build: ``make hold-buffers-kudu_port hold-buffers-kudu_edf scan-wire``
    (``runs/excerpts/hold_buffers_release_1.5.txt``) and ``make timing-compare``
-   (``runs/excerpts/timing_compare.txt``: at the sign-off's worst endpoint the flow's final slack is within
+   (``runs/excerpts/timing_compare_release_1.5.txt``: at the sign-off's worst endpoint the flow's final slack is within
    1.2 ps for setup and 0.6 ps for hold at both levels). The top has 18 hold buffers from ``scan_in`` to
    partition scan inputs and 503 from the ingress ports to partition inputs; scan wire is 7.4 mm in the
    partition and 59.2 mm at the top.

@@ -191,8 +191,9 @@ Other weaknesses:
 - The top keeps 1,138 hold cells and each partition 197. The ingress inputs at both levels need theirs for
   the input budget's zero minimum delay, and the SRAM inputs for the memory's 50 ps hold time
   (runs/hold_trim.rst).
-- The layout tool's timer reads the top's worst setup path 3.4 ps worse than the sign-off's on the same
-  parasitics (runs/release_1.3.rst).
+- The layout tool's timer reads the top's setup lower than the sign-off's on the same layout: 1.5 ps at
+  the sign-off's worst endpoint and up to 4.3 ps over its worst 50 (make timing-compare on the build of
+  8641f3f, runs/excerpts/timing_compare.txt).
 - Each timer counts a port's delay from its own reference register near the mean clock arrival, so port
   paths read differently in the flow, the sign-off and flat timing: 8.3, 1.2 and -0.6 ps of hold on
   `time_now[8]` in the first layout, and +9.4 ps of setup on `scan_out[68]` in the flow against +41.1 ps
